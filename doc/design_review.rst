@@ -1,0 +1,117 @@
+Design review
+=============
+
+Before design work, the plan of Midge-PDEC was checked against the requirements alone by working concrete cases
+through it and recomputing its budgets. Every fault in the table was shown with a failing case, and the plan was
+fixed for each before the RTL was written. The checks confirmed the SC schedule of 1,664 cycles, the latency total of
+2,197 cycles for a codeword that finds the decoder idle, the 62 bank words at N = 512, the lazy-copy pointers under
+lockstep (a prune inside a subtree included), the absence of memory port conflicts, the macro sizes and band heights,
+the pin counts of every edge and the bank read path.
+
+The test column names the testbench runs (``+test=NAME``) or the run and check that cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Codeword B loads while A decodes and then waits for A, so its status word comes about 4,330 cycles after its
+       last beat against the bound of 2,300. Paced traffic never shows it.
+     - high
+     - ``in_ready`` is held low on a codeword's last beat until its decoding can start at once.
+     - workload, paced (``FIGURE latency_cycles``, goal ``bench_max_latency_cycles`` at most 2,300)
+   * - R2
+     - A frozen bit adds a penalty to one path (metrics 0, 3, 7 become 25, 3, 7), so the survivors are out of order
+       at the next information bit. Ranking against an ordered list gives three candidates rank 1, leaves slots
+       empty and renormalizes to the wrong metric.
+     - high
+     - All candidates are ranked on a strict key, survivors are written in rank order, and metrics are renormalized
+       to rank 0.
+     - reorder
+   * - R3
+     - Ranking 16 candidates in the prune cycle takes about 1.14 ns against about 1.14 ns available at SS after
+       uncertainty, OCV and setup.
+     - high
+     - The 120 comparisons move into the leaf cycle. The prune cycle keeps the count, slot assignment, fan-out and
+       copy. SLVT is used on these paths only.
+     - placement runs (placed timing at SS with the prune path listed), CI
+   * - R4
+     - In the final revision, marking a path whose CRC bit disagrees with a worst metric still leaves eight
+       agreeing survivors, because exactly one child of each parent agrees. Early stop never fires, and noise is
+       reported as decoded. Renormalization also erases the mark.
+     - high
+     - Survivors are selected on true metrics, and a per-slot alive flag is then cleared where the CRC bit
+       disagrees. Dead slots rank last and are never parents, and decoding stops when none is alive.
+     - final revision runs of mix (noise-only and wrong-RNTI codewords) and of every run with ``EARLY_STOP_EN`` clear
+   * - R5
+     - ``rst_n`` falls between edges while ``in_valid`` and ``in_ready`` are high. ``in_ready`` is a synchronously
+       reset flop, so the beat is taken at the next edge while the buffer is cleared. ``out_valid`` fails alike.
+     - high
+     - ``in_ready`` and ``out_valid`` are gated by the asynchronously asserted reset.
+     - resets
+   * - R6
+     - An APB counter read waits for the core's acknowledge when ``rst_n`` falls and hangs. After a reset of one
+       side, the core's configuration and the APB registers disagree until the next write.
+     - medium
+     - Each reset is synchronized into the other domain. Core-state accesses end at once with ``apb_pslverr``, and
+       the configuration is sent again after either reset ends.
+     - resets, apb
+   * - R7
+     - ``in_log2n`` = 15 swallows 4,096 beats, 10 overflows a buffer half, 0 to 2 wrap a beat counter, an early
+       ``in_first`` shifts every later codeword, and an 8-bit A + 24 wraps past the K checks.
+     - medium
+     - Codewords are framed by ``in_first``. N, K (in 9 bits), K <= N and the unfrozen count are checked before any
+       count is loaded, and writes stay in the codeword's half of the channel buffer.
+     - header_errors
+   * - R8
+     - Turning the channel buffer a quarter turn leaves its horizontal M4 supply pins parallel to the M5 straps and
+       unconnected. The traceback memory blocks M4 across 42 um of the south band, so the pass-through cannot
+       cross it on M4.
+     - medium
+     - Macros are placed R0 or MY only, and the pass-through crosses the traceback memory on M6.
+     - placement runs, CI floorplan check
+   * - R9
+     - ASAP7 has no multiplexer cell, so each copied bit costs about seven cells. The copy network alone is about
+       28,600 cells, and a list of 8 comes to about 60,000 cells rather than 48,000.
+     - medium
+     - The estimate is corrected, and ``LIST_SIZE`` is set after the first synthesis within the accepted 6 to 8.
+     - first synthesis run, CI
+   * - R10
+     - The utilization basis mixed netlist cells with placement and clock buffers, so the final revision would fail
+       a placed 48% although its netlist is at about 46.5%.
+     - medium
+     - Utilization is defined on the netlist plus macros over the core area, for both 44% and 48%.
+     - placement runs, CI utilization check
+   * - A
+     - The list has no defined starting state. If all eight slots start equal and active, every prune keeps copies
+       of one path, and the list decodes as plain SC.
+     - high
+     - Only slot 0 is active at the start of a codeword, and inactive candidates rank after every active one.
+     - distinct
+   * - B
+     - A header error that arises while a codeword is decoding has nowhere to wait for its turn at the output.
+     - medium
+     - A four-entry result queue keeps the arrival order, and ``in_ready`` is low while fewer than two entries are
+       free, since one beat can end two codewords.
+     - header_errors
+   * - C
+     - An early stop could be sent with or without payload words, and the two revisions could disagree.
+     - low
+     - An early stop gives the status word alone, as fixed in the interface of the base revision.
+     - final revision runs
+   * - D
+     - The first codeword after a core reset would decode with the default configuration rather than the
+       programmed one.
+     - medium
+     - ``in_ready`` stays low after a core reset until the configuration update has arrived.
+     - resets
+   * - E
+     - A core reset would drop the soft bits in the pass-through stages, which belong to other blocks.
+     - medium
+     - The pass-through flops have no reset, so the bus keeps its two-cycle delay through a reset.
+     - passthru, resets

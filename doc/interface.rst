@@ -1,0 +1,452 @@
+Midge-PDEC interface
+====================
+
+Midge-PDEC decodes 5G NR PDCCH (DCI) and PBCH polar codewords of length N = 32 to 512 with a CRC-aided
+successive-cancellation list decoder. A codeword enters as beats of eight channel LLRs with their frozen flags, and
+the block returns the payload bits and a status word. Configuration and counters are on an APB port in their own
+clock domain, and a 257-bit soft-bit bus of the neighbouring blocks passes through with a fixed delay. This document
+gives everything that can be seen at the ports and registers. The decoding algorithm, which fixes the payload and
+the selected slot bit for bit, is given in the specification (Midge-PDEC specification, section Decoding).
+
+Ports
+-----
+
+The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8, default 8) and ``METRIC_WIDTH`` (default
+10). Every output comes straight from a flop, except ``in_ready`` and ``out_valid``, which are flops gated by the
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 57
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat at this edge
+   * - ``in_llr``
+     - in
+     - 48
+     - ``clk``
+     - eight channel LLRs, lane i on bits [6i+5:6i]
+   * - ``in_frozen``
+     - in
+     - 8
+     - ``clk``
+     - frozen flags, bit i for lane i, 1 = frozen
+   * - ``in_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a codeword
+   * - ``in_log2n``
+     - in
+     - 4
+     - ``clk``
+     - n, with N = 2^n, sampled with ``in_first``
+   * - ``in_payload``
+     - in
+     - 8
+     - ``clk``
+     - A, the number of payload bits, sampled with ``in_first``
+   * - ``in_rnti``
+     - in
+     - 16
+     - ``clk``
+     - RNTI, sampled with ``in_first``
+   * - ``in_dci``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a DCI codeword, 0 for PBCH, sampled with ``in_first``
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result word is offered
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - the consumer takes the word at this edge
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - payload word or status word
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - marks the status word, the last word of a result
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_pclk``
+     - ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - error response, valid with ``apb_pready``
+   * - ``pt_in_data``
+     - in
+     - 256
+     - ``clk``
+     - soft-bit bus from the demapper
+   * - ``pt_in_valid``
+     - in
+     - 1
+     - ``clk``
+     - its valid
+   * - ``pt_out_data``
+     - out
+     - 256
+     - ``clk``
+     - soft-bit bus to the LDPC decoder
+   * - ``pt_out_valid``
+     - out
+     - 1
+     - ``clk``
+     - its valid
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs, 0 in the RTL
+
+Codeword input
+--------------
+
+A codeword of N positions arrives as N/8 beats, and a beat is taken at a rising ``clk`` edge where ``in_valid`` and
+``in_ready`` are both high. Beat b carries positions 8b to 8b+7. Lane i of ``in_llr`` holds the channel LLR of
+codeword position 8b+i as a 6-bit two's complement number, in which a positive value favours bit 0. Bit i of
+``in_frozen`` is the frozen flag of the decoder's input position u\ :sub:`8b+i`. The beat with ``in_first`` high is
+the first of a codeword, and ``in_log2n``, ``in_payload``, ``in_rnti`` and ``in_dci`` are sampled with it alone.
+The block does not require ``in_valid`` to stay high until a beat is taken.
+
+K is the number of information bits, A + 24, computed in 9 bits so that it never wraps. In a DCI codeword
+(``in_dci`` = 1) the CRC is computed over 24 ones followed by the payload, and its last 16 bits are scrambled with
+the RNTI. A PBCH codeword (``in_dci`` = 0) has a plain CRC over the payload. The block checks every codeword's header
+and frozen flags as the table shows. A failed check ends the codeword as a header error, which gives a status word
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 15
+
+   * - check
+     - evaluated at
+     - cause bit
+   * - ``in_log2n`` is 5 to 9
+     - first beat
+     - 4
+   * - A is 1 to 140, and K <= N where ``in_log2n`` is 5 to 9
+     - first beat
+     - 5
+   * - the frozen flags of all N/8 beats leave exactly K positions unfrozen
+     - last beat
+     - 6
+   * - no beat with ``in_first`` arrives before the last beat
+     - that beat
+     - 7
+
+Both first-beat checks are made together, so a header can set bits 4 and 5 at once. The K <= N check is not made
+with an invalid ``in_log2n``. The unfrozen count is checked only for a codeword that passed its first-beat checks.
+
+A beat with ``in_first`` always starts a new codeword. If a codeword is still loading, that codeword ends as a header
+error with cause bit 7, and the new beat is then checked as a first beat. One beat can therefore end two codewords.
+After a first-beat error, the beats up to the next ``in_first`` are taken and dropped as stray beats. A beat without
+``in_first`` while no codeword is loading is also a stray beat. Stray beats give no result and are counted in
+``CNT_STRAY``.
+
+The block holds two codewords in its channel buffer, one decoding and one loading. ``in_ready`` is low in each of
+these cases.
+
+* The core is in reset, and from the reset's end until the configuration has arrived from the APB side.
+* ``ENABLE`` in the core's copy of ``CTRL`` is 0.
+* Fewer than two of the four entries of the result queue are free.
+* The next beat would be the last of a codeword that passed its first-beat checks, and the decoder is still busy
+  with the previous codeword, traceback included.
+
+The last rule holds a codeword's last beat back until its decoding can start at once, so the latency bound holds
+from every last beat whatever the traffic. It applies by beat position, also to a codeword whose unfrozen count will
+turn out wrong, and also when the beat that then arrives has ``in_first`` high.
+
+Results
+-------
+
+A decoded codeword gives ceil(A/32) payload words followed by a status word with ``out_last`` high. A header error,
+and an early stop in the final revision, gives the status word alone. A word is taken at a rising ``clk`` edge where
+``out_valid`` and ``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` low, ``out_data`` and
+``out_last`` hold their values, and ``out_valid`` stays high. ``out_data`` and ``out_last`` have no meaning while
+``out_valid`` is low.
+
+Payload bit a\ :sub:`j` (j = 32w + t) is bit 31 - t of payload word w, so a\ :sub:`0` is the most significant bit
+of the first word. Bits past a\ :sub:`A-1` are 0. The payload is sent for a CRC failure too, taken from the slot
+that the selection rule picks.
+
+.. list-table:: Status word
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - contents
+   * - [1:0]
+     - status code
+   * - [3:2]
+     - 0
+   * - [7:4]
+     - header error causes, bits 4 to 7 as in the checks table, 0 unless the code is 3
+   * - [10:8]
+     - selected slot, 0 for codes 2 and 3
+   * - [11]
+     - ``in_dci`` of the codeword
+   * - [15:12]
+     - ``in_log2n`` of the codeword, as received
+   * - [23:16]
+     - ``in_payload`` (A) of the codeword, as received
+   * - [31:24]
+     - sequence number, 0 for the first result after a core reset and one more for each result after it, modulo 256
+
+.. list-table:: Status codes
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - code
+     - name
+     - meaning
+   * - 0
+     - ``DECODED``
+     - a slot passed the CRC, and the payload is that of the passing slot with the smallest metric
+   * - 1
+     - ``CRC_FAIL``
+     - no slot passed, and the payload is that of the active slot with the smallest metric
+   * - 2
+     - ``EARLY_STOP``
+     - no path survived the distributed CRC checks (final revision only)
+   * - 3
+     - ``HEADER_ERROR``
+     - a check of the codeword input failed
+
+Ties between slot metrics go to the lower slot. With a CRC failure the payload is usually wrong, and a DCI codeword
+sent for another RNTI normally ends in CRC failure. An RNTI that differs only in its last few bits can pass, because
+the list then holds the paths that differ from the sent one in the last CRC bits alone.
+
+Results leave in the order in which their codewords ended. A decoded codeword ends when its last beat is taken, and a
+header error when the failing beat is taken. A header error that arises while a codeword is decoding therefore waits
+behind that codeword's result. The result queue has four entries, and an entry is freed when its status word is
+taken.
+
+For N = 512 and K = 164, the status word is offered at most 2,300 ``clk`` cycles after the codeword's last beat is
+taken, if ``out_ready`` stays high. Back to back, such codewords follow each other at the decoding time of about 2,200
+cycles.
+
+APB registers
+-------------
+
+The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every access is a 32-bit word access, and
+``apb_paddr`` is decoded in full, so an address with bits [1:0] other than 0 is unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5044_4301
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE`` (reset 1), bit 1 ``EARLY_STOP_EN`` (reset 0, final revision only, reads 0 and ignores writes
+       in the base), other bits read 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0 the core is in reset, bit 1 a configuration update is in flight, other bits 0
+   * - 0x010
+     - ``CNT_DECODED``
+     - RO
+     - status words with code 0 taken at the output
+   * - 0x014
+     - ``CNT_CRC_FAIL``
+     - RO
+     - status words with code 1 taken at the output
+   * - 0x018
+     - ``CNT_EARLY_STOP``
+     - RO
+     - status words with code 2 taken at the output, always 0 in the base
+   * - 0x01C
+     - ``CNT_HEADER_ERR``
+     - RO
+     - status words with code 3 taken at the output
+   * - 0x020
+     - ``CNT_STRAY``
+     - RO
+     - stray beats dropped
+
+Every access other than a counter read has no wait states, so ``apb_pready`` is high in the first cycle of the
+access phase. A write to ``CTRL`` changes the APB register at that edge, and a read returns the APB register.
+
+The counters are 32 bits wide, wrap, live in the core and are cleared by a core reset alone. A status word is counted
+when it is taken at the output, and a stray beat when it is dropped. A counter read holds ``apb_pready`` low while a
+snapshot request crosses to the core and the value crosses back, and returns the counter as it stood before the
+``clk`` edge at which the core took the request.
+
+An access ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect in each of these cases.
+
+* The address is unmapped.
+* It is a write to a read-only register.
+* It is a counter read while ``STATUS`` bit 0 shows the core in reset. This access too has no wait states.
+* It is a counter read pending when the core enters reset. It ends as soon as the APB side sees the reset.
+
+``apb_prdata`` and ``apb_pslverr`` have meaning only in the cycle in which ``apb_pready`` is high.
+
+Configuration crossing
+----------------------
+
+A write to ``CTRL`` starts an update that carries the register's value to the core under a request and acknowledge
+handshake, and ``STATUS`` bit 1 is high from the write until the last update has been acknowledged. A write during an update in
+flight is sent when that update ends, so the core always ends up with the last value written, and an intermediate
+value can be skipped. The core applies ``ENABLE`` as soon as the value arrives. ``EARLY_STOP_EN`` applies from the
+next codeword that starts decoding. A codeword already decoding, and the results already queued, are completed
+whatever the value of ``ENABLE``.
+
+After either reset ends, the APB side sends the whole configuration again, so that both sides agree. If the APB
+side is still in reset when the core leaves reset, ``in_ready`` stays low until the APB side has left reset and sent
+its default values.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own clock domain, so the
+logic leaves reset at the second rising edge of its clock after the pin rises. In ``test_mode`` the pins act
+directly.
+
+While ``rst_n`` is low, ``in_ready`` and ``out_valid`` are low from the moment it falls, so no beat and no word is
+taken at the edge where the reset arrives. A core reset clears the input framing, the codeword loading and the
+codeword decoding, the result queue, the sequence number and the counters. A result cut short by a core reset loses
+its remaining words, its status word among them. The consumer of the results must therefore share ``rst_n``. After
+the core leaves reset, ``in_ready`` stays low until the configuration has arrived from the APB side, and the first
+result has sequence number 0.
+
+While ``apb_presetn`` is low, and until the APB logic has left reset, no access completes, and ``apb_pready``
+stays low. An access that starts in the first cycle after ``apb_presetn`` rises waits with ``apb_pready`` low until
+the APB logic is out of reset and then completes normally. An APB reset returns ``CTRL`` to its defaults and
+abandons a pending counter read. It leaves the core running, and a codeword in flight is decoded and sent undisturbed.
+The core keeps its received configuration until the defaults arrive after the APB reset ends.
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` are ``pt_in_data`` and ``pt_in_valid`` delayed by exactly two ``clk`` cycles,
+with nothing between the two flops of each bit. These flops have no reset, so the bus keeps its delay through a core
+reset and an APB reset alike. For the first two cycles after power-up the outputs are unknown.
+
+Concurrent requests
+-------------------
+
+Where two requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - two ``CTRL`` writes while an update is in flight
+     - the APB register takes each write at once, and the core receives the last value after the update in flight
+   * - a counter read and an increment of that counter at the same ``clk`` edge
+     - the read returns the value before the increment. The edge is not visible at the ports, so a testbench must
+       accept either value
+   * - a header error while a codeword is decoding
+     - the header error's status word follows the decoding's result
+   * - a beat that cuts a codeword short and fails its own first-beat checks
+     - two status words, first cause 7 for the codeword cut short, then the new codeword's causes
+   * - a beat or a result word at the ``clk`` edge where ``rst_n`` falls
+     - not taken
+   * - a ``CTRL`` write while the core is in reset
+     - the APB register takes it, and the core receives it after its reset ends
+   * - ``ENABLE`` cleared while a codeword is loading
+     - ``in_ready`` falls once the value arrives, even inside the codeword, and the codeword continues when
+       ``ENABLE`` is set again
+   * - ``EARLY_STOP_EN`` changed while a codeword is decoding
+     - that codeword keeps the value it started with
+
+Final revision
+--------------
+
+The final revision checks the distributed CRC bits of a DCI codeword during decoding when ``CTRL.EARLY_STOP_EN`` is
+1. When no path is left, decoding stops, and the result is a status word alone with code 2 (``EARLY_STOP``) and slot
+0, counted in ``CNT_EARLY_STOP``. With ``EARLY_STOP_EN`` at 0, the final revision behaves exactly as the base. Its
+ports, registers and result formats are the same.

@@ -1,0 +1,638 @@
+Midge-PDEC specification
+========================
+
+Midge-PDEC is a CRC-aided successive-cancellation list (SCL) polar decoder for 5G NR PDCCH and PBCH candidates in
+ASAP7 at 0.8 GHz. It decodes code lengths N = 32 to 512 with up to K = 164 information bits (A payload bits and 24
+CRC bits) and keeps a list of ``LIST_SIZE`` paths, planned at 8 and accepted from 6 to 8. The decoder follows the
+semi-parallel SC decoder of *Polar Code Decoder Hardware Design for 5G Implemented on FPGA/ASIC* (Sections 2.3 and
+3.2 to 3.6), with P = 4 sign-magnitude min-sum processing elements (PEs) a path, and runs all paths through one
+schedule in lockstep. The block is implemented flat in two revisions that share one outline and one pin placement.
+The base revision checks the CRC after the last bit, and the final revision adds per-path checks of the distributed
+CRC bits with early termination.
+
+What is seen at the ports and registers is specified in the interface document (Midge-PDEC interface).
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - top module
+     - ``midge_pdec``
+   * - sign-off levels
+     - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision)
+   * - clocks
+     - ``clk`` (core), ``apb_pclk`` (APB)
+   * - resets
+     - ``rst_n`` (core), ``apb_presetn`` (APB)
+   * - modes
+     - ``func``, ``shift``
+   * - parameters
+     - ``LIST_SIZE`` (6 to 8, default 8), ``METRIC_WIDTH`` (default 10)
+
+Decoding
+--------
+
+The reference model (``model/``) implements this section exactly, and the RTL must match it bit for bit, including
+the metrics and decisions of inactive slots.
+
+Data formats
+~~~~~~~~~~~~
+
+A channel LLR v is a 6-bit two's complement number from -32 to 31, positive for bit 0. It is converted once to the
+internal 8-bit sign-magnitude format with sign s = (v < 0) and magnitude m = \|v\| (0 to 32). Internal magnitudes
+have 7 bits (0 to 127). The two node functions are these, where a' is a with its sign inverted when the partial sum
+bit u is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - function
+     - result
+   * - f(a, b)
+     - s = s\ :sub:`a` xor s\ :sub:`b`, m = min(m\ :sub:`a`, m\ :sub:`b`)
+   * - g(a, b, u), s\ :sub:`a'` = s\ :sub:`b`
+     - m = min(m\ :sub:`a` + m\ :sub:`b`, 127), s = s\ :sub:`b`
+   * - g(a, b, u), signs differ, m\ :sub:`b` >= m\ :sub:`a`
+     - m = m\ :sub:`b` - m\ :sub:`a`, s = s\ :sub:`b`
+   * - g(a, b, u), signs differ, m\ :sub:`b` < m\ :sub:`a`
+     - m = m\ :sub:`a` - m\ :sub:`b`, s = s\ :sub:`a'`
+
+A zero magnitude can carry sign 1. Its sign never changes a magnitude, a decision or a metric.
+
+Code and recursion
+~~~~~~~~~~~~~~~~~~
+
+The code is x = u F\ :sup:`⊗n` with F = [[1, 0], [1, 1]] and no bit reversal, so the decoder works on positions in
+natural order. A node of size 2\ :sup:`l` with input LLRs L[0 .. 2\ :sup:`l` - 1] computes its left child's inputs
+as f(L[i], L[i + 2\ :sup:`l-1`]) and, once the left child has returned its partial sums β\ :sub:`left`, its right
+child's inputs as g(L[i], L[i + 2\ :sup:`l-1`], β\ :sub:`left`\ [i]), for i < 2\ :sup:`l-1`. It returns
+β[i] = β\ :sub:`left`\ [i] xor β\ :sub:`right`\ [i] and β[i + 2\ :sup:`l-1`] = β\ :sub:`right`\ [i]. The root's
+inputs are the channel LLRs in position order. Stage l holds the LLRs of a node of size 2\ :sup:`l`, so stage n is
+the channel and stage 0 the leaves.
+
+Leaves and path metrics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf with LLR (s, m) and decision u has the penalty m when u differs from s, and 0 otherwise. Path metrics are
+unsigned numbers of ``METRIC_WIDTH`` bits (W), and adding a penalty saturates at 2\ :sup:`W` - 1. At the start of a
+codeword every metric is 0, and only slot 0 is active.
+
+At a frozen leaf every slot decides u = 0 and adds its penalty. There is no prune and no renormalization.
+
+At an information leaf each slot r gives two candidates c = 2r + u (u = 0, 1) with the metric
+sat(metric[r] + penalty(u)) and the active flag of slot r, so there are 2L candidates for L = ``LIST_SIZE``. All
+candidates are ranked in ascending order of the key (not active, metric, c), which is strict, so the ranks form a
+permutation. Survivor slot r (r = 0 to L - 1) takes the candidate of rank r. Its parent is c >> 1, its decision
+c & 1, its active flag that of the candidate, and its metric the candidate's metric minus that of rank 0, in W-bit
+arithmetic. Rank 0 is always active, so an active survivor's metric never wraps, while an inactive survivor's may.
+Each survivor copies its parent's LLR stages, partial sums and stage pointers and then applies its decision.
+
+Frozen penalties leave the slots in no particular order at the next information leaf, which is why every candidate
+is ranked. Because only slot 0 is active at the start and inactive candidates rank last, the list holds distinct
+paths after log\ :sub:`2` L information bits.
+
+Traceback, CRC and selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Information bit k (k = 0 to K - 1, in decoding order) writes word k of the traceback memory, with the parent of
+survivor r in bits [4r+3:4r+1] and its decision in bit [4r]. Bits of unused slots are 0.
+
+The CRC is CRC24C, g(D) = D\ :sup:`24` + D\ :sup:`23` + D\ :sup:`21` + D\ :sup:`20` + D\ :sup:`17` +
+D\ :sup:`15` + D\ :sup:`13` + D\ :sup:`12` + D\ :sup:`8` + D\ :sup:`4` + D\ :sup:`2` + D + 1 (TS 38.212 Section
+5.1). The sequence c\ :sub:`0` .. c\ :sub:`K-1` is a\ :sub:`0` .. a\ :sub:`A-1` followed by the parity bits
+p\ :sub:`0` .. p\ :sub:`23`, and c\ :sub:`j` has the exponent K - 1 - j. For DCI the parity is computed over 24 ones
+followed by the payload, and c\ :sub:`A+8+i` (i = 0 to 15) is inverted where bit i of the RNTI is 1, bit 0 being the
+most significant bit of ``in_rnti`` (TS 38.212 Section 7.3.2). PBCH has a plain CRC over the payload.
+
+The interleaver of TS 38.212 Section 5.3.1.1 (Table 5.3.1.1-1, K\ :sub:`max` = 164) is always applied. Walking the
+table T in order, each entry T[m] >= 164 - K gives the next information bit in decoding order, and information bit k
+carries c\ :sub:`Π(k)` with Π(k) = T[m] - (164 - K). Its exponent is 163 - T[m] whatever K is. Information bits take
+the unfrozen positions in ascending order.
+
+After the last leaf the traceback walks m from 163 down to 0, one table entry a cycle, and reads a memory word for
+each valid entry. It follows every slot's parent pointer at once and adds x\ :sup:`163 - T[m]` mod g(x) into the
+slot's 24-bit syndrome for each bit that is 1. For DCI it then adds the constant of the 24 ones, (x\ :sup:`23` + ...
++ 1) x\ :sup:`K` mod g(x), and the RNTI as a polynomial whose most significant bit has the exponent 15. A slot
+passes when it is active and its syndrome is 0. The selected slot is the passing slot with the smallest metric,
+ties going to the lower slot, and the status is ``DECODED``. With no passing slot, the active slot with the
+smallest metric is selected in the same way, and the status is ``CRC_FAIL``. The payload words come from the
+selected slot.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - unit
+     - module
+     - function
+   * - input buffer
+     - ``pdec_in_buf``
+     - frames codewords by ``in_first``, checks the header, writes the channel buffer, holds the last beat until
+       the decoder can start, and keeps the result queue
+   * - sequencer
+     - ``pdec_seq``
+     - steps the SC schedule, issues memory addresses, controls leaves and prunes
+   * - PE array
+     - ``pdec_pe_array``, ``pdec_pe``
+     - L paths of 4 PEs, f and g with saturation
+   * - LLR store
+     - ``pdec_llr_store``
+     - L LLR banks, stage pointers, read crossbar, register stages 1 to 3
+   * - partial sums
+     - ``pdec_psum``
+     - 511 bits a path, update logic, copy on every prune
+   * - sorter
+     - ``pdec_sorter``
+     - path metrics, 2L candidates, L survivors, traceback word
+   * - traceback
+     - ``pdec_traceback``
+     - traceback memory, syndromes with RNTI descrambling, selection, payload de-interleaving
+   * - result output
+     - ``pdec_out``
+     - payload words and status word, sequence number
+   * - registers
+     - ``pdec_apb``
+     - APB registers, counters and their clock-domain crossings
+   * - pass-through
+     - ``pdec_passthru``
+     - two pipeline stages of the 257-bit soft-bit bus
+
+The sequencer, PE array, LLR store, partial sums and sorter form the decoding engine ``pdec_engine``. SRAMs, clock
+gates and synchronizers stand behind wrappers (``pdec_sram_64x64``, ``pdec_sram_128x64``, ``pdec_sram_256x32``,
+``pdec_clock_gate`` on ICGx1, ``pdec_sync`` and ``pdec_reset_sync``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 14 44
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_llr_bank[0..L-1]``
+     - fakeregfile_64x64, 1R1W
+     - 8.36 x 28.0
+     - stages 4 to 8 of one path, 62 words at N = 512
+   * - ``u_chan_buf``
+     - fakeregfile_128x64, 1R1W
+     - 8.36 x 33.6
+     - two codewords of 64 words, one beat a word
+   * - ``u_tb_mem``
+     - fakeram7_256x32, single port
+     - 8.36 x 42.0
+     - one word per information bit
+
+All three read on a clock edge and give registered read data. The macros' timing views are typical only, so the
+macro figures in timing reports are estimates. Reading and writing one address of a 1R1W macro in one cycle returns
+the old word, and the design never relies on it.
+
+Channel buffer
+~~~~~~~~~~~~~~
+
+Word 64h + b holds beat b of the codeword in half h as ``{8'b0, frozen[7:0], llr[47:0]}``, with lane i in bits
+[6i+5:6i]. A codeword is written into the half it was given and never past it. The root step reads the pairs
+(i, i + N/2) from words b and b + N/16 and keeps one of them in a register, so that the root still gives each PE one
+operation a cycle. The frozen flags of the next leaves are read ahead while the read port is free.
+
+LLR banks and lazy copy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank word holds eight 8-bit LLRs. Stage s (4 to 8) has 2\ :sup:`s` LLRs in 2\ :sup:`s-3` words from the base
+address 64 - 2\ :sup:`s-2` (stage 8 at 0, 7 at 32, 6 at 48, 5 at 56, 4 at 60). Word w of stage s holds LLRs 4w to
+4w + 3 in its low half and LLRs 2\ :sup:`s-1` + 4w to 2\ :sup:`s-1` + 4w + 3 in its high half, so one read gives
+the four PEs their four operand pairs. A step computing stage s - 1 gives four LLRs a cycle, which fill one half
+word under the write mask. The five stages take 32 + 16 + 8 + 4 + 2 = 62 words. Stages 1 to 3 (2 + 4 + 8 = 14 LLRs a
+path) are held in registers, since a memory round trip on those short steps would cost more cycles than the latency
+budget holds.
+
+Each path has a 3-bit stage pointer for each of stages 4 to 8. A path computing stage s - 1 reads stage s from the
+bank that its pointer names, writes stage s - 1 into its own bank and points stage s - 1 at its own bank. All paths
+run in lockstep, so every bank sees one common read address a cycle, and the crossbar is L multiplexers of 64 bits,
+8 to 1. On a prune, survivor slot r takes its parent's pointers, register stages, partial sums and metric. This
+gives the same LLRs as a full copy of the parent's banks. Stage 9, the channel, is shared and read from the channel
+buffer.
+
+Traceback memory
+~~~~~~~~~~~~~~~~
+
+Word k holds the survivors of information bit k in the layout of the Decoding section. The engine writes it during
+decoding, and the traceback reads it after the last leaf. The next codeword's decoding starts only after the
+traceback has finished with the memory.
+
+Schedule and latency
+--------------------
+
+A step at stage l computes the 2\ :sup:`l-1` LLRs of stage l - 1 with P = 4 PEs a path and takes
+max(1, 2\ :sup:`l-1`/4) cycles. Stage l has N/2\ :sup:`l` nodes, each with an f step and a g step, so stage 1 takes N
+cycles, stage 2 takes N/2, and every stage from 3 to n takes N/4. The SC schedule is therefore
+N + N/2 + (n - 2) N/4 = 2N + (N/P) log\ :sub:`2`\ (N/4P) cycles, 1,664 at N = 512. Outside a prune the leaf loop
+takes one cycle, because the decision of bit 2i feeds the partial sum that the g step of bit 2i + 1 uses in the next
+cycle. Each information bit adds one prune cycle after its leaf cycle.
+
+An f step that reads a bank stage just written must wait for the write, the macro's registered read and the crossbar
+register. The stages 4 to 8 are read by 32 + 16 + 8 + 4 + 2 = 62 such f steps at N = 512, with at most 3 stall cycles
+each. The traceback walks all 164 table entries and has a pipeline of 6 cycles. Selection takes 4 cycles, and then
+each payload word and the status word take a cycle.
+
+.. list-table:: Latency at N = 512, K = 164
+   :header-rows: 1
+   :widths: 70 30
+
+   * - phase
+     - cycles
+   * - start after the last input beat
+     - 3
+   * - SC steps
+     - 1,664
+   * - step dependences (62 f steps, 3 cycles each)
+     - 186
+   * - prunes
+     - 164
+   * - traceback (164 table entries and 6 of pipeline)
+     - 170
+   * - selection, 5 payload words and status word
+     - 10
+   * - total
+     - 2,197
+   * - bound
+     - 2,300
+
+The margin is 103 cycles (4.5%). ``python3 model/pdec_model.py cycles --log2n N --payload A`` prints this budget for
+any size. A second prune cycle for each information bit would take the total to 2,361 and break the bound, so the
+prune must fit one cycle. The latency does not depend on ``LIST_SIZE``.
+
+.. list-table:: Budget of other sizes
+   :header-rows: 1
+   :widths: 40 20
+
+   * - code
+     - cycles
+   * - N = 32, A = 8
+     - 289
+   * - N = 64, A = 40
+     - 422
+   * - N = 128, A = 104
+     - 704
+   * - N = 256, A = 140
+     - 1,205
+   * - N = 512, A = 32 (PBCH)
+     - 2,085
+
+The decoding of one codeword, traceback included, ends before the next one starts. The next codeword loads into the
+other half of the channel buffer meanwhile, but the input buffer holds its last beat until the decoder is idle. The
+bound is then met from every last beat whatever the traffic, and back-to-back codewords follow each other at the
+decoding time.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - contents
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - everything but the APB registers
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers and the APB side of the crossings
+
+The two clocks are asynchronous. The configuration crosses to the core under a request and acknowledge handshake,
+and the counters cross back as snapshots under a second one. Every crossing is a single bit through ``pdec_sync``
+(two flops) or a data bus that is held stable while its request crosses. Each reset is asserted asynchronously and
+released through ``pdec_reset_sync`` in its own domain. All other flops reset synchronously, since ASAP7 scan flops
+have no asynchronous reset. Each reset is also synchronized into the other domain, so that either side knows when
+the other is in reset. ``in_ready`` and ``out_valid`` are flops ANDed with the core reset as it is asserted, so that
+no beat or word is taken at the edge where the reset arrives. The pass-through flops have no reset.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. The clock gates (ICGx1 with SE on ``scan_en``) are then
+transparent, and ``test_mode`` hands both resets to their pins. There are 16 scan chains, each in one clock domain,
+stitched by placement.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``in_*``
+     - 500 ps
+     - 500 ps
+   * - ``out_*``
+     - 625 ps
+     - 625 ps
+   * - ``pt_*``
+     - 650 ps
+     - 650 ps
+   * - ``apb_*``
+     - 5 ns
+     - 5 ns
+
+In ``shift`` every port has half the 10 ns period. Minimum delays are zero. Setup is signed off at SS (0.63 V,
+100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 8 ps.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as tall (north to south) as it is wide. The pass-through then crosses the short
+side, the decode flow runs down the long side from the input on the north edge to the results on the south, and the
+tall macros stack in columns.
+
+The outline follows from the netlist estimate. At L = 8 the netlist holds about 8,900 scan flops (SDFHx1, 0.36 um²)
+and 47,600 other cells at an average of about 0.08 um² (between a NAND2 at 0.058 um² and an AO22 at 0.131 um²),
+about 7,050 um² in all. The ten macros add 8 x 234 + 281 + 351 = 2,505 um², for about 9,600 um². At 44% the core is
+21,800 um², and with a 2:1 aspect it is about 104 um wide and 208 um tall. The outline is fixed at RTL freeze from
+the base netlist itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - band
+     - contents
+   * - north, about 45 um
+     - channel buffer upright (33.6 um tall), its pin edge facing the input buffer beside it, APB registers in the
+       north-east corner
+   * - middle, about 118 um
+     - LLR banks 0 to 3 in a column flush with the west core edge (mirrored, pins facing east) and banks 4 to 7 flush
+       with the east edge (pins facing west), four banks taking 112 um. Between them are the PE array and crossbar
+       next to the banks, the partial-sum and register-stage copy array in the center and the sorter at its middle.
+   * - south, about 45 um
+     - traceback memory upright at the center (42 um tall), its pin edge facing the traceback and result logic, and
+       the pass-through stages near the west and east edges
+
+The bank columns leave 104 - 2 x 8.36 = 87 um of width for the logic between them. Macros are placed R0 or MY only.
+All their signal pins lie on one vertical M4 edge, and their supply pins are horizontal M4 bars that the M5 straps
+must cross, so a quarter turn would leave them unconnected. The partial-sum array is bit-sliced, with the copies of
+one bit from all paths placed together, so the 8:1 copy stays local and only the per-path select and decision wires
+cross the array.
+
+The pass-through pins lie in the south band, below the bank columns, so the 257-bit bus crosses the sparse south band
+and never the copy array. The traceback memory blocks M1 to M4 across 42 of the band's 45 um, so the bus crosses it on
+M6. At the M6 pitch of 64 nm the macro's height gives 656 tracks, of which about 560 are left beside the M6 straps,
+and the bus takes 257 of them. The first stage sits within 20 um of the west edge and the second within 20 um of the
+east edge, and the hop between them has a full cycle.
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has the cells' M1 and M2 rails, vertical straps on
+M5 and M7, horizontal straps on M6 and M8, and vertical M9 straps that are the block's supply pins. Each macro gets M5
+straps onto its M4 supply pins. Static IR drop stays within 2% per rail, with 2 mW for each 64x64 macro, 3 mW for the
+128x64 and 1.5 mW for the 256x32. The core clock tree starts at the ``clk`` pin and runs its trunk down the middle
+band on M5 and M7 with double width and double spacing. The macro clock pins are on the same tree and may be clocked
+early, to ease their 50 ps hold at the cost of write-side setup.
+
+Timing
+------
+
+At 1.25 ns, after 30 ps of uncertainty, about 25 ps of setup and 5% OCV on a path of about 1.1 ns, about 1.14 ns is
+left for logic. The macros' typical-only views get 10% derate in place of OCV. Three paths are expected to bind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - path
+     - estimate at SS
+   * - candidate metric registers, ranking of 16 candidates (120 comparisons and a 15-input count), survivor
+       slots, copy-select fan-out to about 650 flops a path, 8:1 copy multiplexer
+     - 1.14 ns
+   * - bank read (218 ps plus derate), crossbar, PE, write register
+     - 0.65 ns
+   * - stage-1 registers, g with the previous decision, metric update, partial-sum update
+     - 0.70 ns
+
+The prune path has no slack as one cycle of logic, and a second prune cycle would break the latency bound, so it is
+split over the leaf and prune cycles. The comparisons move into the leaf cycle, where the penalized metrics are
+formed. The 28 comparisons among the zero-penalty candidates of different slots are comparisons of path metrics and
+need no leaf result, and the other 92 follow the metric adders. Their results are registered. The prune cycle then
+holds the count of each candidate's rank, the slot assignment, the fan-out and the copy multiplexer. The 650 flops a
+path are the 511 partial sums, 112 register-stage bits, 15 pointer bits, the metric and the active flag. Flops and
+clock buffers are LVT. SLVT goes onto the prune and leaf paths only, within the 35% limit.
+
+Size
+----
+
+.. list-table:: Estimate at L = 8
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - unit
+     - flops
+     - cells
+   * - partial sums and copy
+     - 4,100
+     - 28,600
+   * - register stages and copy
+     - 900
+     - 5,400
+   * - PE array and crossbar
+     - 800
+     - 11,000
+   * - sorter and metrics
+     - 300
+     - 4,000
+   * - traceback, CRC, payload capture
+     - 1,500
+     - 3,500
+   * - input buffer and sequencer
+     - 300
+     - 2,000
+   * - APB and counters
+     - 450
+     - 1,500
+   * - pass-through
+     - 514
+     - 600
+   * - hold buffers, repair and clock tree
+     -
+     - 4,000
+   * - total
+     - 8,900
+     - 60,500
+
+ASAP7 has no multiplexer cell, so each copied bit costs about seven cells (the scan flop, an 8:1 AND-OR multiplexer
+of four cells and the update gate). At L = 8 the block comes to about 60,000 cells against the 48,000 planned for the
+base revision (52,000 less the final revision's 8%). The copy network scales with L, so ``LIST_SIZE`` is set after
+the first synthesis to the value, from 6 to 8, whose placed cell count comes nearest 48,000 in the base revision.
+The bank count follows it.
+
+Utilization is the cell area of the netlist (registers kept, scan flops in, before placement) plus the macro area,
+over the core area. The outline is fixed at 44% of the base netlist at RTL freeze, and the final netlist must stay at
+or below 48% on the same basis. Placement, hold and clock buffers then add several points, which the placed design's
+own bound allows for.
+
+Final revision
+--------------
+
+Each path gets 24 CRC parity registers and an alive flag, copied on every prune. The parities are preloaded at the
+start of each codeword with the 24 prepended ones (DCI) and the RNTI on the last 16 bits, and updated at every
+information bit from the same generator table as the traceback. At a CRC bit, the best L of 2L candidates are
+selected on their true metrics as usual, and every survivor whose CRC bit disagrees with its parity then has its
+alive flag cleared. A dead slot ranks after every live one, is never a parent and is never selected. When no slot is
+alive, decoding stops in that prune cycle, and the result is a status word alone with code ``EARLY_STOP``. The early
+stop enable bit of ``CTRL``, reserved in the base, enables the flags and the stop. With it clear the final revision
+decodes bit for bit as the base. The RTL and test changes are a patch applied to a copy, so the base still builds,
+and the final revision is placed and routed afresh in the base's outline with the base's pins, its netlist at 48%
+utilization at most.
+
+Reference model
+---------------
+
+The model in ``model/`` is written in Python with NumPy. It computes everything in the Decoding section for
+``LIST_SIZE`` 6 to 8 and any ``METRIC_WIDTH``, together with the input framing and header checks, the result and
+status words, the traceback memory contents and the cycle budget. It also has a floating-point decoder for comparison.
+The base revision is modelled, and the final revision's early stop is not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - function
+   * - ``python3 model/pdec_model.py check``
+     - checks that the interleaver table is a permutation of 0 to 163 (and rejects a broken copy), that every
+       noiseless codeword of each size decodes with its payload, and that a codeword for another RNTI fails its CRC
+   * - ``python3 model/pdec_model.py cycles``
+     - prints the cycle budget of one codeword against the bound
+   * - ``python3 model/pdec_model.py trace ... --out DIR``
+     - writes a channel buffer image, the expected traceback words, the final metrics, syndromes and results, and
+       every leaf's LLRs and metrics, for unit tests of the engine and the traceback
+   * - ``python3 model/pdec_model.py fer``
+     - measures the frame error rate behind the choice of metric width
+   * - ``python3 model/gen_cases.py``
+     - writes the testbench's case files in ``tests/cases/`` (``--check`` compares them instead)
+
+Code construction and channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes its frozen flags from the input, so the construction is the test's choice and not part of the
+design. The model uses the polarization weight construction. Position i with bits b\ :sub:`j` has the weight
+Σ b\ :sub:`j` β\ :sup:`j` with β = 2\ :sup:`1/4`, and the K positions of largest weight carry information. The test
+codewords use BPSK (bit 0 sent as +1) over an AWGN channel. Eb/N0 counts the CRC bits as information, so the noise
+variance is σ² = N / (2 K Eb/N0). The channel LLR 2y/σ² is multiplied by 4, rounded to the nearest integer and
+clipped to -32 to 31. At the DCI operating point (N = 512, K = 164, 1 dB) the scaled LLRs have a mean of 6.5 and a
+standard deviation of 7.2, so the range covers 3.4 standard deviations above the mean and clips 0.04% of the
+values. A noiseless codeword has the LLRs 31 and -32, and a noise-only codeword has the noise alone.
+
+Metric width
+~~~~~~~~~~~~
+
+The frame error rate of the fixed-point decoder at L = 8 was measured for ``METRIC_WIDTH`` 8, 10 and 12 and compared
+with a floating-point decoder, which takes the unquantized LLRs and has no saturation. The table comes from
+``python3 model/pdec_model.py fer``, which runs in 4 processes for about 8 minutes. A frame error is a result other
+than ``DECODED`` with the sent payload.
+
+.. list-table:: Frame error rate at L = 8
+   :header-rows: 1
+   :widths: 22 10 10 10 10 12 14 12
+
+   * - code
+     - Eb/N0 (dB)
+     - W = 8
+     - W = 10
+     - W = 12
+     - floating point
+     - results unlike W = 10 (W = 8, W = 12)
+     - codewords with a saturated active metric (W = 8, W = 10)
+   * - DCI, N = 512, A = 140
+     - -0.5
+     - 0.675
+     - 0.675
+     - 0.675
+     - 0.662
+     - 0, 0
+     - 0, 0
+   * - DCI, N = 512, A = 140
+     - 0.0
+     - 0.338
+     - 0.338
+     - 0.338
+     - 0.325
+     - 0, 0
+     - 0, 0
+   * - DCI, N = 512, A = 140
+     - 0.5
+     - 0.147
+     - 0.147
+     - 0.147
+     - 0.155
+     - 0, 0
+     - 0, 0
+   * - DCI, N = 512, A = 140
+     - 1.0
+     - 0.037
+     - 0.037
+     - 0.037
+     - 0.040
+     - 0, 0
+     - 0, 0
+   * - DCI, N = 512, A = 140
+     - 2.0
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0, 0
+     - 5, 0
+   * - PBCH, N = 512, A = 32
+     - -1.5
+     - 0.547
+     - 0.547
+     - 0.547
+     - 0.537
+     - 0, 0
+     - 0, 0
+   * - PBCH, N = 512, A = 32
+     - -1.0
+     - 0.310
+     - 0.310
+     - 0.310
+     - 0.295
+     - 0, 0
+     - 0, 0
+   * - PBCH, N = 512, A = 32
+     - -0.5
+     - 0.198
+     - 0.198
+     - 0.198
+     - 0.198
+     - 0, 0
+     - 0, 0
+   * - PBCH, N = 512, A = 32
+     - 0.0
+     - 0.083
+     - 0.083
+     - 0.083
+     - 0.077
+     - 0, 0
+     - 0, 0
+   * - PBCH, N = 512, A = 32
+     - 1.0
+     - 0.020
+     - 0.015
+     - 0.015
+     - 0.018
+     - 2, 0
+     - 45, 0
+
+Each point has 400 codewords. A penalty reaches 127, so 8 bits hold only two maximal penalties between the best
+and the worst survivor. At the higher Eb/N0 points the channel LLRs grow, and 8-bit metrics saturate on active paths
+(in 45 of 400 PBCH codewords at 1 dB), which changed two results there. With 10 bits no active metric saturated in
+any of the 4,000 codewords, and 12 bits changed no result. The fixed-point decoder stays within the statistical
+spread of the floating-point one at every point. ``METRIC_WIDTH`` is therefore 10. Each further bit would add flops to
+every path's metric and candidate registers and lengthen the adders and comparisons on the prune path.

@@ -1,0 +1,520 @@
+#!/usr/bin/env python3
+import argparse
+import multiprocessing
+import os
+import sys
+import time
+
+import numpy as np
+
+from list_decoder import ListDecoder
+import polar_code
+
+LLR_SCALE = 4.0
+LLR_MIN = -32
+LLR_MAX = 31
+
+DECODED = 0
+CRC_FAIL = 1
+EARLY_STOP = 2
+HEADER_ERROR = 3
+
+CAUSE_LOG2N = 0x10
+CAUSE_PAYLOAD = 0x20
+CAUSE_UNFROZEN = 0x40
+CAUSE_CUT_SHORT = 0x80
+
+LATENCY_BOUND = 2300
+
+
+# channel
+
+def noise_sigma(ebn0_db, k, n):
+    rate = k / n
+    return np.sqrt(1.0 / (2.0 * rate * 10.0 ** (ebn0_db / 10.0)))
+
+
+def channel_values(codeword, ebn0_db, k, rng, noise_only=False):
+    n = len(codeword)
+    symbol = 1.0 - 2.0 * np.asarray(codeword, dtype=np.float64)
+    if ebn0_db is None:
+        return np.where(symbol > 0, np.inf, -np.inf)
+    sigma = noise_sigma(ebn0_db, k, n)
+    received = sigma * rng.standard_normal(n)
+    if not noise_only:
+        received += symbol
+    return 2.0 * received / sigma ** 2
+
+
+def quantize(llr):
+    scaled = np.clip(LLR_SCALE * np.asarray(llr, dtype=np.float64), LLR_MIN, LLR_MAX)
+    return np.rint(scaled).astype(np.int32)
+
+
+def random_payload(rng, a):
+    return rng.integers(0, 2, a).astype(np.uint8)
+
+
+# beats
+
+def beats_of(llr, frozen):
+    beats = []
+    for b in range(len(llr) // 8):
+        lanes = 0
+        flags = 0
+        for i in range(8):
+            lanes |= (int(llr[8 * b + i]) & 0x3F) << (6 * i)
+            flags |= int(frozen[8 * b + i]) << i
+        beats.append((lanes, flags))
+    return beats
+
+
+def beat_llrs(lanes):
+    values = []
+    for i in range(8):
+        field = (lanes >> (6 * i)) & 0x3F
+        values.append(field - 64 if field & 0x20 else field)
+    return values
+
+
+# result words
+
+def status_word(code, log2n, a, dci, slot=0, cause=0):
+    return (code & 3) | (cause & 0xF0) | ((slot & 7) << 8) | ((dci & 1) << 11) | ((log2n & 0xF) << 12) | ((a & 0xFF) << 16)
+
+
+def payload_words(payload):
+    words = []
+    for start in range(0, len(payload), 32):
+        word = 0
+        for t, bit in enumerate(payload[start:start + 32]):
+            word |= int(bit) << (31 - t)
+        words.append(word)
+    return words
+
+
+class Result:
+    def __init__(self, status, words=(), detail=None):
+        self.status = status
+        self.words = list(words)
+        self.detail = detail
+
+    @property
+    def code(self):
+        return self.status & 3
+
+
+# decoding of one accepted codeword, as the block does it
+
+class Decoding:
+    def __init__(self, log2n, a, dci, rnti, llr, frozen, list_size=8, metric_width=10, record=False,
+                 all_active=False):
+        self.log2n = log2n
+        self.a = a
+        self.k = a + polar_code.CRC_LENGTH
+        self.dci = dci
+        self.rnti = rnti
+        self.list_size = list_size
+        decoder = ListDecoder(list_size, metric_width, fixed=True, record=record, all_active=all_active)
+        self.engine = decoder.decode(llr, frozen)
+        self.traceback_walk()
+        self.select()
+
+    def traceback_walk(self):
+        # walk the interleaver table from its end, one memory word per valid entry
+        k = self.k
+        offset = polar_code.INTERLEAVER_SIZE - k
+        words = self.engine.traceback
+        size = self.list_size
+        sequence = np.zeros((size, k), dtype=np.uint8)
+        slot = np.arange(size)
+        index = k
+        for entry in reversed(polar_code.INTERLEAVER_TABLE):
+            if entry < offset:
+                continue
+            index -= 1
+            word = words[index]
+            field = np.array([(word >> (4 * s)) & 0xF for s in slot])
+            sequence[:, entry - offset] = field & 1
+            slot = field >> 1
+        self.sequence = sequence
+        direct = np.zeros((size, k), dtype=np.uint8)
+        order = polar_code.interleaver(k)
+        direct[:, order] = self.engine.paths
+        if not np.array_equal(direct, sequence):
+            raise AssertionError("traceback walk disagrees with the decoded paths")
+        self.syndromes = [polar_code.syndrome(sequence[s], self.dci, self.rnti) for s in range(size)]
+
+    def select(self):
+        metric = self.engine.metric
+        active = self.engine.active
+        passing = [s for s in range(self.list_size) if active[s] and self.syndromes[s] == 0]
+        if passing:
+            self.code = DECODED
+            candidates = passing
+        else:
+            self.code = CRC_FAIL
+            candidates = [s for s in range(self.list_size) if active[s]]
+        self.slot = min(candidates, key=lambda s: (metric[s], s))
+        self.payload = self.sequence[self.slot, :self.a]
+        self.status = status_word(self.code, self.log2n, self.a, self.dci, self.slot)
+        self.words = payload_words(self.payload)
+
+    def result(self):
+        return Result(self.status, self.words, self)
+
+
+# input framing, as seen at the ports
+
+class Framing:
+    def __init__(self, list_size=8, metric_width=10):
+        self.list_size = list_size
+        self.metric_width = metric_width
+        self.loading = None
+        self.stray = 0
+        self.results = []
+
+    def header_error(self, header, cause):
+        log2n, a, rnti, dci = header
+        self.results.append(Result(status_word(HEADER_ERROR, log2n, a, dci, cause=cause)))
+
+    def beat(self, lanes, flags, first=False, header=None):
+        if first:
+            if self.loading:
+                self.header_error(self.loading["header"], CAUSE_CUT_SHORT)
+                self.loading = None
+            log2n, a, rnti, dci = header
+            cause = 0
+            if not 5 <= log2n <= 9:
+                cause |= CAUSE_LOG2N
+            k = (a + 24) & 0x1FF
+            if not 1 <= a <= polar_code.MAX_PAYLOAD or (5 <= log2n <= 9 and k > (1 << log2n)):
+                cause |= CAUSE_PAYLOAD
+            if cause:
+                self.header_error(header, cause)
+                return
+            self.loading = {"header": header, "beats": [], "unfrozen": 0}
+        elif not self.loading:
+            self.stray += 1
+            return
+
+        load = self.loading
+        load["beats"].append((lanes, flags))
+        load["unfrozen"] += 8 - bin(flags & 0xFF).count("1")
+        log2n, a, rnti, dci = load["header"]
+        if len(load["beats"]) < (1 << log2n) // 8:
+            return
+        self.loading = None
+        if load["unfrozen"] != a + 24:
+            self.header_error(load["header"], CAUSE_UNFROZEN)
+            return
+        llr = []
+        frozen = []
+        for lanes_b, flags_b in load["beats"]:
+            llr.extend(beat_llrs(lanes_b))
+            frozen.extend((flags_b >> i) & 1 for i in range(8))
+        decoding = Decoding(log2n, a, dci, rnti, np.array(llr), np.array(frozen, dtype=np.uint8),
+                            self.list_size, self.metric_width)
+        self.results.append(decoding.result())
+
+
+# codewords for tests
+
+class Codeword:
+    def __init__(self, log2n, a, dci, rnti, seed, ebn0=None, noise_only=False, encode_rnti=None,
+                 payload=None):
+        rng = np.random.default_rng(seed)
+        self.log2n = log2n
+        self.a = a
+        self.k = a + polar_code.CRC_LENGTH
+        self.dci = dci
+        self.rnti = rnti
+        self.frozen = polar_code.frozen_flags(log2n, self.k)
+        self.payload = random_payload(rng, a) if payload is None else np.asarray(payload, dtype=np.uint8)
+        rnti_sent = rnti if encode_rnti is None else encode_rnti
+        self.codeword = polar_code.encode(self.payload, self.frozen, dci, rnti_sent)
+        self.values = channel_values(self.codeword, ebn0, self.k, rng, noise_only)
+        self.llr = quantize(self.values)
+        self.beats = beats_of(self.llr, self.frozen)
+
+    @property
+    def header(self):
+        return (self.log2n, self.a, self.rnti, self.dci)
+
+    def decode(self, list_size=8, metric_width=10, record=False, all_active=False):
+        return Decoding(self.log2n, self.a, self.dci, self.rnti, self.llr, self.frozen, list_size, metric_width,
+                        record, all_active)
+
+
+# trace for unit tests
+
+def sign_magnitude(sign, magnitude):
+    return ("-" if sign else "+") + str(int(magnitude))
+
+
+def write_trace(args):
+    os.makedirs(args.out, exist_ok=True)
+    word = Codeword(args.log2n, args.payload, args.dci, args.rnti, args.seed, ebn0=args.ebn0)
+    decoding = word.decode(args.list, args.metric_width, record=True)
+    engine = decoding.engine
+    command = "model/pdec_model.py trace " + " ".join(sys.argv[2:])
+
+    with open(os.path.join(args.out, "chan.hex"), "w") as handle:
+        for b in range(128):
+            if b < len(word.beats):
+                lanes, flags = word.beats[b]
+                handle.write("%016x\n" % ((flags << 48) | lanes))
+            else:
+                handle.write("%016x\n" % 0)
+
+    with open(os.path.join(args.out, "tb.hex"), "w") as handle:
+        for value in engine.traceback:
+            handle.write("%08x\n" % value)
+
+    with open(os.path.join(args.out, "final.txt"), "w") as handle:
+        handle.write("# generated by %s\n" % command)
+        handle.write("log2n %d\npayload %d\nk %d\ndci %d\nrnti %04x\n" % (word.log2n, word.a, word.k, word.dci,
+                                                                         word.rnti))
+        handle.write("list_size %d\nmetric_width %d\ninfo_count %d\n" % (args.list, args.metric_width,
+                                                                        engine.info_count))
+        handle.write("# slot metric active syndrome\n")
+        for slot in range(args.list):
+            handle.write("slot %d %d %d %06x\n" % (slot, engine.metric[slot], engine.active[slot],
+                                                   decoding.syndromes[slot]))
+        handle.write("selected %d\n" % decoding.slot)
+        handle.write("status %08x\n" % decoding.status)
+        for index, value in enumerate(decoding.words):
+            handle.write("word %d %08x\n" % (index, value))
+        sent = payload_words(word.payload)
+        handle.write("payload_sent %s\n" % " ".join("%08x" % value for value in sent))
+
+    with open(os.path.join(args.out, "leaves.txt"), "w") as handle:
+        handle.write("# generated by %s\n" % command)
+        handle.write("# leaf F: index, llr per slot, metric per slot after the leaf\n")
+        handle.write("# leaf I k: index, information bit k, llr per slot before the prune, then per survivor slot"
+                     " its metric, parent and decision\n")
+        k = 0
+        for record in engine.leaves:
+            llr = " ".join(sign_magnitude(s, m) for s, m in zip(record.sign, record.magnitude))
+            metric = " ".join(str(int(m)) for m in record.metric)
+            if record.frozen:
+                handle.write("%d F llr %s metric %s\n" % (record.index, llr, metric))
+            else:
+                parent = " ".join(str(int(p)) for p in record.parent)
+                decision = " ".join(str(int(d)) for d in record.decision)
+                handle.write("%d I %d llr %s metric %s parent %s decision %s\n" % (record.index, k, llr, metric,
+                                                                                  parent, decision))
+                k += 1
+    print("%s: status %08x, selected slot %d, %d information bits" % (args.out, decoding.status, decoding.slot,
+                                                                     engine.info_count))
+    return 0
+
+
+# self-checks
+
+def run_checks(args):
+    failures = 0
+
+    polar_code.check_permutation(polar_code.INTERLEAVER_TABLE, polar_code.INTERLEAVER_SIZE)
+    print("interleaver table: permutation of 0..163")
+    broken = list(polar_code.INTERLEAVER_TABLE)
+    broken[5] = broken[6]
+    try:
+        polar_code.check_permutation(broken, polar_code.INTERLEAVER_SIZE)
+        print("FAIL: a table with a repeated entry passed the permutation check")
+        failures += 1
+    except ValueError:
+        print("interleaver check rejects a table with a repeated entry")
+
+    kernel = np.array([[1, 0], [1, 1]], dtype=np.uint8)
+    generator = kernel
+    for _ in range(4):
+        generator = np.kron(generator, kernel)
+    rng = np.random.default_rng(5)
+    for _ in range(8):
+        u = rng.integers(0, 2, 32).astype(np.uint8)
+        if not np.array_equal(polar_code.polar_transform(u), u.astype(int) @ generator % 2):
+            print("FAIL: the polar transform differs from u F^(x)5")
+            failures += 1
+            break
+
+    for k in range(25, 165):
+        pattern = polar_code.interleaver(k)
+        if sorted(pattern) != list(range(k)):
+            print("FAIL: interleaver pattern for K = %d is not a permutation" % k)
+            failures += 1
+
+    count = 0
+    for log2n in range(5, 10):
+        n = 1 << log2n
+        for a in sorted({1, 8, 20, 32, 64, 100, 140}):
+            if a + 24 > n:
+                continue
+            for dci in (0, 1):
+                word = Codeword(log2n, a, dci, 0x1234 + a, seed=1000 * log2n + a + dci)
+                decoding = word.decode(args.list, args.metric_width)
+                count += 1
+                if decoding.code != DECODED or not np.array_equal(decoding.payload, word.payload):
+                    print("FAIL: noiseless N = %d, A = %d, dci = %d gave status %08x" % (n, a, dci,
+                                                                                          decoding.status))
+                    failures += 1
+    print("noiseless codewords: %d decoded" % count)
+
+    word = Codeword(7, 40, 1, 0x1111, seed=7, encode_rnti=0x2222)
+    if word.decode(args.list, args.metric_width).code != CRC_FAIL:
+        print("FAIL: a codeword for another RNTI was not reported as CRC_FAIL")
+        failures += 1
+    else:
+        print("codeword for another RNTI: CRC_FAIL")
+
+    if failures:
+        print("model checks: %d failed" % failures)
+        return 1
+    print("model checks: all passed")
+    return 0
+
+
+# frame error rate
+
+def fer_job(job):
+    log2n, a, dci, ebn0, seed, count = job
+    widths = (8, 10, 12)
+    errors = dict.fromkeys(["float", "differ8", "differ12", "saturated8", "saturated10"], 0)
+    for index in range(count):
+        word = Codeword(log2n, a, dci, 0x4321 if dci else 0, seed=(seed, index), ebn0=ebn0)
+        outcome = {}
+        for width in widths:
+            decoding = word.decode(8, width)
+            outcome[width] = (decoding.status, tuple(decoding.words))
+            if decoding.code != DECODED or not np.array_equal(decoding.payload, word.payload):
+                errors[width] = errors.get(width, 0) + 1
+            if decoding.engine.saturated:
+                errors["saturated%d" % width] = errors.get("saturated%d" % width, 0) + 1
+        errors["differ8"] += outcome[8] != outcome[10]
+        errors["differ12"] += outcome[12] != outcome[10]
+        if float_decode_fails(word, word.values):
+            errors["float"] += 1
+    return errors
+
+
+def float_decode_fails(word, values):
+    decoder = ListDecoder(8, fixed=False)
+    result = decoder.decode(values, word.frozen)
+    order = polar_code.interleaver(word.k)
+    sequence = np.zeros((8, word.k), dtype=np.uint8)
+    sequence[:, order] = result.paths
+    passing = [s for s in range(8) if result.active[s]
+               and polar_code.syndrome(sequence[s], word.dci, word.rnti) == 0]
+    if not passing:
+        return True
+    slot = min(passing, key=lambda s: (result.metric[s], s))
+    return not np.array_equal(sequence[slot, :word.a], word.payload)
+
+
+def run_fer(args):
+    cases = [("DCI", 9, 140, 1, args.dci_points), ("PBCH", 9, 32, 0, args.pbch_points)]
+    jobs = []
+    for name, log2n, a, dci, points in cases:
+        for point_index, ebn0 in enumerate(float(value) for value in points.split(",")):
+            for part in range(args.jobs):
+                seed = 100000 * (log2n + a) + 1000 * point_index + part
+                jobs.append((log2n, a, dci, ebn0, seed, args.count // args.jobs))
+    start = time.time()
+    with multiprocessing.Pool(args.jobs) as pool:
+        outcomes = pool.map(fer_job, jobs)
+    per_point = args.jobs * (args.count // args.jobs)
+    print("| code | Eb/N0 (dB) | codewords | FER, W = 8 | FER, W = 10 | FER, W = 12 | FER, floating point |"
+          " results unlike W = 10, W = 8 and 12 | saturated active metric, W = 8 and 10 |")
+    index = 0
+    for name, log2n, a, dci, points in cases:
+        for ebn0 in (float(value) for value in points.split(",")):
+            total = {}
+            for outcome in outcomes[index:index + args.jobs]:
+                for key, value in outcome.items():
+                    total[key] = total.get(key, 0) + value
+            index += args.jobs
+            rate = [total.get(key, 0) / per_point for key in (8, 10, 12, "float")]
+            print("| %s N = %d, A = %d | %.1f | %d | %.3f | %.3f | %.3f | %.3f | %d, %d | %d, %d |" % (
+                name, 1 << log2n, a, ebn0, per_point, rate[0], rate[1], rate[2], rate[3], total["differ8"],
+                total["differ12"], total.get("saturated8", 0), total.get("saturated10", 0)))
+    print("elapsed %.0f s" % (time.time() - start))
+    return 0
+
+
+# cycle budget
+
+def cycle_budget(log2n, a, pes=4, dependence=3, pipeline=6, tail=None):
+    n = 1 << log2n
+    k = a + polar_code.CRC_LENGTH
+    steps = 0
+    dependences = 0
+    for stage in range(1, log2n + 1):
+        nodes = n >> stage
+        steps += 2 * nodes * max(1, (1 << (stage - 1)) // pes)
+        if 4 <= stage < log2n:
+            dependences += nodes
+    words = -(-a // 32)
+    output = 4 + words + 1 if tail is None else tail
+    return [
+        ("start after the last input beat", 3),
+        ("SC steps", steps),
+        ("step dependences (%d f steps, %d cycles each)" % (dependences, dependence), dependences * dependence),
+        ("prunes", k),
+        ("traceback (%d table entries and %d pipeline)" % (polar_code.INTERLEAVER_SIZE, pipeline),
+         polar_code.INTERLEAVER_SIZE + pipeline),
+        ("selection, %d payload words and status" % words, output),
+    ]
+
+
+def run_cycles(args):
+    phases = cycle_budget(args.log2n, args.payload)
+    for name, cycles in phases:
+        print("%-50s %6d" % (name, cycles))
+    total = sum(cycles for _, cycles in phases)
+    print("%-50s %6d" % ("total", total))
+    print("%-50s %6d" % ("bound", LATENCY_BOUND))
+    print("%-50s %6d" % ("margin", LATENCY_BOUND - total))
+    return 0 if total <= LATENCY_BOUND else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="pdec_model.py")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    trace = commands.add_parser("trace", help="decode one codeword and write memory images and expected results")
+    trace.add_argument("--log2n", type=int, default=9)
+    trace.add_argument("--payload", type=int, default=140, help="A, payload bits")
+    trace.add_argument("--dci", type=int, default=1)
+    trace.add_argument("--rnti", type=lambda text: int(text, 16), default=0, help="RNTI in hex")
+    trace.add_argument("--ebn0", type=float, default=None, help="Eb/N0 in dB; noiseless when left out")
+    trace.add_argument("--seed", type=int, default=1)
+    trace.add_argument("--list", type=int, default=8, choices=range(6, 9))
+    trace.add_argument("--metric-width", type=int, default=10)
+    trace.add_argument("--out", required=True)
+
+    check = commands.add_parser("check", help="self-checks of the model")
+    check.add_argument("--list", type=int, default=8, choices=range(6, 9))
+    check.add_argument("--metric-width", type=int, default=10)
+
+    fer = commands.add_parser("fer", help="frame error rate for metric widths 8, 10 and 12 and floating point")
+    fer.add_argument("--dci-points", default="-0.5,0.0,0.5,1.0,2.0", help="Eb/N0 points in dB")
+    fer.add_argument("--pbch-points", default="-1.5,-1.0,-0.5,0.0,1.0", help="Eb/N0 points in dB")
+    fer.add_argument("--count", type=int, default=400, help="codewords a point")
+    fer.add_argument("--jobs", type=int, default=4)
+
+    cycles = commands.add_parser("cycles", help="cycle budget of one codeword")
+    cycles.add_argument("--log2n", type=int, default=9)
+    cycles.add_argument("--payload", type=int, default=140)
+
+    args = parser.parse_args()
+    if args.command == "trace":
+        return write_trace(args)
+    if args.command == "check":
+        return run_checks(args)
+    if args.command == "fer":
+        return run_fer(args)
+    return run_cycles(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
