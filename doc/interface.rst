@@ -11,7 +11,7 @@ the selected slot bit for bit, is given in the specification (Midge-PDEC specifi
 Ports
 -----
 
-The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8, default 8) and ``METRIC_WIDTH`` (default
+The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8, default 6) and ``METRIC_WIDTH`` (default
 10). Every output comes straight from a flop, except ``in_ready`` and ``out_valid``, which are flops gated by the
 core reset.
 

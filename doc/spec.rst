@@ -29,7 +29,7 @@ What is seen at the ports and registers is specified in the interface document (
    * - modes
      - ``func``, ``shift``
    * - parameters
-     - ``LIST_SIZE`` (6 to 8, default 8), ``METRIC_WIDTH`` (default 10)
+     - ``LIST_SIZE`` (6 to 8, default 6), ``METRIC_WIDTH`` (default 10)
 
 Decoding
 --------
@@ -163,7 +163,12 @@ Units
      - ``pdec_passthru``
      - two pipeline stages of the 257-bit soft-bit bus
 
-The sequencer, PE array, LLR store, partial sums and sorter form the decoding engine ``pdec_engine``. SRAMs, clock
+The sequencer, PE array, LLR store, partial sums and sorter form the decoding engine ``pdec_engine``.
+
+Besides the four PEs of the array, each path has two f/g elements of its own in the LLR store for the stage-2 step,
+which also form the leaf LLRs for both values of the partial sum one cycle before the leaf. The leaf cycle then only
+selects, and no bank read path reaches the metric adders. Sharing PE 0 between the bank path and the leaf loop missed
+the period by 110 to 185 ps in the first synthesis. SRAMs, clock
 gates and synchronizers stand behind wrappers (``pdec_sram_64x64``, ``pdec_sram_128x64``, ``pdec_sram_256x32``,
 ``pdec_clock_gate`` on ICGx1, ``pdec_sync`` and ``pdec_reset_sync``).
 
@@ -471,6 +476,11 @@ base revision (52,000 less the final revision's 8%). The copy network scales wit
 the first synthesis to the value, from 6 to 8, whose placed cell count comes nearest 48,000 in the base revision.
 The bank count follows it.
 
+The first synthesis of the whole RTL gave 46,507 cells at ``LIST_SIZE`` = 6, 54,535 at 7 and 66,549 at 8, before
+scan and layout (runs, list size record). The partial sums and their copy take about 9.5 cells a bit rather than 7.
+``LIST_SIZE`` is therefore 6, with six LLR banks, and the placed count comes to about 52,000 to 55,000 cells once the
+clock tree, hold and repair buffers are in.
+
 Utilization is the cell area of the netlist (registers kept, scan flops in, before placement) plus the macro area,
 over the core area. The outline is fixed at 44% of the base netlist at RTL freeze, and the final netlist must stay at
 or below 48% on the same basis. Placement, hold and clock buffers then add several points, which the placed design's
@@ -532,12 +542,12 @@ values. A noiseless codeword has the LLRs 31 and -32, and a noise-only codeword 
 Metric width
 ~~~~~~~~~~~~
 
-The frame error rate of the fixed-point decoder at L = 8 was measured for ``METRIC_WIDTH`` 8, 10 and 12 and compared
-with a floating-point decoder, which takes the unquantized LLRs and has no saturation. The table comes from
-``python3 model/pdec_model.py fer``, which runs in 4 processes for about 8 minutes. A frame error is a result other
-than ``DECODED`` with the sent payload.
+The frame error rate of the fixed-point decoder at ``LIST_SIZE`` = 6 was measured for ``METRIC_WIDTH`` 8, 10 and
+12 and compared with a floating-point decoder of the same list size, which takes the unquantized LLRs and has no
+saturation. The table comes from ``python3 model/pdec_model.py fer``, which runs in 4 processes for about 5 minutes.
+A frame error is a result other than ``DECODED`` with the sent payload.
 
-.. list-table:: Frame error rate at L = 8
+.. list-table:: Frame error rate at L = 6
    :header-rows: 1
    :widths: 22 10 10 10 10 12 14 12
 
@@ -551,34 +561,34 @@ than ``DECODED`` with the sent payload.
      - codewords with a saturated active metric (W = 8, W = 10)
    * - DCI, N = 512, A = 140
      - -0.5
-     - 0.675
-     - 0.675
-     - 0.675
-     - 0.662
+     - 0.713
+     - 0.713
+     - 0.713
+     - 0.700
      - 0, 0
      - 0, 0
    * - DCI, N = 512, A = 140
      - 0.0
-     - 0.338
-     - 0.338
-     - 0.338
-     - 0.325
+     - 0.372
+     - 0.372
+     - 0.372
+     - 0.370
      - 0, 0
      - 0, 0
    * - DCI, N = 512, A = 140
      - 0.5
-     - 0.147
-     - 0.147
-     - 0.147
-     - 0.155
+     - 0.177
+     - 0.177
+     - 0.177
+     - 0.182
      - 0, 0
      - 0, 0
    * - DCI, N = 512, A = 140
      - 1.0
-     - 0.037
-     - 0.037
-     - 0.037
-     - 0.040
+     - 0.052
+     - 0.052
+     - 0.052
+     - 0.048
      - 0, 0
      - 0, 0
    * - DCI, N = 512, A = 140
@@ -591,48 +601,48 @@ than ``DECODED`` with the sent payload.
      - 5, 0
    * - PBCH, N = 512, A = 32
      - -1.5
-     - 0.547
-     - 0.547
-     - 0.547
-     - 0.537
+     - 0.578
+     - 0.578
+     - 0.578
+     - 0.568
      - 0, 0
      - 0, 0
    * - PBCH, N = 512, A = 32
      - -1.0
-     - 0.310
-     - 0.310
-     - 0.310
-     - 0.295
+     - 0.357
+     - 0.357
+     - 0.357
+     - 0.330
      - 0, 0
      - 0, 0
    * - PBCH, N = 512, A = 32
      - -0.5
-     - 0.198
-     - 0.198
-     - 0.198
-     - 0.198
+     - 0.223
+     - 0.223
+     - 0.223
+     - 0.225
      - 0, 0
      - 0, 0
    * - PBCH, N = 512, A = 32
      - 0.0
-     - 0.083
-     - 0.083
-     - 0.083
-     - 0.077
+     - 0.113
+     - 0.113
+     - 0.113
+     - 0.095
      - 0, 0
      - 0, 0
    * - PBCH, N = 512, A = 32
      - 1.0
-     - 0.020
-     - 0.015
-     - 0.015
+     - 0.022
      - 0.018
-     - 2, 0
-     - 45, 0
+     - 0.018
+     - 0.025
+     - 3, 0
+     - 12, 0
 
 Each point has 400 codewords. A penalty reaches 127, so 8 bits hold only two maximal penalties between the best
 and the worst survivor. At the higher Eb/N0 points the channel LLRs grow, and 8-bit metrics saturate on active paths
-(in 45 of 400 PBCH codewords at 1 dB), which changed two results there. With 10 bits no active metric saturated in
+(in 12 of 400 PBCH codewords at 1 dB), which changed three results there. With 10 bits no active metric saturated in
 any of the 4,000 codewords, and 12 bits changed no result. The fixed-point decoder stays within the statistical
 spread of the floating-point one at every point. ``METRIC_WIDTH`` is therefore 10. Each further bit would add flops to
 every path's metric and candidate registers and lengthen the adders and comparisons on the prune path.

@@ -207,7 +207,7 @@ def distinct(list_size):
         if equal.code == pdec_model.DECODED and np.array_equal(equal.payload, word.payload):
             continue
         sc = word.decode(1)
-        case.add(Record(word, note="seed %d: SC gives status %08x, eight equal starting slots give %08x" %
+        case.add(Record(word, note="seed %d: SC gives status %08x, equal starting slots give %08x" %
                         (seed, sc.status, equal.status)))
         found += 1
         if found == 2:
@@ -298,7 +298,7 @@ def build(list_size):
 def main():
     parser = argparse.ArgumentParser(prog="gen_cases.py")
     parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
-    parser.add_argument("--list-size", type=int, default=8, choices=range(6, 9))
+    parser.add_argument("--list-size", type=int, default=pdec_model.LIST_SIZE, choices=range(6, 9))
     parser.add_argument("--out", default=CASES)
     args = parser.parse_args()
 

@@ -10,6 +10,9 @@ import numpy as np
 from list_decoder import ListDecoder
 import polar_code
 
+# list size of the block, as the RTL's LIST_SIZE default
+LIST_SIZE = 6
+
 LLR_SCALE = 4.0
 LLR_MIN = -32
 LLR_MAX = 31
@@ -384,7 +387,7 @@ def fer_job(job):
         word = Codeword(log2n, a, dci, 0x4321 if dci else 0, seed=(seed, index), ebn0=ebn0)
         outcome = {}
         for width in widths:
-            decoding = word.decode(8, width)
+            decoding = word.decode(LIST_SIZE, width)
             outcome[width] = (decoding.status, tuple(decoding.words))
             if decoding.code != DECODED or not np.array_equal(decoding.payload, word.payload):
                 errors[width] = errors.get(width, 0) + 1
@@ -398,12 +401,12 @@ def fer_job(job):
 
 
 def float_decode_fails(word, values):
-    decoder = ListDecoder(8, fixed=False)
+    decoder = ListDecoder(LIST_SIZE, fixed=False)
     result = decoder.decode(values, word.frozen)
     order = polar_code.interleaver(word.k)
-    sequence = np.zeros((8, word.k), dtype=np.uint8)
+    sequence = np.zeros((LIST_SIZE, word.k), dtype=np.uint8)
     sequence[:, order] = result.paths
-    passing = [s for s in range(8) if result.active[s]
+    passing = [s for s in range(LIST_SIZE) if result.active[s]
                and polar_code.syndrome(sequence[s], word.dci, word.rnti) == 0]
     if not passing:
         return True
@@ -488,12 +491,12 @@ def main():
     trace.add_argument("--rnti", type=lambda text: int(text, 16), default=0, help="RNTI in hex")
     trace.add_argument("--ebn0", type=float, default=None, help="Eb/N0 in dB; noiseless when left out")
     trace.add_argument("--seed", type=int, default=1)
-    trace.add_argument("--list", type=int, default=8, choices=range(6, 9))
+    trace.add_argument("--list", type=int, default=LIST_SIZE, choices=range(6, 9))
     trace.add_argument("--metric-width", type=int, default=10)
     trace.add_argument("--out", required=True)
 
     check = commands.add_parser("check", help="self-checks of the model")
-    check.add_argument("--list", type=int, default=8, choices=range(6, 9))
+    check.add_argument("--list", type=int, default=LIST_SIZE, choices=range(6, 9))
     check.add_argument("--metric-width", type=int, default=10)
 
     fer = commands.add_parser("fer", help="frame error rate for metric widths 8, 10 and 12 and floating point")

@@ -1,5 +1,5 @@
 module midge_pdec #(
-  parameter LIST_SIZE = 8,
+  parameter LIST_SIZE = 6,
   parameter METRIC_WIDTH = 10
 ) (
   input clk,
