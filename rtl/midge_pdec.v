@@ -74,6 +74,7 @@ module midge_pdec #(
   wire queue_decode;
   wire [16:0] queue_info;
   wire queue_pop;
+  wire queue_free;
 
   wire result_valid;
   wire [139:0] result_payload;
@@ -134,6 +135,7 @@ module midge_pdec #(
     .queue_decode(queue_decode),
     .queue_info(queue_info),
     .queue_pop(queue_pop),
+    .queue_free(queue_free),
     .stray_beat(count_stray)
   );
 
@@ -212,6 +214,7 @@ module midge_pdec #(
     .queue_decode(queue_decode),
     .queue_info(queue_info),
     .queue_pop(queue_pop),
+    .queue_free(queue_free),
     .result_valid(result_valid),
     .result_payload(result_payload),
     .result_crc_fail(result_crc_fail),

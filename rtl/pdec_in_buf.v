@@ -15,8 +15,8 @@ module pdec_in_buf (
   input config_arrived,
   input config_enable,
 
-  output reg chan_write,
-  output reg [6:0] chan_address,
+  output chan_write,
+  output [6:0] chan_address,
   output [63:0] chan_data,
 
   output reg start,
@@ -31,6 +31,7 @@ module pdec_in_buf (
   output queue_decode,
   output [16:0] queue_info,
   input queue_pop,
+  input queue_free,
 
   output reg stray_beat
 );
@@ -56,80 +57,82 @@ module pdec_in_buf (
   reg load_dci;
   reg busy;
   reg [2:0] reserved;
-
-  reg [47:0] llr_stage;
-  reg [7:0] frozen_stage;
-  reg first_stage;
-  reg last_stage;
   reg [9:0] unfrozen_count;
 
-  reg cut_stage;
-  reg [12:0] cut_header;
-  reg bad_stage;
-  reg [14:0] bad_header;
-
-  reg push_first;
-  reg push_first_cut;
-  reg [12:0] push_first_header;
-  reg push_second;
-  reg [1:0] push_second_cause;
-  reg [12:0] push_second_header;
+  reg taken;
+  reg taken_first;
+  reg [47:0] taken_llr;
+  reg [7:0] taken_frozen;
+  reg [3:0] taken_log2n;
+  reg [7:0] taken_payload;
+  reg [15:0] taken_rnti;
+  reg taken_dci;
 
   reg [17:0] queue_entry [0:3];
   reg [2:0] write_pointer;
   reg [2:0] read_pointer;
 
-  // header checks on the first beat
-  wire log2n_bad = (in_log2n < 4'd5) | (in_log2n > 4'd9);
-  wire [8:0] in_info_bits = {1'b0, in_payload} + 9'd24;
+  // beat taken at the port
+  // Every field is registered as it arrives and checked in the next cycle, because the port leaves little of the
+  // cycle for logic.
+  always @(posedge clk) begin
+    if (!rst_n)
+      taken <= 1'b0;
+    else
+      taken <= in_valid & ready;
+  end
+
+  always @(posedge clk) begin
+    taken_first <= in_first;
+    taken_llr <= in_llr;
+    taken_frozen <= in_frozen;
+    taken_log2n <= in_log2n;
+    taken_payload <= in_payload;
+    taken_rnti <= in_rnti;
+    taken_dci <= in_dci;
+  end
+
+  // header checks
+  wire log2n_bad = (taken_log2n < 4'd5) | (taken_log2n > 4'd9);
+  wire [8:0] info_bits = {1'b0, taken_payload} + 9'd24;
   reg exceeds_length;
-  reg [3:0] in_final_upper;
+  reg [3:0] taken_final_upper;
 
   always @(*) begin
-    case (in_log2n)
-      4'd5: exceeds_length = in_info_bits > 9'd32;
-      4'd6: exceeds_length = in_info_bits > 9'd64;
-      4'd7: exceeds_length = in_info_bits > 9'd128;
+    case (taken_log2n)
+      4'd5: exceeds_length = info_bits > 9'd32;
+      4'd6: exceeds_length = info_bits > 9'd64;
+      4'd7: exceeds_length = info_bits > 9'd128;
       default: exceeds_length = 1'b0;
     endcase
   end
 
   always @(*) begin
-    case (in_log2n)
-      4'd5: in_final_upper = 4'd0;
-      4'd6: in_final_upper = 4'd1;
-      4'd7: in_final_upper = 4'd3;
-      4'd8: in_final_upper = 4'd7;
-      default: in_final_upper = 4'd15;
+    case (taken_log2n)
+      4'd5: taken_final_upper = 4'd0;
+      4'd6: taken_final_upper = 4'd1;
+      4'd7: taken_final_upper = 4'd3;
+      4'd8: taken_final_upper = 4'd7;
+      default: taken_final_upper = 4'd15;
     endcase
   end
 
-  wire payload_bad = (in_payload == 8'd0) | (in_payload > 8'd140) | exceeds_length;
+  wire payload_bad = (taken_payload == 8'd0) | (taken_payload > 8'd140) | exceeds_length;
   wire header_bad = log2n_bad | payload_bad;
 
   // framing
-  wire accept = in_valid & ready;
-  wire first_accept = accept & in_first;
-  wire beat_accept = accept & ~in_first & loading;
-  wire stray_accept = accept & ~in_first & ~loading;
-  wire [5:0] final_beat = {final_upper, 2'b11};
-  wire at_final_beat = beat == final_beat;
-  wire before_final_beat = beat + 6'd1 == final_beat;
-  wire ends_here = beat_accept & at_final_beat;
-  wire cut_short = first_accept & loading;
-  wire loading_next = (first_accept & ~header_bad) | (loading & ~ends_here & ~first_accept);
-
-  // in_ready rules
-  // the header checks reach only these few flops, since the port leaves little of the cycle
-  wire [1:0] pushes = {1'b0, cut_short | ends_here} + {1'b0, first_accept & header_bad};
-  wire [2:0] reserved_after = reserved + {1'b0, pushes};
-  wire room = reserved_after <= 3'd2;
-  wire final_next = loading & (accept ? ~in_first & before_final_beat : at_final_beat);
-  wire ready_next = config_arrived & (config_enable | loading_next) & room & ~(final_next & busy);
+  wire first_beat = taken & taken_first;
+  wire next_beat = taken & ~taken_first & loading;
+  wire stray = taken & ~taken_first & ~loading;
+  wire ends_here = next_beat & (beat == {final_upper, 2'b11});
+  wire cut_short = first_beat & loading;
+  wire header_error = first_beat & header_bad;
+  wire loading_next = (first_beat & ~header_bad) | (loading & ~ends_here & ~first_beat);
+  wire [5:0] beat_next = first_beat ? 6'd1 : next_beat ? beat + 6'd1 : beat;
+  wire [3:0] final_upper_next = first_beat ? taken_final_upper : final_upper;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      ready <= 1'b0;
       loading <= 1'b0;
       beat <= 6'd0;
       final_upper <= 4'd0;
@@ -137,61 +140,35 @@ module pdec_in_buf (
       load_log2n <= 4'd0;
       load_payload <= 8'd0;
       load_dci <= 1'b0;
-      reserved <= 3'd0;
       stray_beat <= 1'b0;
     end else begin
-      ready <= ready_next;
       loading <= loading_next;
-      reserved <= reserved_after - {2'd0, queue_pop};
-      stray_beat <= stray_accept;
-      if (first_accept) begin
-        beat <= 6'd1;
-        final_upper <= in_final_upper;
+      beat <= beat_next;
+      final_upper <= final_upper_next;
+      stray_beat <= stray;
+      if (first_beat) begin
         load_half <= ~decode_half;
-        load_log2n <= in_log2n;
-        load_payload <= in_payload;
-        load_dci <= in_dci;
-      end else if (beat_accept) begin
-        beat <= beat + 6'd1;
+        load_log2n <= taken_log2n;
+        load_payload <= taken_payload;
+        load_dci <= taken_dci;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (first_accept)
-      load_rnti <= in_rnti;
+    if (first_beat)
+      load_rnti <= taken_rnti;
   end
 
-  // channel buffer write, a cycle after the beat
+  // channel buffer write
   // a first beat with a bad header is written too, into the half that no codeword holds
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      chan_write <= 1'b0;
-      chan_address <= 7'd0;
-      first_stage <= 1'b0;
-      last_stage <= 1'b0;
-    end else begin
-      chan_write <= first_accept | beat_accept;
-      first_stage <= first_accept;
-      last_stage <= ends_here;
-      if (first_accept)
-        chan_address <= {~decode_half, 6'd0};
-      else if (beat_accept)
-        chan_address <= {load_half, beat};
-    end
-  end
-
-  always @(posedge clk) begin
-    llr_stage <= in_llr;
-    frozen_stage <= in_frozen;
-  end
-
-  assign chan_data = {8'd0, frozen_stage, llr_stage};
+  assign chan_write = first_beat | next_beat;
+  assign chan_address = first_beat ? {~decode_half, 6'd0} : {load_half, beat};
+  assign chan_data = {8'd0, taken_frozen, taken_llr};
 
   // unfrozen count, checked against K on the last beat
-  wire [9:0] unfrozen_total = (first_stage ? 10'd0 : unfrozen_count) + {6'd0, unfrozen_in_beat(frozen_stage)};
-  wire [9:0] decode_info_bits = {2'd0, decode_payload} + 10'd24;
-  wire count_right = unfrozen_total == decode_info_bits;
+  wire [9:0] unfrozen_total = (taken_first ? 10'd0 : unfrozen_count) + {6'd0, unfrozen_in_beat(taken_frozen)};
+  wire count_right = unfrozen_total == {2'd0, load_payload} + 10'd24;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -201,6 +178,9 @@ module pdec_in_buf (
   end
 
   // codeword handed to the decoder
+  wire start_next = ends_here & count_right;
+  wire busy_next = start_next | (busy & ~decode_finished);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -210,11 +190,8 @@ module pdec_in_buf (
       decode_payload <= 8'd0;
       decode_dci <= 1'b0;
     end else begin
-      start <= last_stage & count_right;
-      if (ends_here)
-        busy <= 1'b1;
-      else if (decode_finished | (last_stage & ~count_right))
-        busy <= 1'b0;
+      start <= start_next;
+      busy <= busy_next;
       if (ends_here) begin
         decode_half <= load_half;
         decode_log2n <= load_log2n;
@@ -229,39 +206,19 @@ module pdec_in_buf (
       decode_rnti <= load_rnti;
   end
 
-  // results of a beat, the ending codeword's first
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      cut_stage <= 1'b0;
-      bad_stage <= 1'b0;
-      push_first <= 1'b0;
-      push_second <= 1'b0;
-    end else begin
-      cut_stage <= cut_short;
-      bad_stage <= first_accept & header_bad;
-      push_first <= cut_stage | last_stage;
-      push_second <= bad_stage;
-    end
-  end
-
-  always @(posedge clk) begin
-    cut_header <= {load_dci, load_log2n, load_payload};
-    bad_header <= {payload_bad, log2n_bad, in_dci, in_log2n, in_payload};
-    push_first_cut <= cut_stage;
-    push_first_header <= cut_stage ? cut_header : {decode_dci, decode_log2n, decode_payload};
-    push_second_cause <= bad_header[14:13];
-    push_second_header <= bad_header[12:0];
-  end
-
   // result order queue, each entry {decode, cause, dci, log2n, payload}
-  wire [1:0] first_slot = write_pointer[1:0];
+  // the codeword that a beat ends goes ahead of the new codeword's header error
+  wire push_first = cut_short | ends_here;
+  wire [17:0] first_entry = {start_next, cut_short, ~cut_short & ~count_right, 2'b00, load_dci, load_log2n,
+                             load_payload};
+  wire [17:0] second_entry = {3'b000, payload_bad, log2n_bad, taken_dci, taken_log2n, taken_payload};
   wire [1:0] second_slot = push_first ? write_pointer[1:0] + 2'd1 : write_pointer[1:0];
 
   always @(posedge clk) begin
     if (push_first)
-      queue_entry[first_slot] <= {start, push_first_cut, ~push_first_cut, 2'b00, push_first_header};
-    if (push_second)
-      queue_entry[second_slot] <= {3'b000, push_second_cause, push_second_header};
+      queue_entry[write_pointer[1:0]] <= first_entry;
+    if (header_error)
+      queue_entry[second_slot] <= second_entry;
   end
 
   always @(posedge clk) begin
@@ -269,7 +226,7 @@ module pdec_in_buf (
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
     end else begin
-      write_pointer <= write_pointer + {2'd0, push_first} + {2'd0, push_second};
+      write_pointer <= write_pointer + {2'd0, push_first} + {2'd0, header_error};
       read_pointer <= read_pointer + {2'd0, queue_pop};
     end
   end
@@ -279,6 +236,38 @@ module pdec_in_buf (
   assign queue_valid = write_pointer != read_pointer;
   assign queue_decode = queue_head[17];
   assign queue_info = queue_head[16:0];
+
+  // entries reserved from the beat that ends a codeword until its status word is taken
+  wire [2:0] reserved_next = reserved + {2'd0, push_first} + {2'd0, header_error} - {2'd0, queue_free};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reserved <= 3'd0;
+    else
+      reserved <= reserved_next;
+  end
+
+  // in_ready rules, for the state once the registered beat is checked
+  wire allowed = config_arrived & config_enable;
+  wire [5:0] final_beat_next = {final_upper_next, 2'b11};
+  wire last_offered = loading_next & (beat_next == final_beat_next);
+  wire last_after_beat = loading_next & (beat_next + 6'd1 == final_beat_next);
+  wire ready_idle = allowed & (reserved_next <= 3'd2) & ~(last_offered & busy_next);
+  wire ready_beat = allowed & (reserved_next + {2'd0, last_offered} <= 3'd2) & ~(last_after_beat & busy_next);
+
+  // A first beat taken now is checked only in the next cycle, so its header is counted as bad. in_ready then loses
+  // one cycle at most when the header turns out good.
+  wire ready_first = allowed & (reserved_next + {2'd0, loading_next} <= 3'd1);
+
+  // the port only selects among the three
+  always @(posedge clk) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else if (in_valid & ready)
+      ready <= in_first ? ready_first : ready_beat;
+    else
+      ready <= ready_idle;
+  end
 
   // nothing is taken in the edge where the core reset arrives
   assign in_ready = ready & rst_n;

@@ -11,6 +11,7 @@ module pdec_out (
   input queue_decode,
   input [16:0] queue_info,
   output queue_pop,
+  output reg queue_free,
 
   input result_valid,
   input [139:0] result_payload,
@@ -28,6 +29,9 @@ module pdec_out (
 );
 
   reg valid;
+  reg spare_valid;
+  reg [31:0] spare_data;
+  reg spare_last;
   reg [2:0] word;
   reg [7:0] sequence_number;
 
@@ -51,55 +55,74 @@ module pdec_out (
   wire [31:0] error_status = {sequence_number, queue_info[7:0], queue_info[11:8], queue_info[12], 3'd0,
                               queue_info[16:13], 2'd0, 2'd3};
 
-  // results in queue order, a decode entry waiting for its traceback
-  wire slot_free = ~valid | out_ready;
+  // next word in queue order, a decode entry waiting for its traceback
+  // Words are made from registers alone and never wait for out_ready. The spare register holds a word made while the
+  // output register was full.
   wire serve_error = queue_valid & ~queue_decode;
   wire serve_result = queue_valid & queue_decode & result_valid;
-  wire load = slot_free & (serve_error | serve_result);
-  wire load_status = load & (serve_error | ~payload_left);
+  wire make_word = ~spare_valid & (serve_error | serve_result);
+  wire make_status = make_word & (serve_error | ~payload_left);
+  wire [31:0] made_data = serve_error ? error_status : payload_left ? payload_word : result_status;
 
-  assign queue_pop = load_status;
-  assign result_taken = load_status & queue_decode;
+  assign queue_pop = make_status;
+  assign result_taken = make_status & queue_decode;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word <= 3'd0;
+      sequence_number <= 8'd0;
+    end else if (make_status) begin
+      word <= 3'd0;
+      sequence_number <= sequence_number + 8'd1;
+    end else if (make_word) begin
+      word <= word + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_data <= made_data;
+      spare_last <= make_status;
+    end
+  end
+
+  // output register
+  // out_ready only enables the load, and every value loaded is formed from registers. A word is loaded whenever the
+  // register is free, so out_data may change while out_valid is low.
+  wire word_waiting = spare_valid | make_word;
+  wire output_free = ~valid | out_ready;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
-      out_data <= 32'd0;
+      spare_valid <= 1'b0;
       out_last <= 1'b0;
-      word <= 3'd0;
-      sequence_number <= 8'd0;
     end else begin
-      if (load) begin
-        valid <= 1'b1;
-        out_last <= load_status;
-        if (serve_error)
-          out_data <= error_status;
-        else if (payload_left)
-          out_data <= payload_word;
-        else
-          out_data <= result_status;
-      end else if (out_ready) begin
-        valid <= 1'b0;
+      if (output_free) begin
+        valid <= word_waiting;
+        out_last <= spare_valid ? spare_last : make_status;
       end
-      if (load_status) begin
-        word <= 3'd0;
-        sequence_number <= sequence_number + 8'd1;
-      end else if (load) begin
-        word <= word + 3'd1;
-      end
+      spare_valid <= ~output_free & word_waiting;
     end
   end
 
-  // counters step when the status word is taken
+  always @(posedge clk) begin
+    if (output_free)
+      out_data <= spare_valid ? spare_data : made_data;
+  end
+
+  // counters step, and the queue entry is freed, when the status word is taken
   wire status_taken = valid & out_ready & out_last;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      queue_free <= 1'b0;
       count_decoded <= 1'b0;
       count_crc_fail <= 1'b0;
       count_early_stop <= 1'b0;
       count_header_error <= 1'b0;
     end else begin
+      queue_free <= status_taken;
       count_decoded <= status_taken & (out_data[1:0] == 2'd0);
       count_crc_fail <= status_taken & (out_data[1:0] == 2'd1);
       count_early_stop <= status_taken & (out_data[1:0] == 2'd2);
