@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+
+CASES = "tests/cases/checks"
+SCRIPTS = "scripts"
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Run the check scripts on their own good and bad inputs.")
+    parser.add_argument("--out", default="build/checks/tests")
+    parser.add_argument("--only", help="cases whose name contains this text")
+    return parser.parse_args()
+
+
+def python(script, *words):
+    return [sys.executable, f"{SCRIPTS}/{script}", *words]
+
+
+def cases(out):
+    timer = shlex.split(os.environ.get("TIMER", ""))
+    clock = {"CLOCK_DB": f"{CASES}/clock_skewed.def", "CLOCK_SDC": f"{CASES}/clock_case.sdc",
+             "CLOCK_LATENCY_MAX_PS": "500"}
+    # name, command, extra environment, expected exit: 0 pass, 1 fail, 2 cannot run
+    return [
+        ("scan good", python("check_scan_chains.py", f"{CASES}/scan_good.v", "--out", f"{out}/scan_good"), {}, 0),
+        ("scan gated output", python("check_scan_chains.py", f"{CASES}/scan_gated_output.v",
+                                     "--out", f"{out}/scan_gated"), {}, 0),
+        ("scan broken chain", python("check_scan_chains.py", f"{CASES}/scan_broken_chain.v",
+                                     "--out", f"{out}/scan_broken"), {}, 1),
+        ("scan stuck enable", python("check_scan_chains.py", f"{CASES}/scan_stuck_enable.v",
+                                     "--out", f"{out}/scan_stuck"), {}, 1),
+        ("scan missing netlist", python("check_scan_chains.py", f"{CASES}/none.v", "--out", f"{out}/scan_none"), {}, 2),
+        ("known outputs unreset", python("check_known_outputs.py", "--files", f"{CASES}/known_outputs_unreset.v",
+                                         "--macros", "--out", f"{out}/known_unreset"), {}, 1),
+        ("slvt good", python("check_slvt_share.py", f"{CASES}/scan_good.v"), {}, 0),
+        ("slvt heavy", python("check_slvt_share.py", f"{CASES}/slvt_heavy.def"), {}, 1),
+        ("passthru good", python("check_passthru.py", f"{CASES}/passthru_good.v"), {}, 0),
+        ("passthru bad", python("check_passthru.py", f"{CASES}/passthru_bad.v"), {}, 1),
+        ("passthru scan required", python("check_passthru.py", f"{CASES}/passthru_good.v", "--scan", "yes"), {}, 1),
+        ("pins good", python("check_pins.py", f"{CASES}/pins_good.def"), {}, 0),
+        ("pins misplaced", python("check_pins.py", f"{CASES}/pins_misplaced.def"), {}, 1),
+        ("pins against base", python("check_pins.py", f"{CASES}/pins_moved.def", "--base", f"{CASES}/pins_good.def"),
+         {}, 1),
+        ("clock tree within limits", timer + [f"{SCRIPTS}/check_clock_tree.tcl"],
+         dict(clock, CLOCK_SKEW_MAX_PS="250"), 0),
+        ("clock tree skewed", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], dict(clock, CLOCK_SKEW_MAX_PS="50"), 1),
+        ("clock tree without limit", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], {"CLOCK_DB": clock["CLOCK_DB"]}, 2),
+        ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
+    ]
+
+
+def main():
+    options = arguments()
+    if not os.environ.get("TIMER"):
+        print("TIMER is not set (the command that runs a timing Tcl script)")
+        return 2
+    passed = 0
+    failed = 0
+    for name, command, extra, expected in cases(options.out):
+        if options.only and options.only not in name:
+            continue
+        environment = dict(os.environ, **extra)
+        for key in ("CLOCK_SKEW_MAX_PS", "CLOCK_LATENCY_MAX_PS", "CLOCK_SDC", "CLOCK_SPEF"):
+            if key not in extra:
+                environment.pop(key, None)
+        result = subprocess.run(command, env=environment, capture_output=True, text=True)
+        verdicts = [line for line in result.stdout.splitlines() if " PASS " in line or " FAIL " in line
+                    or line.endswith((" PASS", " FAIL"))]
+        verdict = verdicts[-1] if verdicts else "(no verdict line)"
+        if result.returncode == expected and verdicts:
+            passed += 1
+            print(f"ok   {name}: exit {result.returncode}: {verdict}")
+        else:
+            failed += 1
+            print(f"FAIL {name}: exit {result.returncode}, expected {expected}: {verdict}")
+            for line in (result.stdout + result.stderr).splitlines()[-10:]:
+                print(f"     {line}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or not passed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
