@@ -155,6 +155,29 @@ def mix(list_size):
     word = Codeword(9, 140, 1, 0xAAAA, seed=323, ebn0=2.0, encode_rnti=0x5555)
     expect(word.decode(list_size).code == pdec_model.CRC_FAIL, "wrong-RNTI codeword passed its CRC")
     case.add(Record(word, note="N = 512, A = 140, encoded for RNTI 5555: CRC_FAIL"))
+
+    # results taken from a slot other than 0
+    for seed, log2n, a, ebn0 in ((2001, 8, 60, 0.0), (2016, 7, 40, 0.5), (2005, 8, 60, 0.0), (2006, 7, 40, 0.5),
+                                 (2015, 6, 20, 0.5)):
+        word = Codeword(log2n, a, 1, 0x1111 + seed, seed=seed, ebn0=ebn0)
+        decoding = word.decode(list_size)
+        expect(decoding.code == pdec_model.DECODED and decoding.slot != 0,
+               "seed %d no longer decodes from a slot other than 0" % seed)
+        case.add(Record(word, note="N = %d, A = %d, decoded from slot %d" % (1 << log2n, a, decoding.slot)))
+
+    # noise only and low Eb/N0
+    plan = [(9, 140, 1, 0x1000 + index, None) for index in range(6)]
+    plan += [(8, 60, 1, 0x2000 + index, None) for index in range(4)]
+    plan += [(9, 32, 0, 0x0000, None) for index in range(2)]
+    plan += [(9, 140, 1, 0x3000 + index, -1.0) for index in range(4)]
+    for index, (log2n, a, dci, rnti, ebn0) in enumerate(plan):
+        if ebn0 is None:
+            word = Codeword(log2n, a, dci, rnti, seed=900 + index, ebn0=0.0, noise_only=True)
+            note = "N = %d, A = %d, noise only" % (1 << log2n, a)
+        else:
+            word = Codeword(log2n, a, dci, rnti, seed=900 + index, ebn0=ebn0)
+            note = "N = %d, A = %d, Eb/N0 = %.1f dB" % (1 << log2n, a, ebn0)
+        case.add(Record(word, note=note))
     return case
 
 
