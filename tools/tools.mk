@@ -1,0 +1,15 @@
+# synthesis: gatesyn, with its own script
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout: laypnr runs the OpenROAD scripts of flow/, on 8 threads
+LAYOUT = laypnr -exit -no_splash -threads 8
+
+# a Tcl shell with the timer's commands, which reads laypnr's databases
+export TIMER = laypnr -exit -no_init
+
+# equivalence: eqcheck, through its job writer
+EQUIVALENCE = bash tools/equiv.sh
+
+# simulation: poppy, in four states, with {files} and {top} filled in by the checks
+SIMULATE = poppy sim
+export SIM_FOURSTATE = $(SIMULATE) -nospecify --threads 4 -f {files} --top {top}
