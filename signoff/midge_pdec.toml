@@ -1,0 +1,69 @@
+include = "signoff/midge_pdec.limits.toml"
+design = "designs/midge_pdec.json"
+
+[files]
+synth = "build/midge_pdec/synth/midge_pdec.v"
+def = "build/midge_pdec/final.def"
+gds = "build/midge_pdec/final.gds"
+
+# the kit's fakeregfile models have other ports, so the project's own models stand in for all three.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# the layout reads a run-time copy of this macro's LEF, whose supply bars keep their spacing from the pins
+# (flow/macro_views.tcl).
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/midge_pdec/views/fakeregfile_128x64.lef"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/midge_pdec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/midge_pdec.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_request*", "u_apb.snapshot_request*", "u_apb.u_core_side.config_ack*", "u_apb.u_core_side.snapshot_ack*"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes, each through a two-flop pdec_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_value*", "u_apb.snapshot_select*", "u_apb.u_core_side.snapshot_value*"]
+reason = "held stable while the request or acknowledge that qualifies them is up, and read only after its synchronizer"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a pdec_reset_sync in every domain that it reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode hands both resets to their pins around the synchronizers, which only a test mode does"
+
+# the specification gives the scan ports no budget in func, where scan_en holds them off the functional paths.
+# They are timed at half their chain's clock period, as in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
