@@ -496,7 +496,16 @@ module pdec_traceback #(
   end
 
   // result buffer, written once a codeword
-  wire [139:0] chosen_payload = slot_payload[140*chosen +: 140];
+  reg [139:0] chosen_payload;
+  integer pick;
+
+  always @(*) begin
+    chosen_payload = 140'd0;
+    for (pick = 0; pick < LIST_SIZE; pick = pick + 1)
+      if (chosen == pick)
+        chosen_payload = slot_payload[140*pick +: 140];
+  end
+
   wire [139:0] payload_mask;
 
   genvar j;
