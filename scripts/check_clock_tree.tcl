@@ -102,41 +102,61 @@ if {[catch {
         stop "no clock pin of $clock_name"
     }
 
-    # arrivals
-    set earliest {}
-    set latest {}
-    set counts [dict create flop 0 macro 0]
-    set macro_range {}
+    # arrivals by kind of sink
+    set arrivals [dict create flop {} macro {}]
     dict for {name kind} $sinks {
         set arrival [get_property [get_pins $name] arrival_max_rise]
         if {![string is double -strict $arrival]} {
             stop "no arrival at $name"
         }
-        dict incr counts $kind
-        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
-            set earliest [list $arrival $name]
-        }
-        if {$latest eq "" || $arrival > [lindex $latest 0]} {
-            set latest [list $arrival $name]
-        }
-        if {$kind eq "macro"} {
-            lappend macro_range $arrival
-        }
+        dict lappend arrivals $kind [list $arrival $name]
     }
-    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    set latency [lindex $latest 0]
-    puts "earliest [format %.1f [lindex $earliest 0]] ps at [lindex $earliest 1]"
-    puts "latest [format %.1f [lindex $latest 0]] ps at [lindex $latest 1]"
-    if {[llength $macro_range]} {
-        set macro_range [lsort -real $macro_range]
-        puts "macro clock pins from [format %.1f [lindex $macro_range 0]] to [format %.1f [lindex $macro_range end]] ps"
+    if {![llength [dict get $arrivals flop]]} {
+        stop "no flop clock pin of $clock_name"
+    }
+    set figures [dict create]
+    foreach kind {flop macro} {
+        set sorted [lsort -real -index 0 [dict get $arrivals $kind]]
+        set count [llength $sorted]
+        if {!$count} continue
+        set sum 0.0
+        foreach item $sorted {
+            set sum [expr {$sum + [lindex $item 0]}]
+        }
+        lassign [lindex $sorted 0] first first_pin
+        lassign [lindex $sorted end] last last_pin
+        set mean [expr {$sum / $count}]
+        dict set figures $kind [list $count $first $last $mean]
+        puts [format "%s clock pins: %d, earliest %.1f ps at %s, latest %.1f ps at %s, mean %.1f ps" $kind $count \
+            $first $first_pin $last $last_pin $mean]
     }
 } message]} {
     stop "$message"
 }
 
-set template "%s skew %.1f ps (limit %s), insertion delay %.1f to %.1f ps (limit %s)"
-append template " over %d flop and %d macro clock pins, %s corner, %s"
-set figures [format $template $clock_name $skew $skew_limit [lindex $earliest 0] $latency $latency_limit \
-    [dict get $counts flop] [dict get $counts macro] $corner $parasitics]
-verdict [expr {$skew <= $skew_limit && $latency <= $latency_limit}] $figures
+lassign [dict get $figures flop] flop_count flop_first flop_last flop_mean
+set skew [expr {$flop_last - $flop_first}]
+set latency $flop_last
+set passed [expr {$skew <= $skew_limit}]
+set template "%s skew %.1f ps (limit %s) over %d flop clock pins, insertion delay %.1f to %.1f ps"
+set text [format $template $clock_name $skew $skew_limit $flop_count $flop_first $flop_last]
+
+# The macros are clocked early on purpose, so they count towards the insertion delay but not towards the flops' skew.
+# Their spread has a separate limit.
+if {[dict exists $figures macro]} {
+    lassign [dict get $figures macro] macro_count macro_first macro_last macro_mean
+    set macro_limit [expr {[info exists ::env(CLOCK_MACRO_SKEW_MAX_PS)] ? $::env(CLOCK_MACRO_SKEW_MAX_PS) : ""}]
+    if {![string is double -strict $macro_limit]} {
+        stop "CLOCK_MACRO_SKEW_MAX_PS is not set to a number, and $macro_count macro clock pins are on $clock_name"
+    }
+    set macro_skew [expr {$macro_last - $macro_first}]
+    set latency [expr {max($latency, $macro_last)}]
+    set passed [expr {$passed && $macro_skew <= $macro_limit}]
+    set template "; %d macro clock pins at %.1f to %.1f ps, skew %.1f ps (limit %s)"
+    append template ", mean %.1f ps against the flops' %.1f ps"
+    append text [format $template $macro_count $macro_first $macro_last $macro_skew $macro_limit $macro_mean $flop_mean]
+}
+set passed [expr {$passed && $latency <= $latency_limit}]
+append text [format "; largest insertion delay %.1f ps (limit %s), %s corner, %s" $latency $latency_limit $corner \
+    $parasitics]
+verdict $passed $text

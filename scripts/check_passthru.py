@@ -74,37 +74,59 @@ class Design:
                     ends.append((owner, pin, inverted))
         return ends, passed
 
-    # the port behind buffers and inverters
-    def source(self, net):
+    # the port behind buffers and inverters, and whether it arrives inverted
+    def source_and_sense(self, net):
+        inverted = 0
         for _ in range(64):
-            drivers = self.netlist.drivers.get(net, [])
+            drivers = self.netlist.drivers.get(net, []) if net else []
             if len(drivers) != 1:
-                return None
+                return None, inverted
             owner, pin = drivers[0]
             if owner == "port":
-                return pin
+                return pin, inverted
             instance = self.netlist.instances.get(owner)
             if instance is None or not self.kind(instance):
-                return None
+                return None, inverted
             inputs = [name for name, info in self.pins(instance).items()
                       if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
             if len(inputs) != 1 or inputs[0] not in instance.pins:
-                return None
+                return None, inverted
+            inverted ^= self.kind(instance) == "inverter"
             net = instance.pins[inputs[0]]
-        return None
+        return None, inverted
+
+    def source(self, net):
+        return self.source_and_sense(net)[0]
+
+    # An AND2 that holds a scan output low while scan_en is 0 carries the last flop of a chain. It counts as scan
+    # wiring only when its other input is scan_en itself and all that it drives is scan_out ports.
+    def scan_out_gate(self, instance, pin, scan_enable):
+        if not instance.master.startswith("AND2") or pin not in ("A", "B"):
+            return False
+        other = "B" if pin == "A" else "A"
+        if self.source_and_sense(instance.pins.get(other)) != (scan_enable, 0):
+            return False
+        output = self.output(instance)
+        if output is None:
+            return False
+        ends, _ = self.fanout(output)
+        return bool(ends) and all(owner == "port" and end.startswith("scan_out[") for owner, end, _ in ends)
+
+    # a stage's output may also feed the next flop's SI, or a scan_out port directly or through its gate
+    def scan_wiring(self, owner, pin, scan_enable):
+        if owner == "port":
+            return pin.startswith("scan_out[")
+        instance = self.netlist.instances[owner]
+        if pin == "SI" and self.is_flop(instance) and self.is_scan(instance):
+            return True
+        return self.scan_out_gate(instance, pin, scan_enable)
 
 
 # the one flop that a net feeds, with nothing else on it but scan wiring
 def stage(design, net, scan, options, bit, number):
     ends, passed = design.fanout(net)
-    data = []
-    for owner, pin, inverted in ends:
-        instance = design.netlist.instances.get(owner)
-        if instance is not None and design.is_flop(instance) and design.is_scan(instance) and pin == "SI":
-            continue
-        if owner == "port" and pin.startswith("scan_out["):
-            continue
-        data.append((owner, pin, inverted))
+    data = [(owner, pin, inverted) for owner, pin, inverted in ends
+            if not design.scan_wiring(owner, pin, options.scan_enable)]
     if len(data) != 1:
         places = ", ".join(f"{owner}/{pin}" if owner != "port" else pin for owner, pin, _ in data[:4]) or "nothing"
         return None, f"{bit}: stage {number} input reaches {places}"
@@ -138,6 +160,8 @@ def main():
         raise nl.CheckError("no pt_in_ port")
     faults = []
     owners = {}
+    chained = 0
+    chain_ends = 0
     for bit in inputs:
         target = bit.replace("pt_in_", "pt_out_", 1)
         if netlist.ports.get(target) != "output":
@@ -153,8 +177,7 @@ def main():
             continue
         ends, passed = design.fanout(second[1])
         data = [(owner, pin, inverted) for owner, pin, inverted in ends
-                if not (owner == "port" and pin.startswith("scan_out["))
-                and not (owner != "port" and pin == "SI" and design.is_scan(netlist.instances[owner]))]
+                if not design.scan_wiring(owner, pin, options.scan_enable)]
         if len(data) != 1 or data[0][:2] != ("port", target):
             places = ", ".join(f"{owner}/{pin}" if owner != "port" else pin for owner, pin, _ in data[:4]) or "nothing"
             faults.append(f"{bit}: stage 2 output reaches {places}, not {target} alone")
@@ -170,13 +193,21 @@ def main():
             if name in owners:
                 faults.append(f"{bit}: {name} is also on {owners[name]}")
             owners[name] = bit
+        for net in (first[1], second[1]):
+            scan_ends = [(owner, pin) for owner, pin, _ in design.fanout(net)[0]
+                         if design.scan_wiring(owner, pin, options.scan_enable)]
+            if scan_ends:
+                chained += 1
+            if any(owner == "port" or pin != "SI" for owner, pin in scan_ends):
+                chain_ends += 1
 
     for fault in faults[:20]:
         print(f"  {fault}")
     kind = "scan flops" if scan else "flops"
     passed_bits = len(inputs) - len({fault.split(":")[0] for fault in faults})
     figures = (f"{passed_bits} of {len(inputs)} bits cross exactly two {kind} of their own, "
-               "with buffers and inverters alone")
+               f"with buffers and inverters alone; {chained} stage outputs also carry scan wiring, "
+               f"{chain_ends} of them to a scan_out port")
     return nl.verdict(NAME, not faults, figures)
 
 

@@ -66,30 +66,30 @@ class Design:
     # scan inputs and scan outputs past buffers and inverters
     def reach(self, net):
         found = []
-        pending = [(net, 0)]
+        pending = [(net, 0, False)]
         seen = set()
         while pending:
-            net, inverted = pending.pop()
+            net, inverted, gated = pending.pop()
             if net in seen:
                 continue
             seen.add(net)
             for owner, pin in self.netlist.loads.get(net, []):
                 if owner == "port":
                     if pin.startswith("scan_out["):
-                        found.append(("port", pin, inverted))
+                        found.append(("port", pin, inverted, gated))
                     continue
                 instance = self.netlist.instances[owner]
                 if owner in self.scan_flops and pin == "SI":
-                    found.append(("flop", owner, inverted))
+                    found.append(("flop", owner, inverted, gated))
                     continue
                 kind = kind_of(instance.master)
                 output = self.output_pin(instance)
                 if output not in instance.pins:
                     continue
                 if kind:
-                    pending.append((instance.pins[output], inverted ^ (kind == "inverter")))
+                    pending.append((instance.pins[output], inverted ^ (kind == "inverter"), gated))
                 elif self.gated_by_scan_enable(instance, pin):
-                    pending.append((instance.pins[output], inverted))
+                    pending.append((instance.pins[output], inverted, True))
         return found
 
     # an AND gate that holds a scan output low in functional mode
@@ -155,10 +155,10 @@ def trace(design, chain_count):
         for _ in range(len(design.scan_flops) + 1):
             found = design.reach(net)
             if len(found) != 1:
-                places = ", ".join(f"{kind} {name}" for kind, name, _ in found[:4]) or "nothing"
+                places = ", ".join(f"{kind} {name}" for kind, name, _, _ in found[:4]) or "nothing"
                 problems.append(f"chain {index} after {len(members)} flops reaches {places}")
                 break
-            kind, name, flip = found[0]
+            kind, name, flip, gated = found[0]
             inverted ^= flip
             if kind == "port":
                 if name != f"scan_out[{index}]":
@@ -191,7 +191,8 @@ def trace(design, chain_count):
             problems.append(f"chain {index} mixes clocks {sorted(clocks)}")
         elif any(flag for _, flag in clocks):
             problems.append(f"chain {index} shifts on the falling edge, which the shift simulation does not model")
-        chains.append({"members": members, "inverted": inverted, "clock": sorted(clocks)[0][0] if clocks else None})
+        chains.append({"members": members, "inverted": inverted, "gated": gated,
+                       "clock": sorted(clocks)[0][0] if clocks else None})
     off = sorted(set(design.scan_flops) - set(owner))
     if off:
         problems.append(f"{len(off)} scan flops on no chain, e.g. {', '.join(off[:3])}")
@@ -282,8 +283,10 @@ def main():
     if options.order:
         problems += compare_order(chains, options.order)
     lengths = [len(chain["members"]) for chain in chains if chain]
+    gated = sum(1 for chain in chains if chain and chain["gated"])
     summary = (f"{len(design.scan_flops)} scan flops, each on one of {chain_count} chains of "
-               f"{min(lengths, default=0)} to {max(lengths, default=0)} flops; {len(design.flops)} flops without scan")
+               f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, {gated} of them ending in a gate on "
+               f"scan_en; {len(design.flops)} flops without scan")
     for name in sorted(design.flops)[:10]:
         print(f"  without scan: {name}")
     if problems:

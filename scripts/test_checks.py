@@ -23,12 +23,12 @@ def python(script, *words):
 def cases(out):
     timer = shlex.split(os.environ.get("TIMER", ""))
     clock = {"CLOCK_DB": f"{CASES}/clock_skewed.def", "CLOCK_SDC": f"{CASES}/clock_case.sdc",
-             "CLOCK_LATENCY_MAX_PS": "500"}
-    # name, command, extra environment, expected exit: 0 pass, 1 fail, 2 cannot run
+             "CLOCK_LATENCY_MAX_PS": "500", "CLOCK_SKEW_MAX_PS": "250", "CLOCK_MACRO_SKEW_MAX_PS": "400"}
+    # name, command, extra environment, expected exit (0 pass, 1 fail, 2 cannot run), and text the verdict must hold
     return [
         ("scan good", python("check_scan_chains.py", f"{CASES}/scan_good.v", "--out", f"{out}/scan_good"), {}, 0),
         ("scan gated output", python("check_scan_chains.py", f"{CASES}/scan_gated_output.v",
-                                     "--out", f"{out}/scan_gated"), {}, 0),
+                                     "--out", f"{out}/scan_gated"), {}, 0, "1 of them ending in a gate on scan_en"),
         ("scan broken chain", python("check_scan_chains.py", f"{CASES}/scan_broken_chain.v",
                                      "--out", f"{out}/scan_broken"), {}, 1),
         ("scan stuck enable", python("check_scan_chains.py", f"{CASES}/scan_stuck_enable.v",
@@ -41,14 +41,23 @@ def cases(out):
         ("passthru good", python("check_passthru.py", f"{CASES}/passthru_good.v"), {}, 0),
         ("passthru bad", python("check_passthru.py", f"{CASES}/passthru_bad.v"), {}, 1),
         ("passthru scan required", python("check_passthru.py", f"{CASES}/passthru_good.v", "--scan", "yes"), {}, 1),
+        ("passthru scan wiring", python("check_passthru.py", f"{CASES}/passthru_scan_good.v", "--scan", "yes"), {}, 0,
+         "6 stage outputs also carry scan wiring, 2 of them to a scan_out port"),
+        ("passthru shared beside scan wiring", python("check_passthru.py", f"{CASES}/passthru_scan_bad.v",
+                                                      "--scan", "yes"), {}, 1, "0 of 4 bits"),
         ("pins good", python("check_pins.py", f"{CASES}/pins_good.def"), {}, 0),
         ("pins misplaced", python("check_pins.py", f"{CASES}/pins_misplaced.def"), {}, 1),
         ("pins against base", python("check_pins.py", f"{CASES}/pins_moved.def", "--base", f"{CASES}/pins_good.def"),
          {}, 1),
-        ("clock tree within limits", timer + [f"{SCRIPTS}/check_clock_tree.tcl"],
-         dict(clock, CLOCK_SKEW_MAX_PS="250"), 0),
+        ("clock tree within limits", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], clock, 0,
+         "over 2 flop clock pins"),
         ("clock tree skewed", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], dict(clock, CLOCK_SKEW_MAX_PS="50"), 1),
+        ("clock tree macros skewed", timer + [f"{SCRIPTS}/check_clock_tree.tcl"],
+         dict(clock, CLOCK_MACRO_SKEW_MAX_PS="50"), 1, "2 macro clock pins"),
+        ("clock tree late", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], dict(clock, CLOCK_LATENCY_MAX_PS="100"), 1),
         ("clock tree without limit", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], {"CLOCK_DB": clock["CLOCK_DB"]}, 2),
+        ("clock tree without macro limit", timer + [f"{SCRIPTS}/check_clock_tree.tcl"],
+         {key: value for key, value in clock.items() if key != "CLOCK_MACRO_SKEW_MAX_PS"}, 2),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 
@@ -60,23 +69,24 @@ def main():
         return 2
     passed = 0
     failed = 0
-    for name, command, extra, expected in cases(options.out):
+    for name, command, extra, expected, *wanted in cases(options.out):
         if options.only and options.only not in name:
             continue
         environment = dict(os.environ, **extra)
-        for key in ("CLOCK_SKEW_MAX_PS", "CLOCK_LATENCY_MAX_PS", "CLOCK_SDC", "CLOCK_SPEF"):
+        for key in ("CLOCK_SKEW_MAX_PS", "CLOCK_MACRO_SKEW_MAX_PS", "CLOCK_LATENCY_MAX_PS", "CLOCK_SDC", "CLOCK_SPEF"):
             if key not in extra:
                 environment.pop(key, None)
         result = subprocess.run(command, env=environment, capture_output=True, text=True)
         verdicts = [line for line in result.stdout.splitlines() if " PASS " in line or " FAIL " in line
                     or line.endswith((" PASS", " FAIL"))]
         verdict = verdicts[-1] if verdicts else "(no verdict line)"
-        if result.returncode == expected and verdicts:
+        if result.returncode == expected and verdicts and all(words in verdict for words in wanted):
             passed += 1
             print(f"ok   {name}: exit {result.returncode}: {verdict}")
         else:
             failed += 1
-            print(f"FAIL {name}: exit {result.returncode}, expected {expected}: {verdict}")
+            missing = "".join(f" (without '{words}')" for words in wanted if words not in verdict)
+            print(f"FAIL {name}: exit {result.returncode}, expected {expected}{missing}: {verdict}")
             for line in (result.stdout + result.stderr).splitlines()[-10:]:
                 print(f"     {line}")
     print(f"{passed} passed, {failed} failed")

@@ -66,12 +66,13 @@ def pin_case(moves):
     return lines + pin_lines(block_pins(moves)) + ["END DESIGN"]
 
 
-# a clock that reaches one flop through eight buffers and the other flop and a macro directly
+# a clock that reaches one flop and one macro through eight buffers, and the other flop and macro directly
 def clock_case():
     lines = head("clock_case", 40000, 60000)
     components = [("near", "DFFHQNx1_ASAP7_75t_L", 4968, 5130, "PLACED"),
                   ("far", "DFFHQNx1_ASAP7_75t_L", 34992, 5130, "PLACED"),
-                  ("memory", "fakeram7_256x32", 14040, 8100, "FIXED")]
+                  ("memory", "fakeram7_256x32", 14040, 8100, "FIXED"),
+                  ("memory_far", "fakeram7_256x32", 2160, 14040, "FIXED")]
     for index in range(8):
         components.append((f"delay_{index}", "BUFx2_ASAP7_75t_L", 19980 + index * 1944, 55080 - index * 6210, "PLACED"))
     lines.append(f"COMPONENTS {len(components)} ;")
@@ -84,7 +85,7 @@ def clock_case():
     nets = [("clk", "( PIN clk ) ( near CLK ) ( delay_0 A ) ( memory clk )")]
     for index in range(1, 8):
         nets.append((f"clock_{index}", f"( delay_{index - 1} Y ) ( delay_{index} A )"))
-    nets += [("clock_8", "( delay_7 Y ) ( far CLK )"), ("d", "( PIN d ) ( near D ) ( far D )"),
+    nets += [("clock_8", "( delay_7 Y ) ( far CLK ) ( memory_far clk )"), ("d", "( PIN d ) ( near D ) ( far D )"),
              ("q", "( near QN ) ( PIN q )")]
     lines.append(f"NETS {len(nets)} ;")
     for name, text in nets:
