@@ -7,6 +7,7 @@ module pdec_reset_sync (
 
   reg first_stage;
   reg second_stage;
+  wire test_mode_n;
 
   always @(posedge clk or negedge rst_n_pin) begin
     if (!rst_n_pin) begin
@@ -19,6 +20,19 @@ module pdec_reset_sync (
   end
 
   // test mode bypass
-  assign rst_n_out = test_mode ? rst_n_pin : second_stage;
+  // The bypass is a mux of kit cells that synthesis keeps, so that the reset pin is not folded into the
+  // registers' next-state logic, where holding test_mode at 0 no longer visibly cuts it off.
+  INVx1_ASAP7_75t_R u_test_mode_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_pin),
+    .B1(test_mode_n),
+    .B2(second_stage),
+    .Y(rst_n_out)
+  );
 
 endmodule
