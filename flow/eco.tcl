@@ -47,7 +47,7 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 if {$limit_miss} {
-    repair_design
+    repair_design -slew_margin $design_margin -cap_margin $design_margin
 }
 if {$setup_miss} {
     repair_timing -setup -setup_margin 0

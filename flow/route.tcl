@@ -19,7 +19,7 @@ flow::report global_route_before
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -105,6 +105,10 @@ set setup_margin 20
 set route_setup_margin 10
 set hold_margin 10
 
+# Sign-off's extraction read slews up to 11% over the flow's own on long repair-buffer nets, so design rules are
+# repaired with this margin, in percent.
+set design_margin 20
+
 # routing
 set routing_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
 
