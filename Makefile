@@ -22,7 +22,7 @@ define run
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
+.PHONY: model-check all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-fails check-scripts check-scan check-known-rtl check-known-netlist
 .PHONY: check-slvt check-passthru check-pins check-clock check-cases
 
@@ -127,29 +127,52 @@ check-passthru: $(BUILD)/$(CHECKED).odb
 check-pins: $(BUILD)/$(CHECKED).odb
 	python3 scripts/check_pins.py $(BUILD)/$(CHECKED).def
 
-check-clock: $(BUILD)/cts.odb
-	test -n "$(CLOCK_SKEW_MAX_PS)" -a -n "$(CLOCK_LATENCY_MAX_PS)"
-	CLOCK_DB=$(BUILD)/cts.odb CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) CLOCK_LATENCY_MAX_PS=$(CLOCK_LATENCY_MAX_PS) \
-	    $(TIMER) scripts/check_clock_tree.tcl
+# clock skew and insertion delay of clk at SS, the limits of the specification's clock section
+check-clock: $(BUILD)/final.odb
+	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CLOCK_SKEW_MAX_PS=50 CLOCK_MACRO_SKEW_MAX_PS=50 \
+	    CLOCK_LATENCY_MAX_PS=350 $(TIMER) scripts/check_clock_tree.tcl
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: $(VIEWS)/fakeregfile_128x64.lef
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
 
 PICTURE_STAGE ?= place
 
+# the README's picture of the routed block, at 0.4 um a pixel
+doc/layout.png: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/layout-picture.log 2>&1
+
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(BUILD))/$(PICTURE_STAGE).png \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-ci: bench place equiv check-floorplan check-floorplan-fails early
+# what every landing runs: each target to its end, then a count
+CI_TARGETS := model-check bench place equiv check-floorplan check-floorplan-fails check-scripts check-cases \
+    check-known-rtl check-scan check-slvt check-passthru check-pins early
+
+model-check:
+	python3 model/pdec_model.py check
+	python3 model/gen_cases.py --check
+
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	    echo "== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$target: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # every level from the sources to GDS, then the sign-off command and the block's own checks on the routed design.
 # The limits of check-clock are set here once the specification gives them.
 signoff: $(BUILD)/final.odb views
-	signoff run $(CONFIG)
-	$(MAKE) CHECKED=final check-scan check-known-netlist check-slvt check-passthru check-pins check-clock
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final check-scan check-known-netlist check-slvt check-passthru check-pins \
+	    check-clock || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff-bench

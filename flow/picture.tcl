@@ -11,4 +11,8 @@ set options {}
 foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.12 {*}$options $::env(PICTURE_PNG)
+set resolution 0.12
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

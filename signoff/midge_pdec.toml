@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# CTRL holds ENABLE and EARLY_STOP_EN alone; the other write data bits are defined as ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+         "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]"]
+reason = "the only writable register, CTRL, has two bits; the interface specification says writes to the others are ignored"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
