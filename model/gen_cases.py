@@ -22,6 +22,32 @@ class Record:
         self.note = note
 
 
+# information positions stop short of the last tail positions, so that frozen leaves follow the last information bit
+def tail_frozen(log2n, k, tail):
+    n = 1 << log2n
+    order = [position for position in polar_code.reliability_order(log2n) if position < n - tail]
+    frozen = np.ones(n, dtype=np.uint8)
+    frozen[order[len(order) - k:]] = 0
+    return frozen
+
+
+class TailFrozenCodeword(Codeword):
+    def __init__(self, log2n, a, dci, rnti, seed, tail, ebn0=None, noise_only=False, encode_rnti=None):
+        rng = np.random.default_rng(seed)
+        self.log2n = log2n
+        self.a = a
+        self.k = a + polar_code.CRC_LENGTH
+        self.dci = dci
+        self.rnti = rnti
+        self.frozen = tail_frozen(log2n, self.k, tail)
+        self.payload = pdec_model.random_payload(rng, a)
+        rnti_sent = rnti if encode_rnti is None else encode_rnti
+        self.codeword = polar_code.encode(self.payload, self.frozen, dci, rnti_sent)
+        self.values = pdec_model.channel_values(self.codeword, ebn0, self.k, rng, noise_only)
+        self.llr = pdec_model.quantize(self.values)
+        self.beats = pdec_model.beats_of(self.llr, self.frozen)
+
+
 class Stray:
     def __init__(self, beats):
         self.beats = beats
@@ -182,7 +208,8 @@ def mix(list_size):
 
 
 def reorder(list_size):
-    case = CaseFile("reorder", "a frozen-bit penalty reorders the list between two information bits", list_size)
+    case = CaseFile("reorder", "frozen-bit penalties reorder the list between information bits and before selection",
+                    list_size)
     for seed in range(400, 1400):
         word = Codeword(7, 40, 1, 0x0BAD, seed, ebn0=1.0)
         decoding = word.decode(list_size, record=True)
@@ -213,8 +240,42 @@ def reorder(list_size):
             case.comments.append("(leaf %d) the slot metrics are %s and the rank-0 survivor descends from slot %d."
                                  % (record.index, " ".join(str(int(m)) for m in metric), record.parent[0]))
             case.add(Record(word, note="frozen penalties reorder the list before information bit %d" % k))
-            return case
+            return final_order(case, list_size)
     raise AssertionError("no reordering case found")
+
+
+def final_order(case, list_size):
+    def search(seeds, wanted, note, **channel):
+        for seed in seeds:
+            word = TailFrozenCodeword(7, 20, 1, 0x5E1E, seed, 16, **channel)
+            decoding = word.decode(list_size)
+            metric = [int(value) for value in decoding.engine.metric]
+            active = decoding.engine.active
+            passing = [slot for slot in range(list_size) if active[slot] and decoding.syndromes[slot] == 0]
+            candidates = passing if passing else [slot for slot in range(list_size) if active[slot]]
+            order = sorted(candidates, key=lambda slot: (metric[slot], slot))
+            if wanted(word, decoding, metric, order):
+                case.add(Record(word, note="seed %d, %s: slot metrics %s" % (seed, note,
+                                                                            " ".join(str(m) for m in metric))))
+                return
+        raise AssertionError("no case found: " + note)
+
+    def four_then_five(word, decoding, metric, order):
+        return decoding.code == pdec_model.CRC_FAIL and order[:2] == [4, 5]
+
+    def tie_past_slot_0(word, decoding, metric, order):
+        return decoding.code == pdec_model.CRC_FAIL and order[0] != 0 and metric[order[0]] == metric[order[1]]
+
+    def passing_slot_leads(word, decoding, metric, order):
+        return (decoding.code == pdec_model.DECODED and decoding.slot != 0 and metric[decoding.slot] == min(metric)
+                and np.array_equal(decoding.payload, word.payload))
+
+    search(range(3000, 5000), four_then_five, "noise only, slot 4 selected ahead of slot 5", ebn0=0.0,
+           noise_only=True)
+    search(range(3000, 6000), tie_past_slot_0, "another RNTI, two slots tie on the smallest metric", ebn0=2.0,
+           encode_rnti=0xE1E5)
+    search(range(3000, 5000), passing_slot_leads, "decoded, the passing slot leads after the frozen tail", ebn0=1.0)
+    return case
 
 
 def distinct(list_size):

@@ -112,6 +112,27 @@ task automatic send_all();
   send_items(0, item_count - 1);
 endtask
 
+// a stray beat on offer in every cycle but the held ones
+bit streaming = 1'b0;
+int stream_hold = 0;
+
+task automatic stream_strays(int item);
+  int beat = 0;
+
+  @(negedge clk);
+  while (streaming) begin
+    if (stream_hold > 0) begin
+      drive_input_idle();
+      stream_hold--;
+    end else begin
+      drive_beat_of(item, beat % item_beats[item]);
+      beat++;
+    end
+    @(negedge clk);
+  end
+  drive_input_idle();
+endtask
+
 // out_ready and the pass-through bus change on falling edges
 initial begin
   logic [255:0] noise;

@@ -334,6 +334,9 @@ task automatic run_resets();
 endtask
 
 task automatic run_apb();
+  int stray = -1;
+  int beats;
+
   load_cases("header_errors");
 
   apb_expect_read(ADDR_ID, ID_VALUE);
@@ -389,6 +392,81 @@ task automatic run_apb();
   finish_traffic();
   check_totals();
   apb_expect_read(ADDR_STATUS, 32'h0);
+
+  for (int item = 0; item < item_count && stray < 0; item++) begin
+    if (item_stray[item]) stray = item;
+  end
+  if (stray < 0) fail("case file has no stray beats");
+
+  // ENABLE cleared while a beat is taken in every cycle
+  beats = beats_taken;
+  streaming = 1'b1;
+  fork
+    stream_strays(stray);
+    begin
+      wait_cycles(20);
+      apb_expect_write(ADDR_CTRL, 32'h0);
+      wait_update_done();
+      enable_low = 1'b1;
+      wait_cycles(50);
+      enable_low = 1'b0;
+      apb_expect_write(ADDR_CTRL, 32'h1);
+      wait_update_done();
+      wait_cycles(20);
+      streaming = 1'b0;
+    end
+  join
+  if (beats_taken - beats < 40) fail("too few stray beats taken around the ENABLE update");
+  check_counters();
+
+  read_across_carry(stray);
+  check_counters();
+endtask
+
+// a CNT_STRAY read in the cycle where the lower half has just wrapped. The first read measures how many beats
+// pass between a setup and its snapshot, and the stream is then held so that the second snapshot finds 65,536.
+task automatic read_across_carry(int item);
+  int unsigned setup_count;
+  int unsigned lag;
+  int unsigned target;
+  int unsigned gap;
+  int hold;
+  int ratio = $rtoi(apb_period_ns / period_ns + 0.5);
+
+  if (ratio * period_ns > apb_period_ns + 0.001 || ratio * period_ns < apb_period_ns - 0.001)
+    fail("the carry read needs an apb_pclk period of whole clk periods");
+  streaming = 1'b1;
+  fork
+    stream_strays(item);
+    begin
+      wait_apb_cycles(8);
+      setup_count = count[4];
+      apb_setup(1'b0, ADDR_CNT_STRAY, 32'h0);
+      apb_complete();
+      if (apb_error !== 1'b0 || apb_data < setup_count || apb_data > count[4])
+        fail($sformatf("CNT_STRAY read %08h (pslverr %b) while the count went from %0d to %0d",
+                       apb_data, apb_error, setup_count, count[4]));
+      lag = apb_data - setup_count;
+
+      target = 32'h1_0000 - lag;
+      while (count[4] + 200 < target) @(negedge apb_pclk);
+      gap = target - count[4];
+      hold = (ratio - gap % ratio) % ratio;
+      stream_hold = hold;
+      repeat ((gap + hold) / ratio) @(negedge apb_pclk);
+      if (count[4] != target) fail($sformatf("stray count %0d at the read's setup, expected %0d", count[4], target));
+      apb_setup(1'b0, ADDR_CNT_STRAY, 32'h0);
+      apb_complete();
+      if (apb_error !== 1'b0 || apb_data < target || apb_data > count[4])
+        fail($sformatf("CNT_STRAY read %08h (pslverr %b) across its carry while the count went from %0d to %0d",
+                       apb_data, apb_error, target, count[4]));
+      if (apb_data != target + lag && apb_data != target + lag + 1)
+        fail($sformatf("CNT_STRAY read %08h, not %08h as the first read's delay gives: the read missed the carry",
+                       apb_data, target + lag));
+      wait_apb_cycles(4);
+      streaming = 1'b0;
+    end
+  join
 endtask
 
 task automatic run_passthru();
@@ -433,7 +511,10 @@ initial begin
     "header_errors": run_header_errors();
     "resets": run_resets();
     "backpressure": run_backpressure();
-    "apb": run_apb();
+    "apb": begin
+      watchdog_cycles = 150000;
+      run_apb();
+    end
     "passthru": run_passthru();
     default: fail({"unknown test ", test_name});
   endcase
