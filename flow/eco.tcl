@@ -18,7 +18,10 @@ flow::report eco_before
 # misses
 with_output_to_variable setup { report_worst_slack -max -digits 3 }
 with_output_to_variable hold { report_worst_slack -min -digits 3 }
+# Design rules are judged with scan_en and test_mode released, as in the route stage.
+unset_case_analysis [get_ports {scan_en test_mode}]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {![regexp {(-?[0-9.]+)\s*$} $setup -> setup] || ![regexp {(-?[0-9.]+)\s*$} $hold -> hold]} {
     error "eco.tcl: no worst slack in the report"
 }
@@ -47,7 +50,9 @@ foreach net [$block getNets] {
 # repair
 global_route -start_incremental
 if {$limit_miss} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $design_margin -cap_margin $design_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$setup_miss} {
     repair_timing -setup -setup_margin 0

@@ -19,7 +19,11 @@ flow::report global_route_before
 
 # repair on global routes
 global_route -start_incremental
+# Case analysis holds scan_en and test_mode in both modes, so the timer computes no slew on their trees, which
+# sign-off judges all the same. Design rules are repaired with both released.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
