@@ -47,12 +47,12 @@ set asynchronous_inputs {rst_n apb_presetn}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*}
 
 # floorplan
-# the core is sized from the synthesized netlist with scan flops, plus the macros, at this utilization.
-# At RTL freeze core_width and core_height are set here to the numbers that the floorplan stage prints.
+# The outline was sized at RTL freeze from the base netlist with scan flops, plus the macros, at 44%, and is fixed
+# from then on, for both revisions. The die is 105.678 x 211.356 um.
 set netlist_utilization 0.44
 set netlist_utilization_max 0.48
-set core_width {}
-set core_height {}
+set core_width 101.358
+set core_height 207.090
 set core_margin 2.16
 set site asap7sc7p5t
 set site_width 0.054
