@@ -39,7 +39,7 @@ The test column names the testbench runs (``+test=NAME``) or the run and check t
      - high
      - The 120 comparisons move into the leaf cycle. The prune cycle keeps the count, slot assignment, fan-out and
        copy. SLVT is used on these paths only.
-     - placement runs (placed timing at SS with the prune path listed), CI
+     - placed and routed timing at SS with the prune path listed (runs, prune path record), sign-off slack
    * - R4
      - In the final revision, marking a path whose CRC bit disagrees with a worst metric still leaves eight
        agreeing survivors, because exactly one child of each parent agrees. Early stop never fires, and noise is
@@ -47,7 +47,8 @@ The test column names the testbench runs (``+test=NAME``) or the run and check t
      - high
      - Survivors are selected on true metrics, and a per-slot alive flag is then cleared where the CRC bit
        disagrees. Dead slots rank last and are never parents, and decoding stops when none is alive.
-     - final revision runs of mix (noise-only and wrong-RNTI codewords) and of every run with ``EARLY_STOP_EN`` clear
+     - final revision runs of mix (noise-only and wrong-RNTI codewords) and of every run with ``EARLY_STOP_EN``
+       clear, which come with the final revision
    * - R5
      - ``rst_n`` falls between edges while ``in_valid`` and ``in_ready`` are high. ``in_ready`` is a synchronously
        reset flop, so the beat is taken at the next edge while the buffer is cleared. ``out_valid`` fails alike.
@@ -103,7 +104,7 @@ The test column names the testbench runs (``+test=NAME``) or the run and check t
      - An early stop could be sent with or without payload words, and the two revisions could disagree.
      - low
      - An early stop gives the status word alone, as fixed in the interface of the base revision.
-     - final revision runs
+     - final revision runs, which come with the final revision
    * - D
      - The first codeword after a core reset would decode with the default configuration rather than the
        programmed one.

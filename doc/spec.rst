@@ -352,6 +352,31 @@ stitched by placement.
 In ``shift`` every port has half the 10 ns period. Minimum delays are zero. Setup is signed off at SS (0.63 V,
 100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 8 ps.
 
+The ``clk`` tree starts at the ``clk`` pin and runs its trunk down the middle band to a root buffer at the core
+centre. The macros' clock pins are taken off the tree builder's net and driven by buffers of their own one stage
+ahead of the flops, which eases their 50 ps hold at the cost of write-side setup. The tree is held to these limits
+at SS, on the routed block with its parasitics. The latency limit leaves room for the final revision's extra logic.
+
+.. list-table:: Clock tree limits of ``clk`` at SS
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - limit
+     - base revision
+   * - skew among flop clock pins
+     - 50 ps
+     - 42.4 ps
+   * - skew among macro clock pins
+     - 50 ps
+     - 49.6 ps
+   * - largest insertion delay
+     - 350 ps
+     - 315.3 ps
+
+The base figures come from ``make check-clock`` on the routed block of the third whole sign-off run. The macro skew
+has almost no margin left, since the macros' own buffers are placed beside their pins on the east and west edges.
+
 Floorplan
 ---------
 
@@ -359,11 +384,13 @@ The outline is a rectangle twice as tall (north to south) as it is wide. The pas
 side, the decode flow runs down the long side from the input on the north edge to the results on the south, and the
 tall macros stack in columns.
 
-The outline follows from the netlist estimate. At L = 8 the netlist holds about 8,900 scan flops (SDFHx1, 0.36 um²)
-and 47,600 other cells at an average of about 0.08 um² (between a NAND2 at 0.058 um² and an AO22 at 0.131 um²),
-about 7,050 um² in all. The ten macros add 8 x 234 + 281 + 351 = 2,505 um², for about 9,600 um². At 44% the core is
-21,800 um², and with a 2:1 aspect it is about 104 um wide and 208 um tall. The outline is fixed at RTL freeze from
-the base netlist itself.
+The outline follows from the netlist. The plan's estimate at L = 8 was about 9,600 um² of cells and macros, for a
+core of about 104 x 208 um at 44%. At ``LIST_SIZE`` = 6 the synthesized netlist of the frozen RTL, with its flops counted as the
+SDFHx1 scan flops (0.36 um²) that replace them, holds 7,192 um² of cells, and the eight macros add
+6 x 234 + 275 + 344 = 2,036 um², for 9,229 um² in all. At 44% the core is 20,975 um². The floorplan solves for a die
+exactly twice as tall as wide with a 2.16 um margin at each side, which gives a core of 101.358 x 207.090 um in a die
+of 105.678 x 211.356 um (22,336 um²), at 43.97% of the netlist. These numbers were fixed at RTL freeze and are the
+outline of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -375,14 +402,15 @@ the base netlist itself.
      - channel buffer upright (33.6 um tall), its pin edge facing the input buffer beside it, APB registers in the
        north-east corner
    * - middle, about 118 um
-     - LLR banks 0 to 3 in a column flush with the west core edge (mirrored, pins facing east) and banks 4 to 7 flush
-       with the east edge (pins facing west), four banks taking 112 um. Between them are the PE array and crossbar
-       next to the banks, the partial-sum and register-stage copy array in the center and the sorter at its middle.
+     - LLR banks 0 to 2 in a column flush with the west core edge (mirrored, pins facing east) and banks 3 to 5 flush
+       with the east edge (pins facing west), each column of three banks 84 um tall. Between them are the PE array
+       and crossbar next to the banks, the partial-sum and register-stage copy array in the center and the sorter at
+       its middle.
    * - south, about 45 um
      - traceback memory upright at the center (42 um tall), its pin edge facing the traceback and result logic, and
        the pass-through stages near the west and east edges
 
-The bank columns leave 104 - 2 x 8.36 = 87 um of width for the logic between them. Macros are placed R0 or MY only.
+The bank columns leave 101.4 - 2 x 8.36 = 84.6 um of width for the logic between them. Macros are placed R0 or MY only.
 All their signal pins lie on one vertical M4 edge, and their supply pins are horizontal M4 bars that the M5 straps
 must cross, so a quarter turn would leave them unconnected. The partial-sum array is bit-sliced, with the copies of
 one bit from all paths placed together, so the 8:1 copy stays local and only the per-path select and decision wires
@@ -395,7 +423,9 @@ and the bus takes 257 of them. The first stage sits within 20 um of the west edg
 east edge, and the hop between them has a full cycle.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has the cells' M1 and M2 rails, vertical straps on
-M5 and M7, horizontal straps on M6 and M8, and vertical M9 straps that are the block's supply pins. Each macro gets M5
+M5 (5.4 um pitch) and M7 (10.8 um), horizontal straps on M6 (5.4 um) and M8 (10.8 um), and vertical M9 straps at a
+10.8 um pitch that are the block's supply pins. At 21.6 um the east bank column had no M9 strap of either rail above
+it, and the static drop there was 2.1% on VDD and 2.4% on VSS (runs, first sign-off record). Each macro gets M5
 straps onto its M4 supply pins. Static IR drop stays within 2% per rail, with 2 mW for each 64x64 macro, 3 mW for the
 128x64 and 1.5 mW for the 256x32. The core clock tree starts at the ``clk`` pin and runs its trunk down the middle
 band on M5 and M7 with double width and double spacing. The macro clock pins are on the same tree and may be clocked

@@ -1,0 +1,113 @@
+Midge-PDEC verification
+=======================
+
+The block is verified against the interface document and the bit-exact reference model in ``model/``. The model
+writes the testbench's case files in ``tests/cases/``, and the self-checking testbench in ``tb/`` compares every result
+word, the framing and the handshakes with them. It was written from the specification by another hand than the RTL.
+The sign-off command runs it on the RTL, on the synthesized and on the final netlist, and measures its coverage and
+the mutants that it catches.
+
+Testbench runs
+--------------
+
+Each run is selected by ``+test=NAME``, reads ``tests/cases/NAME.txt`` where it has one, and ends with BENCH PASS.
+All ten take about 4.4 s together in the sign-off command's simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - workload
+     - six back-to-back N = 512, K = 164 DCI codewords with ``out_ready`` high; prints the interval between status
+       words and the worst latency from the last beat taken to the status word taken
+   * - paced
+     - one N = 512, K = 164 codeword every 2,300 cycles, its beats spread over the previous decoding; worst latency
+   * - mix
+     - PBCH and DCI codewords of every length, noise-only and wrong-RNTI codewords (CRC failure), and codewords that
+       decode from slots 1 to 5
+   * - reorder
+     - frozen-bit penalties that reorder the list between information bits, and codewords with a frozen tail in
+       which the selection falls between close slots
+   * - distinct
+     - codewords that plain SC decoding and a list of equal starting slots get wrong
+   * - header_errors
+     - every header error, each followed by a good codeword; stray beats; two errors from one beat while a codeword
+       decodes, with both status words in order
+   * - resets
+     - ``rst_n`` between edges in mid-codeword and in mid-result; a counter read pending across a core reset;
+       ``apb_presetn`` alone in mid-traffic; a beat and an access in the first cycle after each reset; ``in_ready``
+       held after a core reset until the configuration has arrived
+   * - backpressure
+     - ``out_ready`` held low for thousands of cycles while input keeps arriving
+   * - apb
+     - every register and counter, error responses, ``ENABLE`` cleared under traffic and under stray beats, a counter
+       read in the cycle its lower half wraps
+   * - passthru
+     - random data on the soft-bit bus every cycle, two cycles of delay, also across a core reset
+
+Figures
+-------
+
+From the sign-off command's bench check (runs, first sign-off record): interval 2,043 cycles and worst latency 2,048
+cycles, against 2,300. Coverage 100% of lines and 99.6% of branches. The mutant draw was caught 28 of 30 times over
+all modules and 17 of 20 times in control logic (bars 26 and 14), in the run after the reorder and apb runs were
+sharpened.
+
+Mutants that survive
+--------------------
+
+Each changes nothing that can be seen at the ports, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - reason
+   * - channel buffer read enable stuck at 1
+     - the extra reads are of words that nothing captures
+   * - stage-pointer reset at the start of a codeword removed
+     - the first descent of every codeword writes each bank stage's pointer before that stage is read
+   * - traceback comparison registers enabled outside the walk
+     - the final metrics do not change from the end of decoding until the next start, which waits for the result
+   * - sequencer ``idle`` held at 1 on a start
+     - the input buffer starts the engine only when it is idle, traceback included
+   * - traceback start condition inverted for the payload length copy
+     - the length only changes on a last beat, which is held until the previous result is delivered
+
+One case is not built: several slots passing the CRC with the passing slot of least metric not the lowest passing
+slot. Two distinct active paths would both have to pass a 24-bit CRC.
+
+The block's own checks
+----------------------
+
+The sign-off command does not trace scan chains or judge the targets below, so short scripts in ``scripts/`` do.
+Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is seen to fail on the bad inputs in
+``tests/cases/checks/`` by ``make check-scripts``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - make target
+     - check
+   * - ``check-scan``
+     - a shift simulation of the netlist through every chain, with every scan flop on exactly one chain
+   * - ``check-known-rtl``, ``check-known-netlist``
+     - a four-state simulation from unknown state in which no control output is unknown after reset
+   * - ``check-slvt``
+     - SLVT cells at most 35% of the standard cells
+   * - ``check-passthru``
+     - every pass-through bit through exactly two flops of its own, scan flops after the swap, with nothing else
+       between or after them
+   * - ``check-pins``
+     - pin edges and bus order, and the same pins and outline in two layouts
+   * - ``check-clock``
+     - skew and insertion delay of ``clk`` at SS, flops and macro clock pins apart
+   * - ``check-floorplan``
+     - netlist utilization, halos, pin sides, macro orientation, routing layers and the pass-through regions
+
+The simulations use the kit's RVT cell models for every threshold flavour. Flat timing across a hierarchy does not
+apply to a one-level block.

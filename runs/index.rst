@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is the worst at SS for setup and the worst over SS and FF for
+hold, in ps; placement runs use ideal clocks. Area is the cell area with the macros, in um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 9 9 9 9 8 10 12
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis at list sizes 6, 7, 8
+     - synthesis
+     - -100 (estimate, L = 6)
+     -
+     -
+     -
+     -
+     - 8,701 (L = 6)
+     - list_size
+   * - first placement
+     - detailed placement
+     - -67.0
+     - -303
+     - -1.7
+     - 0
+     -
+     - 9,677
+     - place_ports
+   * - placement with registered port paths
+     - detailed placement
+     - +66.4
+     - 0
+     - -1.9
+     - 0
+     -
+     - 9,671
+     - place_ports
+   * - first back end
+     - detailed routing
+     - not reached
+     -
+     -
+     - 0
+     - 343 markers
+     -
+     - route_first
+   * - back end with macros on track and the channel buffer view fixed
+     - GDS
+     - +53.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,070
+     - route_first
+   * - first whole sign-off run
+     - sign-off
+     - +41.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,975
+     - signoff_first
+   * - second whole sign-off run
+     - sign-off
+     - +65.5
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 9,974
+     - signoff_second
+   * - third whole sign-off run, SIGNOFF PASS
+     - sign-off
+     - +65.4
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 9,974
+     - signoff_third
+
+The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
+third run and is written by ``signoff run signoff/midge_pdec.toml --record``; the sign-off command's record check
+compares later runs with it.
