@@ -428,8 +428,10 @@ M5 (5.4 um pitch) and M7 (10.8 um), horizontal straps on M6 (5.4 um) and M8 (10.
 it, and the static drop there was 2.1% on VDD and 2.4% on VSS (runs, first sign-off record). Each macro gets M5
 straps onto its M4 supply pins. Static IR drop stays within 2% per rail, with 2 mW for each 64x64 macro, 3 mW for the
 128x64 and 1.5 mW for the 256x32. The core clock tree starts at the ``clk`` pin and runs its trunk down the middle
-band on M5 and M7 with double width and double spacing. The macro clock pins are on the same tree and may be clocked
-early, to ease their 50 ps hold at the cost of write-side setup.
+band on M5 to M7 with double spacing. The plan asked for double width too, but the kit's width tables list no double
+width on these layers (M5 steps from 0.024 to 0.12 um), and the router drops a rule whose width is not listed, so
+the trunk keeps the least width. The macro clock pins are on the same tree and are clocked early, to ease their
+50 ps hold at the cost of write-side setup.
 
 Timing
 ------
