@@ -92,6 +92,12 @@ max = 2300
 figure = "bench_interval_cycles"
 max = 2300
 
+# outline fixed at RTL freeze: 44% utilization of the base netlist, die 105.678 x 211.356 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 22335.0
+max = 22336.5
+
 # the final revision keeps the base revision's outline and pins; start is the base's routed layout
 [frozen]
 keep = ["ports", "pins", "pin_order", "outline"]
