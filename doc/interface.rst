@@ -446,7 +446,15 @@ Where two requests meet on one resource, the outcome is as follows.
 Final revision
 --------------
 
-The final revision checks the distributed CRC bits of a DCI codeword during decoding when ``CTRL.EARLY_STOP_EN`` is
-1. When no path is left, decoding stops, and the result is a status word alone with code 2 (``EARLY_STOP``) and slot
-0, counted in ``CNT_EARLY_STOP``. With ``EARLY_STOP_EN`` at 0, the final revision behaves exactly as the base. Its
-ports, registers and result formats are the same.
+The final revision has the base's ports, registers and result formats. It differs in three places.
+
+* ``CTRL`` bit 1, ``EARLY_STOP_EN``, is read and written. Its reset value is 0.
+* A DCI codeword (``in_dci`` = 1) that starts decoding while the core's copy of ``EARLY_STOP_EN`` is 1 is checked
+  at each of its distributed CRC bits. When no path is left, its result is the status word alone, with code 2
+  (``EARLY_STOP``), header error causes 0, slot 0, ``out_last`` high, and the ``in_dci``, ``in_log2n``,
+  ``in_payload`` and sequence number fields as for any result. It is counted in ``CNT_EARLY_STOP``.
+* A checked codeword that is not stopped gives ceil(A/32) payload words and a status word with code 0. Its payload
+  is that of the active slot with the smallest metric after the last information bit, ties going to the lower slot.
+
+PBCH codewords, and every codeword with ``EARLY_STOP_EN`` at 0, give exactly the base's results. The decoding
+algorithm of the final revision is given in the specification, section Final revision.

@@ -521,16 +521,64 @@ own bound allows for.
 Final revision
 --------------
 
-Each path gets 24 CRC parity registers and an alive flag, copied on every prune. The parities are preloaded at the
-start of each codeword with the 24 prepended ones (DCI) and the RNTI on the last 16 bits, and updated at every
-information bit from the same generator table as the traceback. At a CRC bit, the best L of 2L candidates are
-selected on their true metrics as usual, and every survivor whose CRC bit disagrees with its parity then has its
-alive flag cleared. A dead slot ranks after every live one, is never a parent and is never selected. When no slot is
-alive, decoding stops in that prune cycle, and the result is a status word alone with code ``EARLY_STOP``. The early
-stop enable bit of ``CTRL``, reserved in the base, enables the flags and the stop. With it clear the final revision
-decodes bit for bit as the base. The RTL and test changes are a patch applied to a copy, so the base still builds,
-and the final revision is placed and routed afresh in the base's outline with the base's pins, its netlist at 48%
-utilization at most.
+The final revision checks the distributed CRC bits of a DCI codeword while it is decoded, removes every path whose
+CRC bit disagrees with its parity, and stops the decoding when no path is left. Its ports, registers and result
+formats are the base's. The checks apply to a codeword when ``in_dci`` is 1 and ``CTRL.EARLY_STOP_EN`` was 1 in the
+core's copy of the configuration when its decoding started. Every other codeword, PBCH among them, decodes as in the
+base, with the same results and the same cycle counts. The checks only remove paths that the base's final CRC would
+reject, so they never remove the path that the base selects as ``DECODED``.
+
+Parity registers
+~~~~~~~~~~~~~~~~
+
+Each slot has a 24-bit parity register. At the start of a checked codeword every slot's register is loaded with
+the expected syndrome of the traceback, (x\ :sup:`23` + ... + 1) x\ :sup:`K` mod g(x) plus the RNTI polynomial.
+Information bit k carries c\ :sub:`Π(k)`, whose weight w\ :sub:`k` = x\ :sup:`163 - T[m]` mod g(x) is the term
+that the traceback adds for it.
+
+* For a payload bit (Π(k) < A), every survivor of the prune takes its parent's parity, plus w\ :sub:`k` where its
+  decision is 1.
+* For a CRC bit p\ :sub:`j` (Π(k) = A + j), w\ :sub:`k` is x\ :sup:`e` with e = 23 - j. The survivor's CRC bit
+  agrees when its decision equals bit e of its parent's parity. Every survivor takes its parent's parity unchanged.
+
+The interleaver places each CRC bit after every payload bit whose weight has a 1 at the CRC bit's exponent, so bit e
+of a parity register is complete when CRC bit p\ :sub:`j` is decoded (``model/pdec_model.py check`` tests this for
+every K). A path whose CRC bits all agree therefore has a zero syndrome at the end.
+
+Alive flags and early stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The active flag of each slot serves as its alive flag. At a CRC bit, the L survivors are chosen from the 2L
+candidates exactly as in the base, on their metrics and their parents' active flags, and written to the slots in
+rank order. A survivor is then active only when its parent was active and its CRC bit agrees. Metrics are
+renormalized as in the base. A slot whose flag is cleared behaves as an inactive slot of the base: its candidates
+rank after every active candidate, so it is never the parent of an active slot, and the selection never takes it.
+
+When a CRC bit's prune leaves no slot active, the decoding of that codeword ends. Its remaining leaves and its
+traceback are skipped, and its result is the status word alone, with code 2 (``EARLY_STOP``), slot 0 and
+``out_last``, counted in ``CNT_EARLY_STOP``. The result joins the result queue as any other result, and results
+leave in arrival order. The decoder is free for the next codeword a few cycles after the stop. When a slot is still
+active after the last CRC bit, the traceback selects among the active slots as in the base, and every active slot
+passes the CRC.
+
+Selecting on the metrics first, and clearing flags after, is what makes an early stop possible. Exactly one child of
+each parent agrees with the parent's parity, so ranking the disagreeing children last would always leave L agreeing
+survivors, and noise would be reported as decoded.
+
+Weights and timing
+~~~~~~~~~~~~~~~~~~
+
+The weights come from a forward walk of the interleaver table, which starts when a checked codeword starts decoding,
+reads one entry a cycle and skips the entries T[m] < 164 - K. The expected syndrome is formed in the same interval.
+The walk and the traceback never run at once, so they share the table of weights. The sequencer waits at the leaf of
+an information bit until the walk has found that bit's entry. At K = 164 no entry is skipped, and the walk stays
+ahead of the decoding, so a checked codeword that is not stopped takes the base's cycles. A smaller K saves one
+prune cycle for each missing information bit, and the walk can make the sequencer wait at most one cycle for each
+skipped entry, so the latency bound of the base holds for every N and K.
+
+The parity update and the flag update are on the prune path. Their inputs are prepared in the leaf cycle: for each
+of the 2L candidates, whether its CRC bit agrees. The prune cycle then only selects, through the same parent select
+as the partial sums.
 
 Reference model
 ---------------
@@ -538,7 +586,7 @@ Reference model
 The model in ``model/`` is written in Python with NumPy. It computes everything in the Decoding section for
 ``LIST_SIZE`` 6 to 8 and any ``METRIC_WIDTH``, together with the input framing and header checks, the result and
 status words, the traceback memory contents and the cycle budget. It also has a floating-point decoder for comparison.
-The base revision is modelled, and the final revision's early stop is not.
+The final revision's checks and early stop are modelled under their own switch (``--final``).
 
 .. list-table::
    :header-rows: 1
