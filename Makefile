@@ -22,7 +22,7 @@ define run
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: model-check all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
+.PHONY: final-src model-check all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-fails check-scripts check-scan check-known-rtl check-known-netlist
 .PHONY: check-slvt check-passthru check-pins check-clock check-cases
 
@@ -39,6 +39,25 @@ $(NETLIST): $(BUILD)/synth.stamp
 	$(call run,synth,$(SYNTHESIZE) rtl/files.f $(SDC) $(BUILD)/synth)
 
 synth: $(NETLIST)
+
+# final revision: the patches of eco/ applied to a copy of the base's RTL and testbench. The base's own sources are
+# never written, so its database rebuilds unchanged.
+FINAL_TOP := midge_pdec_final
+FINAL_BUILD := build/$(FINAL_TOP)
+FINAL_SRC := $(FINAL_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(FINAL_BUILD)/src.stamp: FORCE
+	@scripts/stamp $@ $(ECO_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
+
+$(FINAL_SRC)/rtl/files.f: $(FINAL_BUILD)/src.stamp
+	@rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC) && cp -r rtl tb $(FINAL_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(FINAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "final sources in $(FINAL_SRC)"
+
+final-src: $(FINAL_SRC)/rtl/files.f
 
 # run-time views of the macros
 $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
