@@ -116,3 +116,90 @@ The test column names the testbench runs (``+test=NAME``) or the run and check t
      - medium
      - The pass-through flops have no reset, so the bus keeps its two-cycle delay through a reset.
      - passthru, resets
+
+Final revision
+--------------
+
+The final revision's drop changes the architecture, so it was reviewed in the same way before its RTL was written,
+against the requirements, the specification and the interface alone. Three reviews each hunted one kind of failure
+across the drop: ordinary decoding, limits, errors and mode changes, and the budgets of timing, area and latency.
+They recomputed the latency of 2,197 cycles and the other sizes' budgets, the interleaver property that the checks
+rely on (every CRC bit comes after each payload bit on which its parity depends, for every K), the syndrome terms,
+the prune path (the parity update has the depth of the partial sums' update gate, and the agreement bits are formed
+in the leaf cycle) and the area (about 2,000 cells, 45.1 to 45.6% of the frozen core against 48%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Slots whose CRC bit disagrees rank after every alive one, as the plan had it. Once at most L/2 slots are
+       alive, both children of each survive and the agreeing one always stays, so a checked bit acts as a frozen
+       bit and detects nothing, and every path left at the end passes the CRC. At N = 512, A = 140, 20 of 600
+       valid codewords at 1 dB came back ``DECODED`` with a wrong payload, and 117 of 200 noise-only codewords
+       ``DECODED``, against none in the base.
+     - high
+     - The alive flags take no part in the ranking, so the list is the base's. A codeword stops when no slot is
+       alive, the base's ``DECODED`` results stay as they are, and its ``CRC_FAIL`` results become early stops.
+     - early (noise-only and wrong-RNTI codewords stop, valid ones decode as the base), model check
+   * - F2
+     - The walk of the interleaver table holds one entry and moves on when it is used. Where two information leaves
+       follow each other (71 times at N = 512, K = 164), the sequencer waits, up to 181 cycles in all, so a checked
+       codeword takes 2,229 cycles or more against the base's 2,048.
+     - high
+     - The walk holds the entries of the next two information bits.
+     - early_workload (``FIGURE latency_cycles``)
+   * - F3
+     - The expected syndrome is to be loaded at the start but formed during the walk. Loaded before it is formed,
+       the parities are wrong, and the correct path is removed.
+     - medium
+     - The parity registers start at 0, and the expected syndrome is added to every slot in one cycle once formed.
+       The updates are linear, so the result is the same. The first checked CRC bit waits for it.
+     - early (valid codewords decode as the base)
+   * - F4
+     - The claim that the checks never remove the base's ``DECODED`` path did not follow: with slots ranked last, the
+       places that a check frees go to other paths, and the list can lose the base's path later. The interface
+       also selected after the last information bit and the specification after the last leaf, which differ where
+       frozen leaves follow the last information bit (12 of 400 codewords at N = 32).
+     - medium
+     - With the fix of F1 the list is the base's, so the claim holds by construction, and the interface gives the
+       base's result for a codeword that is not stopped.
+     - early (valid codewords of several sizes against the base's results)
+   * - F5
+     - At small N the walk makes the sequencer wait for skipped entries (N = 32, K = 32: about 100 cycles more than
+       the base's 289), against the claim that the base's cycles hold for every N and K.
+     - medium
+     - The specification gives the checked latency and its bound for every N and K. The model's cycle count
+       includes the walk.
+     - model cycle count, early
+   * - F6
+     - ``EARLY_STOP_EN`` applies from the start of a decoding, which no port shows, and a value arriving at that
+       edge is undecided.
+     - medium
+     - The value at the edge where the last beat is taken applies. One that arrives in the three cycles before the
+       decoding starts may or may not apply, and ``STATUS`` bit 1 shows the updates, including those after a reset.
+     - early_enable
+   * - F7
+     - The documents do not say when a result takes its entry in the result queue, so a stopped codeword could find
+       the queue full behind two header errors.
+     - medium
+     - A codeword takes its entry when its last beat is taken, and a header error at its failing beat.
+     - early_queue
+   * - F8
+     - The timing of an early stop is not given, nor that it ends the walk. Deciding it from the flags written in
+       the prune cycle would add six or seven gates to the prune path.
+     - medium
+     - The stop is decided from the registered flags in the cycle after the prune, that cycle's work is dropped,
+       and the walk ends. The run records give the cycles.
+     - early_workload, early_resets
+   * - F9
+     - Figures that do not add up: macro areas of 275 and 344 um² (280.9 and 351.1), a 2.16 um margin on every side
+       (only west and east), a size table total of 60,500 (60,600), an interval of about 2,200 (2,043 measured).
+     - low
+     - Corrected.
+     - none needed

@@ -300,12 +300,13 @@ the list then holds the paths that differ from the sent one in the last CRC bits
 
 Results leave in the order in which their codewords ended. A decoded codeword ends when its last beat is taken, and a
 header error when the failing beat is taken. A header error that arises while a codeword is decoding therefore waits
-behind that codeword's result. The result queue has four entries, and an entry is freed when its status word is
-taken.
+behind that codeword's result. The result queue has four entries. A codeword takes its entry at the edge where its
+last beat is taken, whether it is later decoded or stopped early, and a header error at the edge where the failing
+beat is taken. An entry is freed when its status word is taken.
 
 For N = 512 and K = 164, the status word is offered at most 2,300 ``clk`` cycles after the codeword's last beat is
-taken, if ``out_ready`` stays high. Back to back, such codewords follow each other at the decoding time of about 2,200
-cycles.
+taken, if ``out_ready`` stays high. Back to back, such codewords follow each other at the decoding time, which
+the base's workload run measures as 2,043 cycles.
 
 APB registers
 -------------
@@ -376,7 +377,8 @@ Configuration crossing
 ----------------------
 
 A write to ``CTRL`` starts an update that carries the register's value to the core under a request and acknowledge
-handshake, and ``STATUS`` bit 1 is high from the write until the last update has been acknowledged. A write during an update in
+handshake, and ``STATUS`` bit 1 is high from the write until the last update has been acknowledged, and likewise
+during the update that is sent after either reset. A write during an update in
 flight is sent when that update ends, so the core always ends up with the last value written, and an intermediate
 value can be skipped. The core applies ``ENABLE`` as soon as the value arrives. ``EARLY_STOP_EN`` applies from the
 next codeword that starts decoding. A codeword already decoding, and the results already queued, are completed
@@ -442,6 +444,10 @@ Where two requests meet on one resource, the outcome is as follows.
        ``ENABLE`` is set again
    * - ``EARLY_STOP_EN`` changed while a codeword is decoding
      - that codeword keeps the value it started with
+   * - a new ``EARLY_STOP_EN`` reaching the core between the edge where a codeword's last beat is taken and the start
+       of its decoding, three cycles later
+     - either value can apply to that codeword. A testbench keeps ``STATUS`` bit 1 low from before the last beat
+       until then
 
 Final revision
 --------------
@@ -450,11 +456,12 @@ The final revision has the base's ports, registers and result formats. It differ
 
 * ``CTRL`` bit 1, ``EARLY_STOP_EN``, is read and written. Its reset value is 0.
 * A DCI codeword (``in_dci`` = 1) that starts decoding while the core's copy of ``EARLY_STOP_EN`` is 1 is checked
-  at each of its distributed CRC bits. When no path is left, its result is the status word alone, with code 2
+  at each of its CRC bits as it is decoded. When no path is left, its result is the status word alone, with code 2
   (``EARLY_STOP``), header error causes 0, slot 0, ``out_last`` high, and the ``in_dci``, ``in_log2n``,
   ``in_payload`` and sequence number fields as for any result. It is counted in ``CNT_EARLY_STOP``.
-* A checked codeword that is not stopped gives ceil(A/32) payload words and a status word with code 0. Its payload
-  is that of the active slot with the smallest metric after the last information bit, ties going to the lower slot.
+* A checked codeword that is not stopped gives exactly the base's result, which then has code 0 (``DECODED``). A
+  codeword that the base ends with code 1 (``CRC_FAIL``) stops early instead, so a checked codeword never ends with
+  code 1.
 
 PBCH codewords, and every codeword with ``EARLY_STOP_EN`` at 0, give exactly the base's results. The decoding
 algorithm of the final revision is given in the specification, section Final revision.

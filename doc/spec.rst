@@ -387,9 +387,11 @@ tall macros stack in columns.
 The outline follows from the netlist. The plan's estimate at L = 8 was about 9,600 um² of cells and macros, for a
 core of about 104 x 208 um at 44%. At ``LIST_SIZE`` = 6 the synthesized netlist of the frozen RTL, with its flops counted as the
 SDFHx1 scan flops (0.36 um²) that replace them, holds 7,192 um² of cells, and the eight macros add
-6 x 234 + 275 + 344 = 2,036 um², for 9,229 um² in all. At 44% the core is 20,975 um². The floorplan solves for a die
-exactly twice as tall as wide with a 2.16 um margin at each side, which gives a core of 101.358 x 207.090 um in a die
-of 105.678 x 211.356 um (22,336 um²), at 43.97% of the netlist. These numbers were fixed at RTL freeze and are the
+6 x 234.1 + 280.9 + 351.1 = 2,036 um², for 9,229 um² in all. At 44% the core is 20,975 um². The floorplan solves for a die
+exactly twice as tall as wide with a 2.16 um margin at the west and east sides, which gives a core of
+101.358 x 207.090 um in a die of 105.678 x 211.356 um (22,336 um²), at 43.97% of the netlist. The rows start 1.89 um
+above the south edge, the largest multiple of the row height within half the vertical margin, which leaves
+2.376 um at the north. These numbers were fixed at RTL freeze and are the
 outline of both revisions.
 
 .. list-table::
@@ -500,7 +502,7 @@ Size
      - 4,000
    * - total
      - 8,900
-     - 60,500
+     - 60,600
 
 ASAP7 has no multiplexer cell, so each copied bit costs about seven cells (the scan flop, an 8:1 AND-OR multiplexer
 of four cells and the update gate). At L = 8 the block comes to about 60,000 cells against the 48,000 planned for the
@@ -521,18 +523,19 @@ own bound allows for.
 Final revision
 --------------
 
-The final revision checks the distributed CRC bits of a DCI codeword while it is decoded, removes every path whose
-CRC bit disagrees with its parity, and stops the decoding when no path is left. Its ports, registers and result
-formats are the base's. The checks apply to a codeword when ``in_dci`` is 1 and ``CTRL.EARLY_STOP_EN`` was 1 in the
-core's copy of the configuration when its decoding started. Every other codeword, PBCH among them, decodes as in the
-base, with the same results and the same cycle counts. The checks only remove paths that the base's final CRC would
-reject, so they never remove the path that the base selects as ``DECODED``.
+The final revision checks the distributed CRC bits of a DCI codeword while it is decoded, as each one is decoded.
+A path whose CRC bit disagrees with its parity is pruned from the paths that survive, and the decoding stops when no
+path survives. Its ports, registers and result formats are the base's. The checks apply to a codeword when
+``in_dci`` is 1 and ``CTRL.EARLY_STOP_EN`` was 1 in the core's copy of the configuration when its decoding started.
+Every other codeword, PBCH among them, decodes as in the base, with the same results and the same cycle counts.
 
 Parity registers
 ~~~~~~~~~~~~~~~~
 
-Each slot has a 24-bit parity register. At the start of a checked codeword every slot's register is loaded with
-the expected syndrome of the traceback, (x\ :sup:`23` + ... + 1) x\ :sup:`K` mod g(x) plus the RNTI polynomial.
+Each slot has a 24-bit parity register, cleared at the start of a checked codeword. The expected syndrome of the
+traceback, (x\ :sup:`23` + ... + 1) x\ :sup:`K` mod g(x) plus the RNTI polynomial, is formed in the first cycles of
+the decoding and then added to every slot's register in one cycle. The updates below are linear, so adding it late
+gives the same registers as loading it at the start. The first CRC bit always comes after it has been added.
 Information bit k carries c\ :sub:`Π(k)`, whose weight w\ :sub:`k` = x\ :sup:`163 - T[m]` mod g(x) is the term
 that the traceback adds for it.
 
@@ -543,38 +546,51 @@ that the traceback adds for it.
 
 The interleaver places each CRC bit after every payload bit whose weight has a 1 at the CRC bit's exponent, so bit e
 of a parity register is complete when CRC bit p\ :sub:`j` is decoded (``model/pdec_model.py check`` tests this for
-every K). A path whose CRC bits all agree therefore has a zero syndrome at the end.
+every K). A path whose 24 CRC bits all agree has a zero syndrome at the end, and a path with a zero syndrome agrees
+at every CRC bit.
 
 Alive flags and early stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The active flag of each slot serves as its alive flag. At a CRC bit, the L survivors are chosen from the 2L
-candidates exactly as in the base, on their metrics and their parents' active flags, and written to the slots in
-rank order. A survivor is then active only when its parent was active and its CRC bit agrees. Metrics are
-renormalized as in the base. A slot whose flag is cleared behaves as an inactive slot of the base: its candidates
-rank after every active candidate, so it is never the parent of an active slot, and the selection never takes it.
+Each slot has an alive flag besides its active flag. At the start of a checked codeword only slot 0 is alive, as only
+slot 0 is active. At every prune the survivors are chosen and ranked exactly as in the base, on their metrics and
+their parents' active flags, and each survivor takes its parent's alive flag. At a CRC bit the flag is then cleared
+where the survivor's CRC bit disagrees. The alive flags take no part in the ranking, so the list of a checked
+codeword is the base's list, slot for slot.
 
-When a CRC bit's prune leaves no slot active, the decoding of that codeword ends. Its remaining leaves and its
+When a prune leaves no slot both active and alive, the decoding of that codeword ends. Its remaining leaves and its
 traceback are skipped, and its result is the status word alone, with code 2 (``EARLY_STOP``), slot 0 and
 ``out_last``, counted in ``CNT_EARLY_STOP``. The result joins the result queue as any other result, and results
-leave in arrival order. The decoder is free for the next codeword a few cycles after the stop. When a slot is still
-active after the last CRC bit, the traceback selects among the active slots as in the base, and every active slot
-passes the CRC.
+leave in arrival order. The stop is decided from the registered flags in the cycle after the prune, and the work
+that the engine issued in that cycle is dropped. The stop also ends the walk of the interleaver table, and the
+decoder is free for the next codeword within a few cycles, as the run records give.
 
-Selecting on the metrics first, and clearing flags after, is what makes an early stop possible. Exactly one child of
-each parent agrees with the parent's parity, so ranking the disagreeing children last would always leave L agreeing
-survivors, and noise would be reported as decoded.
+A slot that is active and alive after the last information bit has agreed at all 24 CRC bits, so it passes the
+traceback's CRC. A checked codeword that is not stopped therefore ends ``DECODED``, with the base's payload and slot,
+and a codeword that the base ends with ``CRC_FAIL`` stops early in the final revision, at the latest at the last
+information bit, which is always p\ :sub:`23`. The checks change no ``DECODED`` result of the base, and the
+missed-detection rate is the base's.
+
+The plan first ranked the slots with a cleared flag after every alive one, so that they were pruned from the list
+and never parents. Once at most L/2 slots are alive, both children of each then survive and the agreeing one always
+stays, so a checked bit acts as a frozen bit set to its parity and detects nothing. The model showed 117 of 200
+noise-only codewords ``DECODED`` at N = 512, A = 140. Keeping the alive flags out of the ranking avoids that.
 
 Weights and timing
 ~~~~~~~~~~~~~~~~~~
 
 The weights come from a forward walk of the interleaver table, which starts when a checked codeword starts decoding,
-reads one entry a cycle and skips the entries T[m] < 164 - K. The expected syndrome is formed in the same interval.
-The walk and the traceback never run at once, so they share the table of weights. The sequencer waits at the leaf of
-an information bit until the walk has found that bit's entry. At K = 164 no entry is skipped, and the walk stays
-ahead of the decoding, so a checked codeword that is not stopped takes the base's cycles. A smaller K saves one
-prune cycle for each missing information bit, and the walk can make the sequencer wait at most one cycle for each
-skipped entry, so the latency bound of the base holds for every N and K.
+reads one entry a cycle and skips the entries T[m] < 164 - K. It holds the entries of the next two information bits
+in registers and moves on when the leaf of an information bit is taken, so that consecutive information leaves find
+their entries ready. The walk and the traceback never run at once, so they share the table of weights. The sequencer
+waits at the leaf of an information bit until the walk has that bit's entry, and at the first CRC bit until the
+expected syndrome has been added.
+
+At K = 164 no entry is skipped and a checked codeword that is not stopped takes the base's cycles. At N = 512 a
+smaller K saves one prune cycle for each missing information bit and the walk waits at most about as long, so the
+latency stays below that of K = 164. At small N the decoding is short and the walk can make it wait for skipped
+entries: at N = 32 a checked codeword can take about 100 cycles more than in the base (the model's ``cycles --final``
+gives the figures), still far below the 2,300-cycle bound, which therefore holds for every N and K.
 
 The parity update and the flag update are on the prune path. Their inputs are prepared in the leaf cycle: for each
 of the 2L candidates, whether its CRC bit agrees. The prune cycle then only selects, through the same parent select
