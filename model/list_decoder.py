@@ -12,6 +12,7 @@ class LeafRecord:
         self.metric = None
         self.parent = None
         self.decision = None
+        self.alive = None
         self.order_changed = False
 
 
@@ -23,6 +24,14 @@ class DecodeResult:
         self.paths = paths
         self.leaves = leaves
         self.info_count = info_count
+        self.parity = None
+        self.alive = None
+        self.stop_bit = None
+        self.stop_leaf = None
+
+
+class EarlyStop(Exception):
+    pass
 
 
 class ListDecoder:
@@ -35,7 +44,7 @@ class ListDecoder:
         self.all_active = all_active
         self.record = record
 
-    def decode(self, channel, frozen):
+    def decode(self, channel, frozen, checks=None):
         size = self.list_size
         self.length = len(channel)
         self.log2n = self.length.bit_length() - 1
@@ -61,10 +70,24 @@ class ListDecoder:
         self.leaf_index = 0
         self.order_pending = False
         self.saturated = False
-        self.node(self.log2n)
+        self.checks = checks
+        self.stop_leaf = None
+        if checks is not None:
+            self.parity = np.full(size, checks.preload, dtype=np.int64)
+            self.alive = self.active.copy()
+        try:
+            self.node(self.log2n)
+        except EarlyStop:
+            pass
         result = DecodeResult(self.metric.copy(), self.active.copy(), self.traceback, self.paths,
                               self.leaves, len(self.traceback))
         result.saturated = self.saturated
+        if checks is not None:
+            result.parity = self.parity.copy()
+            result.alive = self.alive.copy()
+            if self.stop_leaf is not None:
+                result.stop_bit = len(self.traceback) - 1
+                result.stop_leaf = self.stop_leaf
         return result
 
     # node functions
@@ -160,6 +183,10 @@ class ListDecoder:
         self.order_pending = False
 
         self.active = candidate_active[survivor]
+        if self.checks is not None:
+            self.check_parity(parent, decision)
+            if record:
+                record.alive = self.alive.copy()
         self.metric = metric
         self.saturated = self.saturated or bool(np.any(self.active & (metric >= self.metric_max)))
         self.paths = np.concatenate((self.paths[parent], decision[:, None]), axis=1)
@@ -172,7 +199,23 @@ class ListDecoder:
                 self.value[stage] = self.value[stage][parent]
         for stage in self.beta_left:
             self.beta_left[stage] = self.beta_left[stage][parent]
+        if self.checks is not None and not np.any(self.alive):
+            self.stop_leaf = index
+            raise EarlyStop()
         return decision[:, None].copy()
+
+    # distributed CRC checks of the final revision
+    # alive flags follow the survivors but never enter the ranking above, so the list stays the base's
+    def check_parity(self, parent, decision):
+        kind, value, _ = self.checks.bits[len(self.traceback) - 1]
+        parity = self.parity[parent]
+        self.alive = self.alive[parent]
+        if kind == "payload":
+            self.parity = parity ^ np.where(decision == 1, value, 0)
+            return
+        agree = decision == ((parity >> value) & 1)
+        self.alive = self.alive & agree
+        self.parity = parity
 
     def add_penalty(self, metric, penalty):
         if self.fixed:

@@ -111,17 +111,32 @@ class Result:
 
 class Decoding:
     def __init__(self, log2n, a, dci, rnti, llr, frozen, list_size=8, metric_width=10, record=False,
-                 all_active=False):
+                 all_active=False, checked=False):
         self.log2n = log2n
         self.a = a
         self.k = a + polar_code.CRC_LENGTH
         self.dci = dci
         self.rnti = rnti
+        self.frozen = np.asarray(frozen, dtype=np.uint8)
         self.list_size = list_size
+        # the final revision checks a DCI codeword only, and only with EARLY_STOP_EN set at its start
+        self.checked = bool(checked and dci)
+        self.plan = polar_code.ParityPlan(self.k, dci, rnti) if self.checked else None
         decoder = ListDecoder(list_size, metric_width, fixed=True, record=record, all_active=all_active)
-        self.engine = decoder.decode(llr, frozen)
+        self.engine = decoder.decode(llr, frozen, self.plan)
+        if self.engine.stop_bit is not None:
+            self.stop()
+            return
         self.traceback_walk()
         self.select()
+
+    def stop(self):
+        self.code = EARLY_STOP
+        self.slot = 0
+        self.payload = None
+        self.syndromes = None
+        self.status = status_word(EARLY_STOP, self.log2n, self.a, self.dci)
+        self.words = []
 
     def traceback_walk(self):
         # walk the interleaver table from its end, one memory word per valid entry
@@ -159,6 +174,10 @@ class Decoding:
             self.code = CRC_FAIL
             candidates = [s for s in range(self.list_size) if active[s]]
         self.slot = min(candidates, key=lambda s: (metric[s], s))
+        if self.checked:
+            alive = [s for s in range(self.list_size) if self.engine.alive[s]]
+            if alive != passing or not passing:
+                raise AssertionError("alive slots %s differ from the passing slots %s" % (alive, passing))
         self.payload = self.sequence[self.slot, :self.a]
         self.status = status_word(self.code, self.log2n, self.a, self.dci, self.slot)
         self.words = payload_words(self.payload)
@@ -170,9 +189,11 @@ class Decoding:
 # input framing, as seen at the ports
 
 class Framing:
-    def __init__(self, list_size=8, metric_width=10):
+    def __init__(self, list_size=8, metric_width=10, final=False):
         self.list_size = list_size
         self.metric_width = metric_width
+        self.final = final
+        self.early_stop_en = 0
         self.loading = None
         self.stray = 0
         self.results = []
@@ -217,7 +238,7 @@ class Framing:
             llr.extend(beat_llrs(lanes_b))
             frozen.extend((flags_b >> i) & 1 for i in range(8))
         decoding = Decoding(log2n, a, dci, rnti, np.array(llr), np.array(frozen, dtype=np.uint8),
-                            self.list_size, self.metric_width)
+                            self.list_size, self.metric_width, checked=self.final and self.early_stop_en)
         self.results.append(decoding.result())
 
 
@@ -244,9 +265,9 @@ class Codeword:
     def header(self):
         return (self.log2n, self.a, self.rnti, self.dci)
 
-    def decode(self, list_size=8, metric_width=10, record=False, all_active=False):
+    def decode(self, list_size=8, metric_width=10, record=False, all_active=False, checked=False):
         return Decoding(self.log2n, self.a, self.dci, self.rnti, self.llr, self.frozen, list_size, metric_width,
-                        record, all_active)
+                        record, all_active, checked)
 
 
 # trace for unit tests
@@ -320,6 +341,16 @@ def run_checks(args):
 
     polar_code.check_permutation(polar_code.INTERLEAVER_TABLE, polar_code.INTERLEAVER_SIZE)
     print("interleaver table: permutation of 0..163")
+    polar_code.check_crc_order(polar_code.INTERLEAVER_TABLE, polar_code.INTERLEAVER_SIZE)
+    print("interleaver table: every CRC bit follows the payload bits it depends on, K = 24 to 164")
+    reordered = list(polar_code.INTERLEAVER_TABLE)
+    reordered[0], reordered[-1] = reordered[-1], reordered[0]
+    try:
+        polar_code.check_crc_order(reordered, polar_code.INTERLEAVER_SIZE)
+        print("FAIL: a table with p23 decoded first passed the CRC order check")
+        failures += 1
+    except ValueError as error:
+        print("CRC order check rejects a table with p23 decoded first (%s)" % error)
     broken = list(polar_code.INTERLEAVER_TABLE)
     broken[5] = broken[6]
     try:
@@ -363,6 +394,9 @@ def run_checks(args):
                     failures += 1
     print("noiseless codewords: %d decoded" % count)
 
+    failures += check_final_results(args)
+    failures += check_final_cycles()
+
     word = Codeword(7, 40, 1, 0x1111, seed=7, encode_rnti=0x2222)
     if word.decode(args.list, args.metric_width).code != CRC_FAIL:
         print("FAIL: a codeword for another RNTI was not reported as CRC_FAIL")
@@ -375,6 +409,74 @@ def run_checks(args):
         return 1
     print("model checks: all passed")
     return 0
+
+
+def final_check_words():
+    # valid codewords at 1 dB, noise only and another RNTI, for a few sizes, and PBCH which is never checked
+    words = []
+    for log2n, a in ((5, 1), (6, 20), (7, 40), (8, 100), (9, 140)):
+        for index in range(8):
+            seed = 30000 + 100 * log2n + index
+            rnti = 0x0F0F + index
+            words.append(("valid", Codeword(log2n, a, 1, rnti, seed, ebn0=1.0)))
+            words.append(("noise", Codeword(log2n, a, 1, rnti, seed, ebn0=1.0, noise_only=True)))
+            words.append(("rnti", Codeword(log2n, a, 1, rnti, seed, ebn0=1.0, encode_rnti=rnti ^ 0x8421)))
+    for index in range(4):
+        words.append(("pbch", Codeword(9, 32, 0, 0, 31000 + index, ebn0=-1.0)))
+    return words
+
+
+def check_final_results(args):
+    # a checked codeword gives the base's result, except that a CRC failure becomes an early stop
+    failures = 0
+    codes = {}
+    stops = {"payload": 0, "crc": 0}
+    for kind, word in final_check_words():
+        base = word.decode(args.list, args.metric_width)
+        final = word.decode(args.list, args.metric_width, checked=True)
+        expected = (base.status, base.words)
+        if word.dci and base.code == CRC_FAIL:
+            expected = (status_word(EARLY_STOP, word.log2n, word.a, word.dci), [])
+        codes[(kind, final.code)] = codes.get((kind, final.code), 0) + 1
+        if final.code == EARLY_STOP:
+            stops[final.plan.bits[final.engine.stop_bit][0]] += 1
+        if (final.status, final.words) != expected:
+            print("FAIL: %s N = %d, A = %d gave status %08x, the base %08x" % (kind, 1 << word.log2n, word.a,
+                                                                           final.status, base.status))
+            failures += 1
+        elif word.dci and final.code == CRC_FAIL:
+            print("FAIL: %s N = %d, A = %d ended CRC_FAIL when checked" % (kind, 1 << word.log2n, word.a))
+            failures += 1
+        elif kind in ("noise", "rnti") and final.code != EARLY_STOP:
+            print("FAIL: %s N = %d, A = %d did not stop early" % (kind, 1 << word.log2n, word.a))
+            failures += 1
+    names = ("DECODED", "CRC_FAIL", "EARLY_STOP")
+    for kind in ("valid", "noise", "rnti", "pbch"):
+        counts = ", ".join("%d %s" % (codes[(kind, code)], names[code]) for code in range(3) if (kind, code) in codes)
+        print("checked %s codewords: %s" % (kind, counts))
+    print("early stops at a payload bit %d, at a CRC bit %d" % (stops["payload"], stops["crc"]))
+    if not failures:
+        print("checked results equal the base's, with every CRC_FAIL of a DCI codeword an early stop")
+    return failures
+
+
+def check_final_cycles():
+    failures = 0
+    rows = latency_table()
+    for n, k, base, full, stop, wait in rows:
+        if n == 512 and k == polar_code.INTERLEAVER_SIZE and full != base:
+            print("FAIL: a checked codeword at N = 512, K = 164 takes %d cycles, the base %d" % (full, base))
+            failures += 1
+        if n == 512 and full > rows[-1][2]:
+            print("FAIL: a checked codeword at N = 512, K = %d takes %d cycles, more than K = 164" % (k, full))
+            failures += 1
+        if full > LATENCY_BOUND:
+            print("FAIL: a checked codeword at N = %d, K = %d takes %d cycles" % (n, k, full))
+            failures += 1
+    if not failures:
+        print("checked latency: the base's at N = 512, K = 164, at most %d cycles for every N and K" %
+              max(row[3] for row in rows))
+    return failures
 
 
 # frame error rate
@@ -469,7 +571,156 @@ def cycle_budget(log2n, a, pes=4, dependence=3, pipeline=6, tail=None):
     ]
 
 
+def syndrome_ready(k):
+    # formed four powers of x a cycle (the remainder one a cycle), added to the parities in the next cycle
+    return k // 4 + k % 4 + 2
+
+
+class TableWalk:
+    # forward walk of the interleaver table, one entry a cycle, holding the entries of the next information bits
+    # a lookup through the traceback's table takes three cycles, and it holds its place from the cycle it is issued
+    def __init__(self, k, lookahead=2, lookup=3):
+        self.offset = polar_code.INTERLEAVER_SIZE - k
+        self.lookahead = lookahead
+        self.lookup = lookup
+        self.entry = 0
+        self.cycle = 0
+        self.held = []
+
+    def run_to(self, cycle):
+        while self.cycle < cycle:
+            self.held = [item for item in self.held if item[1] is None or item[1] >= self.cycle]
+            if len(self.held) < self.lookahead and self.entry < polar_code.INTERLEAVER_SIZE:
+                if polar_code.INTERLEAVER_TABLE[self.entry] >= self.offset:
+                    self.held.append([self.cycle + self.lookup, None])
+                self.entry += 1
+            self.cycle += 1
+
+    def take(self, cycle):
+        # cycle at which the leaf finds its entry, from the cycle at which it would start
+        while True:
+            self.run_to(cycle)
+            waiting = [item for item in self.held if item[1] is None]
+            if waiting and waiting[0][0] <= cycle:
+                waiting[0][1] = cycle
+                return cycle
+            cycle += 1
+
+
+def leaf_schedule(log2n, frozen, k, walk=False, pes=4, dependence=3, lookahead=2, lookup=3):
+    # cycle of every leaf from decoding start, with the forward walk of a checked codeword if asked
+    n = 1 << log2n
+    table = TableWalk(k, lookahead, lookup) if walk else None
+    first_crc = None
+    if walk:
+        plan = polar_code.ParityPlan(k, 1, 0)
+        first_crc = min(index for index, (kind, _, _) in enumerate(plan.bits) if kind == "crc")
+    state = {"cycle": 0, "info": 0, "wait": 0}
+    leaf_cycle = []
+    prune_end = {}
+
+    def leaf(position):
+        if not frozen[position] and walk:
+            found = table.take(state["cycle"])
+            if state["info"] == first_crc:
+                found = max(found, syndrome_ready(k))
+            state["wait"] += found - state["cycle"]
+            state["cycle"] = found
+        leaf_cycle.append(state["cycle"])
+        state["cycle"] += 1
+        if not frozen[position]:
+            state["cycle"] += 1
+            prune_end[state["info"]] = state["cycle"]
+            state["info"] += 1
+
+    def node(stage, first):
+        if stage == 1:
+            leaf(first)
+            leaf(first + 1)
+            return
+        if 4 <= stage < log2n:
+            state["cycle"] += dependence
+        cost = max(1, (1 << (stage - 1)) // pes)
+        state["cycle"] += cost
+        node(stage - 1, first)
+        state["cycle"] += cost
+        node(stage - 1, first + (1 << (stage - 1)))
+
+    node(log2n, 0)
+    if n != len(frozen) or state["info"] != k:
+        raise ValueError("frozen flags do not fit N = %d, K = %d" % (n, k))
+    return leaf_cycle, prune_end, state["cycle"], state["wait"]
+
+
+def checked_latency(log2n, a, frozen, start=3, pipeline=6, selection=4, lookahead=2, lookup=3):
+    # latency of a checked codeword that runs to the end, and of an early stop at each information bit
+    k = a + polar_code.CRC_LENGTH
+    words = -(-a // 32)
+    _, prune_end, end, wait = leaf_schedule(log2n, frozen, k, walk=True, lookahead=lookahead, lookup=lookup)
+    full = start + end + polar_code.INTERLEAVER_SIZE + pipeline + selection + words + 1
+    # the base's delay from the last prune to the status word, less the traceback's walk of the table
+    stop_delay = pipeline + selection + words + 1
+    stops = {index: start + cycle + stop_delay for index, cycle in prune_end.items()}
+    return full, stops, wait
+
+
+def decoding_cycles(decoding):
+    # from the last input beat to the status word
+    if not decoding.checked:
+        return sum(cycles for _, cycles in cycle_budget(decoding.log2n, decoding.a))
+    full, stops, _ = checked_latency(decoding.log2n, decoding.a, decoding.frozen)
+    if decoding.engine.stop_bit is None:
+        return full
+    return stops[decoding.engine.stop_bit]
+
+
+def latency_table(adversarial=False):
+    rows = []
+    for log2n in range(5, 10):
+        n = 1 << log2n
+        for k in range(polar_code.CRC_LENGTH + 1, min(n, polar_code.INTERLEAVER_SIZE) + 1):
+            a = k - polar_code.CRC_LENGTH
+            if adversarial:
+                frozen = np.ones(n, dtype=np.uint8)
+                frozen[:k] = 0
+            else:
+                frozen = polar_code.frozen_flags(log2n, k)
+            base = sum(cycles for _, cycles in cycle_budget(log2n, a))
+            full, stops, wait = checked_latency(log2n, a, frozen)
+            rows.append((n, k, base, full, max(stops.values()), wait))
+    return rows
+
+
+def print_latency_summary(rows):
+    print("%6s %9s %10s %13s %17s %9s %10s" % ("N", "K", "base max", "checked max", "most added (K)", "most wait",
+                                               "last stop"))
+    for n in sorted({row[0] for row in rows}):
+        group = [row for row in rows if row[0] == n]
+        added = max(group, key=lambda row: (row[3] - row[2], row[1]))
+        print("%6d %4d..%3d %10d %13d %11d (%3d) %9d %10d" % (
+            n, group[0][1], group[-1][1], max(row[2] for row in group), max(row[3] for row in group),
+            added[3] - added[2], added[1], max(row[5] for row in group), max(row[4] for row in group)))
+
+
+def run_final_cycles(args):
+    if args.summary:
+        print_latency_summary(latency_table(args.first_positions))
+        return 0
+    print("%6s %4s %6s %8s %10s %6s" % ("N", "K", "base", "checked", "last stop", "wait"))
+    worst = None
+    for n, k, base, full, stop, wait in latency_table(args.first_positions):
+        if args.all or n == 1 << args.log2n and k == args.payload + polar_code.CRC_LENGTH:
+            print("%6d %4d %6d %8d %10d %6d" % (n, k, base, full, stop, wait))
+        if worst is None or full > worst[3]:
+            worst = (n, k, base, full, stop, wait)
+    print("worst checked latency %d cycles at N = %d, K = %d, bound %d" % (worst[3], worst[0], worst[1],
+                                                                           LATENCY_BOUND))
+    return 0 if worst[3] <= LATENCY_BOUND else 1
+
+
 def run_cycles(args):
+    if args.final:
+        return run_final_cycles(args)
     phases = cycle_budget(args.log2n, args.payload)
     for name, cycles in phases:
         print("%-50s %6d" % (name, cycles))
@@ -508,6 +759,11 @@ def main():
     cycles = commands.add_parser("cycles", help="cycle budget of one codeword")
     cycles.add_argument("--log2n", type=int, default=9)
     cycles.add_argument("--payload", type=int, default=140)
+    cycles.add_argument("--final", action="store_true", help="checked codeword with the table walk and early stops")
+    cycles.add_argument("--all", action="store_true", help="with --final, every N and K")
+    cycles.add_argument("--summary", action="store_true", help="with --final, the extremes for each N")
+    cycles.add_argument("--first-positions", action="store_true",
+                        help="with --final, information bits on the first K positions instead of the construction")
 
     args = parser.parse_args()
     if args.command == "trace":

@@ -25,6 +25,23 @@ def check_permutation(table, size):
         raise ValueError("interleaver table is not a permutation of 0..%d" % (size - 1))
 
 
+def check_crc_order(table, size):
+    # each CRC bit must come after every payload bit whose weight has a 1 at the CRC bit's exponent
+    for k in range(CRC_LENGTH, size + 1):
+        a = k - CRC_LENGTH
+        offset = size - k
+        later = 0
+        for entry in reversed(table):
+            if entry < offset:
+                continue
+            exponent = size - 1 - entry
+            if entry - offset < a:
+                later |= bit_weight(exponent)
+            elif (later >> exponent) & 1:
+                raise ValueError("K = %d: CRC bit p%d comes before a payload bit with a 1 at x^%d"
+                                 % (k, entry - offset - a, exponent))
+
+
 def interleaver(k):
     offset = INTERLEAVER_SIZE - k
     return [entry - offset for entry in INTERLEAVER_TABLE if entry >= offset]
@@ -38,6 +55,10 @@ def polynomial_remainder(bits):
         if remainder >> CRC_LENGTH:
             remainder ^= CRC_POLY
     return remainder
+
+
+def bit_weight(exponent):
+    return polynomial_remainder([1] + [0] * exponent)
 
 
 def crc_bits(bits):
@@ -68,6 +89,27 @@ def syndrome(sequence, dci, rnti):
         value ^= polynomial_remainder([1] * CRC_LENGTH + [0] * k)
         value ^= polynomial_remainder([int(bit) for bit in rnti_bits(rnti)])
     return value
+
+
+class ParityPlan:
+    def __init__(self, k, dci, rnti):
+        a = k - CRC_LENGTH
+        offset = INTERLEAVER_SIZE - k
+        self.preload = 0
+        if dci:
+            self.preload = polynomial_remainder([1] * CRC_LENGTH + [0] * k) ^ polynomial_remainder(rnti_bits(rnti))
+        self.bits = []
+        for entry in INTERLEAVER_TABLE:
+            if entry < offset:
+                continue
+            position = entry - offset
+            exponent = INTERLEAVER_SIZE - 1 - entry
+            if position < a:
+                self.bits.append(("payload", bit_weight(exponent), position))
+            else:
+                if exponent != CRC_LENGTH - 1 - (position - a):
+                    raise AssertionError("CRC bit p%d has the exponent %d" % (position - a, exponent))
+                self.bits.append(("crc", exponent, position - a))
 
 
 def reliability_order(log2n):
