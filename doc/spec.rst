@@ -532,10 +532,11 @@ Every other codeword, PBCH among them, decodes as in the base, with the same res
 Parity registers
 ~~~~~~~~~~~~~~~~
 
-Each slot has a 24-bit parity register, cleared at the start of a checked codeword. The expected syndrome of the
-traceback, (x\ :sup:`23` + ... + 1) x\ :sup:`K` mod g(x) plus the RNTI polynomial, is formed in the first cycles of
-the decoding and then added to every slot's register in one cycle. The updates below are linear, so adding it late
-gives the same registers as loading it at the start. The first CRC bit always comes after it has been added.
+Each slot has a 24-bit parity register. The expected syndrome of the traceback, (x\ :sup:`23` + ... + 1)
+x\ :sup:`K` mod g(x) plus the RNTI polynomial, is formed in the first cycles of a checked codeword's decoding, four
+steps of x a cycle, at most 44 cycles. It is then loaded into slot 0, and the other slots are cleared in the same
+cycle. The sequencer holds the first information leaf until then, so only slot 0 is active at that point, and the
+load needs no path into every slot.
 Information bit k carries c\ :sub:`Π(k)`, whose weight w\ :sub:`k` = x\ :sup:`163 - T[m]` mod g(x) is the term
 that the traceback adds for it.
 
@@ -552,7 +553,7 @@ at every CRC bit.
 Alive flags and early stop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slot has an alive flag besides its active flag. At the start of a checked codeword only slot 0 is alive, as only
+Each slot has an alive flag besides its active flag. When the expected syndrome is loaded only slot 0 is alive, as only
 slot 0 is active. At every prune the survivors are chosen and ranked exactly as in the base, on their metrics and
 their parents' active flags, and each survivor takes its parent's alive flag. At a CRC bit the flag is then cleared
 where the survivor's CRC bit disagrees. The alive flags take no part in the ranking, so the list of a checked
@@ -579,18 +580,19 @@ noise-only codewords ``DECODED`` at N = 512, A = 140. Keeping the alive flags ou
 Weights and timing
 ~~~~~~~~~~~~~~~~~~
 
-The weights come from a forward walk of the interleaver table, which starts when a checked codeword starts decoding,
-reads one entry a cycle and skips the entries T[m] < 164 - K. It holds the entries of the next two information bits
-in registers and moves on when the leaf of an information bit is taken, so that consecutive information leaves find
-their entries ready. The walk and the traceback never run at once, so they share the table of weights. The sequencer
-waits at the leaf of an information bit until the walk has that bit's entry, and at the first CRC bit until the
-expected syndrome has been added.
+The weights come from a forward walk of the interleaver table, which starts when the expected syndrome is loaded,
+reads one entry a cycle and skips the entries T[m] < 164 - K. The walk and the traceback never run at once, so the
+walk borrows the traceback's table lookups, which take three cycles. The walk keeps the weights of the next
+information bits in a queue of four entries, from which each information bit's prune takes one, so that
+consecutive information leaves find their entries ready. The sequencer waits at the leaf of an information bit until
+the queue holds that bit's weight.
 
-At K = 164 no entry is skipped and a checked codeword that is not stopped takes the base's cycles. At N = 512 a
-smaller K saves one prune cycle for each missing information bit and the walk waits at most about as long, so the
-latency stays below that of K = 164. At small N the decoding is short and the walk can make it wait for skipped
-entries: at N = 32 a checked codeword can take about 100 cycles more than in the base (the model's ``cycles --final``
-gives the figures), still far below the 2,300-cycle bound, which therefore holds for every N and K.
+At K = 164 no entry is skipped, and a checked codeword that is not stopped takes the base's cycles. At N = 512 a
+smaller K saves one prune cycle for each missing information bit, and the waits never exceed the number of skipped
+entries, so the latency stays below that of K = 164. At small N the decoding is short and the walk can make it wait
+for skipped entries: at N = 32 a checked codeword can take up to about 120 cycles more than in the base (the model's
+``cycles --final`` gives the figures), still far below the 2,300-cycle bound, which therefore holds for every N and
+K.
 
 The parity update and the flag update are on the prune path. Their inputs are prepared in the leaf cycle: for each
 of the 2L candidates, whether its CRC bit agrees. The prune cycle then only selects, through the same parent select

@@ -11,7 +11,10 @@ Testbench runs
 --------------
 
 Each run is selected by ``+test=NAME``, reads ``tests/cases/NAME.txt`` where it has one, and ends with BENCH PASS.
-All ten take about 4.4 s together in the sign-off command's simulator.
+All ten take about 4.4 s together in the sign-off command's simulator. The final revision runs the same ten, with
+``EARLY_STOP_EN`` at 0 and bit for bit the base's results, and two more, from the testbench patch in ``eco/`` and the
+case files in ``tests/cases/final/``. The sign-off command allows twelve runs to a bench, so the final revision's
+cases are grouped into two runs.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +45,24 @@ All ten take about 4.4 s together in the sign-off command's simulator.
    * - backpressure
      - ``out_ready`` held low for thousands of cycles while input keeps arriving
    * - apb
-     - every register and counter, error responses, ``ENABLE`` cleared under traffic and under stray beats, a counter
+     - every register and counter (in the final revision, ``CTRL`` bit 1 read back), error responses, ``ENABLE``
+       cleared under traffic and under stray beats, a counter
        read in the cycle its lower half wraps
    * - passthru
      - random data on the soft-bit bus every cycle, two cycles of delay, also across a core reset
+   * - early (final revision)
+     - ``final/workload.txt`` back to back with ``EARLY_STOP_EN`` at 1, early stops between decodes, with the
+       interval and the worst latency printed. Then ``final/early.txt`` with input gaps, ``out_ready`` high 80% of
+       the time and counter reads in traffic: noise-only and wrong-RNTI codewords that stop, stops at the first CRC
+       bit (p0) and at the last (p23) and at a payload bit, valid DCI codewords from A = 1 at N = 32 to A = 140 at
+       N = 512 that decode as the base, PBCH codewords as the base, a list reordered before a CRC bit, and two
+       passing slots of which the one of least metric is not the lowest. Counters against the file's totals
+   * - early_control (final revision)
+     - ``final/enable.txt`` three times: ``EARLY_STOP_EN`` changed between codewords, right after a last beat while
+       the codeword decodes, and by two writes of which the second comes during the first's update.
+       ``final/queue.txt`` with ``out_ready`` low until a header error, an early stop and a decoded result wait in
+       order. ``final/resets.txt``: ``rst_n`` alone and ``apb_presetn`` alone while an early stop waits at
+       ``out_valid``, with a beat and accesses in the first cycle after each reset
 
 Figures
 -------
@@ -77,8 +94,9 @@ Each changes nothing that can be seen at the ports, for the reason given.
    * - traceback start condition inverted for the payload length copy
      - the length only changes on a last beat, which is held until the previous result is delivered
 
-One case is not built: several slots passing the CRC with the passing slot of least metric not the lowest passing
-slot. Two distinct active paths would both have to pass a 24-bit CRC.
+Several slots that pass the CRC, with the passing slot of least metric not the lowest passing slot, are built from
+two valid codewords whose channel LLRs are strong where they agree and weak where they differ, with a frozen tail
+whose penalties reorder the slots (the last record of ``reorder.txt``, and one of ``final/early.txt``).
 
 The block's own checks
 ----------------------
