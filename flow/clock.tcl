@@ -61,75 +61,96 @@ set tree_cells [lmap inst [$block getInsts] {
 }]
 puts "clock: [llength $tree_cells] tree cells"
 
-# ungated leaves
-# The tree cells reached from the clock port through buffers alone; the leaves among them drive register clock pins.
-# Cells behind a clock gate never clock a macro. Each leaf is kept with the input net of its own driver, one stage up.
-set clock_port_net [[$block findBTerm clk] getNet]
-set tree [dict create]
-foreach inst $tree_cells {
-    dict set tree [$inst getName] 1
-}
-set ungated_leaves {}
-set upstream [dict create [$clock_port_net getName] $clock_port_net]
-set pending [list $clock_port_net]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {![$load isInputSignal] || ![dict exists $tree [$inst getName]]} continue
-        set output [output_net $inst]
-        lappend pending $output
-        dict set upstream [$output getName] $net
-        foreach sink [$output getITerms] {
-            set master [[$sink getInst] getMaster]
-            if {[$sink isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-                lappend ungated_leaves [list $inst [dict get $upstream [$net getName]]]
-                break
-            }
-        }
-    }
-}
-puts "clock: [llength $ungated_leaves] ungated leaves"
+# macro clock branch
+# The macros hang on a branch of their own from the output of the clock root, three buffers deep: a branch buffer
+# beside the root, a buffer for each column of abutting macros, and a buffer beside each macro clock pin. The column
+# buffers stand at one distance from the branch buffer, so the macros' arrivals follow the floorplan and not the
+# placement of the registers. Buffers fed from the nearest leaf of the tree spread by 50 ps, since the leaves lie at
+# different depths and distances. The branch is one stage shorter than the paths to most registers, which eases the
+# 50 ps hold at the macro inputs at the cost of write-side setup.
+set root_inst [$block findInst [get_name $root]]
+set root_net [output_net $root_inst]
 
-# macro clock drivers
-# Each macro gets a buffer of its own beside its clock pins, fed one stage ahead of the nearest ungated leaf. The
-# macro is then clocked about one stage before its registers, which eases the 50 ps hold at its inputs at the cost of
-# write-side setup, and its 25 fF pins load no register's leaf.
-set macro_pins {}
-foreach {iterm net} $macro_clock_pins {
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $macro_pins {
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set best {}
-    foreach leaf $ungated_leaves {
-        lassign $leaf inst parent_net
-        lassign [$inst getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $parent_net
-            set best_distance $distance
+proc input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [get_pins [$iterm getName]]
         }
     }
-    if {$best eq ""} {
-        error "clock.tcl: no ungated leaf of the tree for $name"
-    }
-    set loads {}
-    foreach iterm $iterms {
-        $iterm connect $best
-        lappend loads [get_pins [$iterm getName]]
-    }
-    set inst [$block findInst $name]
+    error "clock.tcl: [$inst getName] has no input"
+}
+
+# macro buffers
+# Every clock pin gets a buffer of its own, so that each last stage drives one 25 fF pin. A buffer shared by the two
+# pins of a register file was 17 ps slower than the one on the traceback memory's single pin.
+set macro_buffers {}
+foreach {iterm net} $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    $iterm connect $root_net
+    set inst [$iterm getInst]
     set box [$inst getBBox]
     if {[$inst getOrient] eq "MY"} {
         set buffer_x [expr {[flow::um [$box xMax]] + $macro_pin_halo + 1.0}]
     } else {
         set buffer_x [expr {[flow::um [$box xMin]] - $macro_pin_halo - 1.0}]
     }
-    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $buffer_x [flow::um $y]] \
-        -buffer_name clock_macro -net_name clock_macro
+    set buffer_y [flow::um $y]
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$iterm getName]] \
+        -location [list $buffer_x $buffer_y] -buffer_name clock_macro -net_name clock_macro]
+    lappend macro_buffers [list [$block findInst [get_name $buffer]] $buffer_x $buffer_y \
+        [flow::um [$box yMin]] [flow::um [$box yMax]]]
 }
+
+# columns
+# Macros whose buffers share an x and whose outlines abut within a halo form one column.
+set columns {}
+set column {}
+foreach item [lsort -real -index 1 [lsort -real -index 2 $macro_buffers]] {
+    lassign $item inst x y bottom top
+    lassign [lindex $column end] last_inst last_x last_y last_bottom last_top
+    if {[llength $column] && (abs($x - $last_x) > 0.01 || $bottom - $last_top > 2 * $macro_halo)} {
+        lappend columns $column
+        set column {}
+    }
+    lappend column $item
+}
+lappend columns $column
+
+# column buffers
+# Each stands on the way from the root towards the middle of its column, at the distance of the nearest column.
+set anchors {}
+foreach column $columns {
+    set x [tcl::mathop::+ {*}[lmap item $column { lindex $item 1 }]]
+    set y [tcl::mathop::+ {*}[lmap item $column { lindex $item 2 }]]
+    lappend anchors [list [expr {$x / [llength $column]}] [expr {$y / [llength $column]}]]
+}
+set reach [tcl::mathfunc::min {*}[lmap anchor $anchors {
+    lassign $anchor x y
+    expr {abs($x - $centre_x) + abs($y - $centre_y)}
+}]]
+set column_buffers {}
+foreach column $columns anchor $anchors {
+    lassign $anchor x y
+    set across [expr {min(abs($x - $centre_x), $reach)}]
+    set along [expr {min(abs($y - $centre_y), $reach - $across)}]
+    set column_x [expr {$centre_x + ($x < $centre_x ? -$across : $across)}]
+    set column_y [expr {$centre_y + ($y < $centre_y ? -$along : $along)}]
+    set loads [lmap item $column { input_pin [lindex $item 0] }]
+    set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $column_x $column_y] \
+        -buffer_name clock_macro_column -net_name clock_macro_column]
+    lappend column_buffers [$block findInst [get_name $buffer]]
+    puts [format "clock: macro column of %d pins at %.1f %.1f, buffer at %.1f %.1f" [llength $column] $x $y \
+        $column_x $column_y]
+}
+
+# branch buffer
+set branch [insert_buffer -buffer_cell $clock_buffer -load_pins [lmap inst $column_buffers { input_pin $inst }] \
+    -location [list $centre_x $centre_y] -buffer_name clock_macro_branch -net_name clock_macro_branch]
+lappend tree_cells [$block findInst [get_name $branch]] {*}$column_buffers {*}[lmap item $macro_buffers {
+    lindex $item 0
+}]
+puts [format "clock: %d macro pin buffers in %d columns, %.1f um from the root" [llength $macro_buffers] \
+    [llength $columns] $reach]
 
 # wire rules
 # Nets of the tree that reach no register are the trunk, and get double spacing against crosstalk. They keep the least
