@@ -24,7 +24,7 @@ endef
 
 .PHONY: final-src model-check all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-fails check-scripts check-scan check-known-rtl check-known-netlist
-.PHONY: check-slvt check-passthru check-pins check-clock check-cases
+.PHONY: check-slvt check-passthru check-pins check-clock check-cases reports
 
 all: place
 
@@ -155,6 +155,15 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: $(VIEWS)/fakeregfile_128x64.lef
 	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
+
+# reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
+REPORT_LEVEL ?= $(TOP)
+REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)
+reports: build/$(REPORT_LEVEL)/final.odb
+	$(call run,$(REPORT_LEVEL)-setup,$(REPORT_RUN) REPORT_CORNER=slow $(LAYOUT) flow/report.tcl)
+	$(call run,$(REPORT_LEVEL)-hold,$(REPORT_RUN) REPORT_CORNER=fast $(LAYOUT) flow/report.tcl)
+	$(call run,$(REPORT_LEVEL)-buffers,$(REPORT_RUN) REPORT_CORNER=typical $(LAYOUT) flow/report.tcl)
+	$(call run,$(REPORT_LEVEL)-congestion,$(REPORT_RUN) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl)
 
 PICTURE_STAGE ?= place
 
