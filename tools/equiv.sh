@@ -1,12 +1,13 @@
 #!/bin/bash
-# Usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR
-# proves NETLIST equal to the RTL of rtl/files.f with eqcheck, scan_en held at 0 and scan_out left out of both sides.
+# Usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR [FILE_LIST]
+# proves NETLIST equal to the RTL of FILE_LIST (rtl/files.f) with eqcheck, scan_en held at 0 and scan_out left out of
+# both sides. The list names its files from the root of the tree that holds it, as a patched copy's list does.
 set -euo pipefail
 
 work=$1
 netlist=$2
 stages=$3
-root=$(pwd)
+file_list=${4:-rtl/files.f}
 
 # eqcheck refuses paths through a link and inputs in its working folder
 mkdir -p "$work"
@@ -19,7 +20,8 @@ source flow/setup.tcl
 puts [join $slow_libs "\n"]
 TCL
 )
-mapfile -t sources < <(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
+tree=$(dirname "$(dirname "$file_list")")
+mapfile -t sources < <(grep -v '^\s*\(#\|//\|$\)' "$file_list" | sed "s|^|$tree/|")
 
 lib_args=()
 for lib in "${libs[@]}"; do

@@ -21,12 +21,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
+# The list names its files from the root of the tree that holds it, so a patched copy of rtl/ reads its own files.
+set root [file dirname [file dirname $file_list]]
 set sources {}
 set channel [open $file_list]
 foreach line [split [read $channel] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
-    lappend sources $line
+    lappend sources [file join $root $line]
 }
 close $channel
 read_rtl -top midge_pdec {*}$sources
