@@ -14,17 +14,20 @@ export PYTHON_EXE ?= /opt/eda/bin/python
 export FLOW_OUT := $(BUILD)
 export FLOW_NETLIST := $(NETLIST)
 
-# a step's output goes to its log, whose end is shown if it fails
+# a step's output goes to its log in the level's folder, whose end is shown if it fails: $(call run,NAME,COMMAND,FOLDER)
 define run
-	@mkdir -p $(BUILD)/logs
-	@echo "$(1)"
-	@start=$$(date +%s); $(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 30 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; }; \
-	echo "$(1) done in $$(( $$(date +%s) - start )) s"
+	@mkdir -p $(3)/logs
+	@echo "$(notdir $(3)) $(1)"
+	@start=$$(date +%s); $(2) > $(3)/logs/$(1).log 2>&1 || { tail -n 30 $(3)/logs/$(1).log; echo "$(1) failed, see $(3)/logs/$(1).log"; exit 1; }; \
+	echo "$(notdir $(3)) $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: final-src model-check all cases synth floorplan place cts route final views early equiv bench picture ci signoff clean FORCE
+.PHONY: final-src model-check all cases synth floorplan place cts route final views early equiv equiv-synth bench picture ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-fails check-scripts check-scan check-known-rtl check-known-netlist
 .PHONY: check-slvt check-passthru check-pins check-clock check-cases reports
+.PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
+.PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
+.PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock
 
 all: place
 
@@ -36,7 +39,7 @@ $(BUILD)/synth.stamp: FORCE
 	@scripts/stamp $@ rtl/files.f $(RTL) $(SDC) flow/setup.tcl tools/synth.tcl
 
 $(NETLIST): $(BUILD)/synth.stamp
-	$(call run,synth,$(SYNTHESIZE) rtl/files.f $(SDC) $(BUILD)/synth)
+	$(call run,synth,$(SYNTHESIZE) rtl/files.f $(SDC) $(BUILD)/synth,$(BUILD))
 
 synth: $(NETLIST)
 
@@ -45,44 +48,79 @@ synth: $(NETLIST)
 FINAL_TOP := midge_pdec_final
 FINAL_BUILD := build/$(FINAL_TOP)
 FINAL_SRC := $(FINAL_BUILD)/src
+FINAL_NETLIST := $(FINAL_BUILD)/synth/$(TOP).v
+FINAL_CONFIG := signoff/$(FINAL_TOP).toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 $(FINAL_BUILD)/src.stamp: FORCE
 	@scripts/stamp $@ $(ECO_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
 
+# the design description must list the patched copy's RTL in the order of its files.f
 $(FINAL_SRC)/rtl/files.f: $(FINAL_BUILD)/src.stamp
 	@rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC) && cp -r rtl tb $(FINAL_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    patch -d $(FINAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@python3 -c 'import json, sys; listed = [line.strip() for line in open(sys.argv[1]) if line.strip()[:1] not in ("", "#", "/")]; \
+	    described = [name.removeprefix(sys.argv[3] + "/") for name in json.load(open(sys.argv[2]))["files"]]; \
+	    sys.exit(0 if listed == described else sys.argv[2] + " does not list the RTL of " + sys.argv[1] + " in its order")' \
+	    $@ designs/$(FINAL_TOP).json $(FINAL_SRC) || { rm -f $@; exit 1; }
 	@echo "final sources in $(FINAL_SRC)"
 
 final-src: $(FINAL_SRC)/rtl/files.f
+
+# Synthesis of the final revision reads the copy's files.f, whose names count from the copy's own root. The stamp
+# hashes the patched copy, so a change to the testbench alone does not synthesize again.
+$(FINAL_BUILD)/synth.stamp: $(FINAL_SRC)/rtl/files.f FORCE
+	@scripts/stamp $@ $< $$(grep -v '^\s*\(#\|//\|$$\)' $< | sed 's|^|$(FINAL_SRC)/|') $(SDC) flow/setup.tcl tools/synth.tcl
+
+$(FINAL_NETLIST): $(FINAL_BUILD)/synth.stamp
+	$(call run,synth,$(SYNTHESIZE) $(FINAL_SRC)/rtl/files.f $(SDC) $(FINAL_BUILD)/synth,$(FINAL_BUILD))
+
+final-synth: $(FINAL_NETLIST)
 
 # run-time views of the macros
 $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
 	tclsh flow/macro_views.tcl
 
 # layout stages: each reads the previous stage's database. A stage is redone when the hash of its scripts and of the
-# stages before it changes, never for a date alone.
+# stages before it changes, never for a date alone. Arguments: the level's folder, the stage, the stage before, its
+# script, more inputs, what must exist before it runs, and the layout command with the level's environment.
 define stage
-$(BUILD)/$(1).stamp: $(BUILD)/$(2).stamp FORCE
-	@scripts/stamp $$@ $(BUILD)/$(2).stamp flow/$(3).tcl $(FLOW_COMMON) $(4)
+$(1)/$(2).stamp: $(1)/$(3).stamp FORCE
+	@scripts/stamp $$@ $(1)/$(3).stamp flow/$(4).tcl $(FLOW_COMMON) $(5)
 
-$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(5)
-	$$(call run,$(1),$(LAYOUT) flow/$(3).tcl)
+$(1)/$(2).odb: $(1)/$(2).stamp | $(6)
+	$$(call run,$(2),$(7) flow/$(4).tcl,$(1))
 endef
 
-$(eval $(call stage,floorplan,synth,floorplan,flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/macro_views.tcl,\
-    $(NETLIST) $(VIEWS)/fakeregfile_128x64.lef))
-$(eval $(call stage,scan,floorplan,scan_swap,,$(BUILD)/floorplan.odb))
-$(eval $(call stage,global,scan,global_place,,$(BUILD)/scan.odb))
-$(eval $(call stage,stitch,global,scan_stitch,,$(BUILD)/global.odb))
-$(eval $(call stage,place,stitch,detail_place,,$(BUILD)/stitch.odb))
-$(eval $(call stage,cts,place,clock,,$(BUILD)/place.odb))
-$(eval $(call stage,route,cts,route,,$(BUILD)/cts.odb))
-$(eval $(call stage,eco,route,eco,,$(BUILD)/route.odb))
-$(eval $(call stage,final,eco,finish,flow/merge_gds.py,$(BUILD)/eco.odb))
+# the stages from the scan swap to the finished block, alike at both levels
+define back_end
+$(eval $(call stage,$(1),scan,floorplan,scan_swap,,$(1)/floorplan.odb,$(2)))
+$(eval $(call stage,$(1),global,scan,global_place,,$(1)/scan.odb,$(2)))
+$(eval $(call stage,$(1),stitch,global,scan_stitch,,$(1)/global.odb,$(2)))
+$(eval $(call stage,$(1),place,stitch,detail_place,,$(1)/stitch.odb,$(2)))
+$(eval $(call stage,$(1),cts,place,clock,,$(1)/place.odb,$(2)))
+$(eval $(call stage,$(1),route,cts,route,,$(1)/cts.odb,$(2)))
+$(eval $(call stage,$(1),eco,route,eco,,$(1)/route.odb,$(2)))
+$(eval $(call stage,$(1),final,eco,finish,flow/merge_gds.py,$(1)/eco.odb,$(2)))
+endef
+
+$(eval $(call stage,$(BUILD),floorplan,synth,floorplan,flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/macro_views.tcl,\
+    $(NETLIST) $(VIEWS)/fakeregfile_128x64.lef,$(LAYOUT)))
+$(eval $(call back_end,$(BUILD),$(LAYOUT)))
+
+# The final revision takes outline, pins, macros, taps and grid from the base's floorplan, and places and routes its
+# own netlist afresh with the base's scripts and settings.
+FINAL_LAYOUT := FLOW_OUT=$(FINAL_BUILD) FLOW_NETLIST=$(FINAL_NETLIST) FLOW_BASE=$(BUILD) $(LAYOUT)
+
+$(FINAL_BUILD)/floorplan.stamp: $(FINAL_BUILD)/synth.stamp $(BUILD)/floorplan.stamp FORCE
+	@scripts/stamp $@ $(FINAL_BUILD)/synth.stamp $(BUILD)/floorplan.stamp flow/floorplan_from_base.tcl $(FLOW_COMMON)
+
+$(FINAL_BUILD)/floorplan.odb: $(FINAL_BUILD)/floorplan.stamp | $(FINAL_NETLIST) $(BUILD)/floorplan.odb
+	$(call run,floorplan,$(FINAL_LAYOUT) flow/floorplan_from_base.tcl,$(FINAL_BUILD))
+
+$(eval $(call back_end,$(FINAL_BUILD),$(FINAL_LAYOUT)))
 
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
@@ -90,17 +128,37 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 
-# hand-off timing views, one corner a session
+final-floorplan: $(FINAL_BUILD)/floorplan.odb
+final-place: $(FINAL_BUILD)/place.odb
+final-cts: $(FINAL_BUILD)/cts.odb
+final-route: $(FINAL_BUILD)/route.odb
+final-final: $(FINAL_BUILD)/final.odb
+
+# hand-off views, one corner a session, and the constraints of each mode. With GDS, netlist and SPEF of the
+# finished block they are the level's hand-off.
+MODES := func shift
+
+define views
+	$(call run,views-slow,VIEW_CORNER=slow $(2) flow/views.tcl,$(1))
+	$(call run,views-fast,VIEW_CORNER=fast $(2) flow/views.tcl,$(1))
+	$(foreach mode,$(MODES),$(call run,views-$(mode),SIGNOFF_MODE=$(mode) $(2) flow/mode_sdc.tcl,$(1))
+	)
+	@cd $(1) && ls final.gds final.v final.spef views/$(TOP).lef views/$(TOP)_slow.lib views/$(TOP)_fast.lib \
+	    $(foreach mode,$(MODES),views/$(TOP)_$(mode).sdc)
+endef
+
 views: $(BUILD)/final.odb
-	$(call run,views-slow,VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
-	$(call run,views-fast,VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	$(call views,$(BUILD),$(LAYOUT))
+
+final-views: $(FINAL_BUILD)/final.odb
+	$(call views,$(FINAL_BUILD),$(FINAL_LAYOUT))
 
 # checks of the placed design
 early: $(BUILD)/place.odb
-	signoff run $(CONFIG) --early $(BUILD)/place.def
+	signoff run $(CONFIG) --early $(BUILD)/place.def $(EARLY_CORES)
 
-check-floorplan: $(BUILD)/place.odb
-	tclsh scripts/check_floorplan.tcl -def $(BUILD)/place.def -netlist $(NETLIST)
+final-early: $(FINAL_BUILD)/place.odb
+	signoff run $(FINAL_CONFIG) --early $(FINAL_BUILD)/place.def $(EARLY_CORES)
 
 # the check must reject a floorplan that breaks its rules: exit 1 with these items failed, not a crash.
 check-floorplan-fails: $(VIEWS)/fakeregfile_128x64.lef
@@ -113,12 +171,16 @@ check-floorplan-fails: $(VIEWS)/fakeregfile_128x64.lef
 	    grep -q "^FAIL $$item " $(BUILD)/logs/check-floorplan-fails.log || { echo "$$item was not caught"; exit 1; }; \
 	done && echo "the bad floorplan was rejected"
 
-equiv: $(NETLIST) $(BUILD)/place.odb
-	$(call run,equiv-synth,$(EQUIVALENCE) $(BUILD)/equiv/synth $(NETLIST) $(BUILD)/synth/stages)
-	$(call run,equiv-place,$(EQUIVALENCE) $(BUILD)/equiv/place $(BUILD)/place.v $(BUILD)/synth/stages)
+# equivalence of the placed netlist, the flow's last before the clock tree, with the level's RTL
+equiv: $(BUILD)/place.odb
+	$(call run,equiv-place,$(EQUIVALENCE) $(BUILD)/equiv/place $(BUILD)/place.v $(BUILD)/synth/stages,$(BUILD))
 
-# the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
-CHECKED ?= place
+equiv-synth: $(NETLIST)
+	$(call run,equiv-synth,$(EQUIVALENCE) $(BUILD)/equiv/synth $(NETLIST) $(BUILD)/synth/stages,$(BUILD))
+
+final-equiv: $(FINAL_BUILD)/place.odb
+	$(call run,equiv-place,$(EQUIVALENCE) $(FINAL_BUILD)/equiv/place $(FINAL_BUILD)/place.v $(FINAL_BUILD)/synth/stages \
+	    $(FINAL_SRC)/rtl/files.f,$(FINAL_BUILD))
 
 check-scripts:
 	python3 scripts/test_checks.py --out build/checks/tests
@@ -126,35 +188,54 @@ check-scripts:
 check-cases:
 	python3 tests/cases/checks/make_cases.py --check
 
-check-scan: $(BUILD)/$(CHECKED).odb
-	python3 scripts/check_scan_chains.py $(BUILD)/$(CHECKED).v --order $(BUILD)/reports/scan_chains.rpt \
-	    --hold rst_n=1 --hold apb_presetn=1 --out build/checks/scan
+# the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
+# Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder and
+# the options of the floorplan and pin checks. The final level's netlist may fill 48% of the base's outline, and its
+# pins must equal the base's.
+CHECKED ?= place
 
-check-known-rtl:
-	python3 scripts/check_known_outputs.py --out build/checks/known_rtl
+define checks
+$(1)check-floorplan: $(2)/place.odb
+	tclsh scripts/check_floorplan.tcl -def $(2)/place.def -netlist $(3) $(6)
 
-check-known-netlist: $(BUILD)/$(CHECKED).odb
-	python3 scripts/check_known_outputs.py --netlist $(BUILD)/$(CHECKED).v --out build/checks/known_netlist
+$(1)check-scan: $(2)/$(CHECKED).odb
+	python3 scripts/check_scan_chains.py $(2)/$(CHECKED).v --order $(2)/reports/scan_chains.rpt \
+	    --hold rst_n=1 --hold apb_presetn=1 --macros $(4)/rtl/macros.f --out $(5)/scan
 
-check-slvt: $(BUILD)/$(CHECKED).odb
-	python3 scripts/check_slvt_share.py $(BUILD)/$(CHECKED).def --max 35
+$(1)check-known-rtl: $(4)/rtl/files.f
+	python3 scripts/check_known_outputs.py --files $(4)/rtl/files.f --macros $(4)/rtl/macros.f --out $(5)/known_rtl
 
-check-passthru: $(BUILD)/$(CHECKED).odb
-	python3 scripts/check_passthru.py $(NETLIST)
-	python3 scripts/check_passthru.py $(BUILD)/$(CHECKED).v --scan yes
+$(1)check-known-netlist: $(2)/$(CHECKED).odb
+	python3 scripts/check_known_outputs.py --netlist $(2)/$(CHECKED).v --macros $(4)/rtl/macros.f --out $(5)/known_netlist
 
-check-pins: $(BUILD)/$(CHECKED).odb
-	python3 scripts/check_pins.py $(BUILD)/$(CHECKED).def
+$(1)check-slvt: $(2)/$(CHECKED).odb
+	python3 scripts/check_slvt_share.py $(2)/$(CHECKED).def --max 35
+
+$(1)check-passthru: $(2)/$(CHECKED).odb
+	python3 scripts/check_passthru.py $(3)
+	python3 scripts/check_passthru.py $(2)/$(CHECKED).v --scan yes
+
+$(1)check-pins: $(2)/$(CHECKED).odb $(7)
+	python3 scripts/check_pins.py $(2)/$(CHECKED).def $(8)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
-check-clock: $(BUILD)/final.odb
-	CLOCK_DB=$(BUILD)/final.odb CLOCK_SPEF=$(BUILD)/final.spef CLOCK_SKEW_MAX_PS=50 CLOCK_MACRO_SKEW_MAX_PS=50 \
-	    CLOCK_LATENCY_MAX_PS=350 $(TIMER) scripts/check_clock_tree.tcl
+$(1)check-clock: $(2)/final.odb
+	CLOCK_DB=$(2)/final.odb CLOCK_SPEF=$(2)/final.spef CLOCK_SKEW_MAX_PS=50 CLOCK_MACRO_SKEW_MAX_PS=50 \
+	    CLOCK_LATENCY_MAX_PS=350 $$(TIMER) scripts/check_clock_tree.tcl
+endef
 
+$(eval $(call checks,,$(BUILD),$(NETLIST),.,build/checks,,,))
+$(eval $(call checks,final-,$(FINAL_BUILD),$(FINAL_NETLIST),$(FINAL_SRC),build/checks/final,-utilization-max 0.48,\
+    $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
+
+# the testbench with coverage and mutants, at each level
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: $(VIEWS)/fakeregfile_128x64.lef
-	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench $(BENCH_CORES)
+
+final-bench: $(VIEWS)/fakeregfile_128x64.lef $(FINAL_SRC)/rtl/files.f
+	signoff run $(FINAL_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-final $(BENCH_CORES)
 
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
@@ -176,33 +257,54 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(BUILD))/$(PICTURE_STAGE).png \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-# what every landing runs: each target to its end, then a count
-CI_TARGETS := model-check bench place equiv check-floorplan check-floorplan-fails check-scripts check-cases \
-    check-known-rtl check-scan check-slvt check-passthru check-pins early
+# the routed final revision, beside the base's picture for comparison
+final-picture: $(FINAL_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_BUILD)/final.def PICTURE_PNG=$(abspath $(FINAL_BUILD))/final.png \
+	    PICTURE_RESOLUTION=0.4 openroad -exit -no_init flow/picture.tcl > $(FINAL_BUILD)/logs/picture.log 2>&1
 
 model-check:
 	python3 model/pdec_model.py check
 	python3 model/gen_cases.py --check
 
+# what every landing runs, side by side: the two benches and the layouts of both levels start at once, and the checks
+# follow their layouts. Each layout takes its own 8 threads, a bench 4 cores and an early run 6, one for each of its
+# timing sessions, so that they run in one round. A target that passes leaves a mark in build/ci, so the count at the
+# end needs no second run. check-scripts covers the case files of check-cases, and the placed netlist's proof covers
+# the synthesized one's.
+CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
+    check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
+    check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
+    check-pins final-check-pins
+CI_JOBS ?= 6
+CI_MARKS := build/ci
+
+$(CI_MARKS)/%.passed: %
+	@mkdir -p $(@D) && touch $@
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_MARKS)
+	@start=$$(date +%s); \
+	$(MAKE) -k -j $(CI_JOBS) --no-print-directory --output-sync=target BENCH_CORES="-j 4" EARLY_CORES="-j 6" \
+	    $(foreach target,$(CI_TARGETS),$(CI_MARKS)/$(target).passed) || true; \
+	failed=0; \
 	for target in $(CI_TARGETS); do \
-	    echo "== $$target"; \
-	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$target: FAIL"; fi; \
+	    test -f $(CI_MARKS)/$$target.passed || { failed=$$((failed + 1)); echo "== $$target: FAIL"; }; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$(( $(words $(CI_TARGETS)) - failed )) passed, $$failed failed, in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
 
-# every level from the sources to GDS, then the sign-off command and the block's own checks on the routed design.
-# The limits of check-clock are set here once the specification gives them.
-signoff: $(BUILD)/final.odb views
+# every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
+# sign-off command on each and the block's own checks on both routed designs. One whole sign-off run at a time.
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock
+
+signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
-	$(MAKE) -k --no-print-directory CHECKED=final check-scan check-known-netlist check-slvt check-passthru check-pins \
-	    check-clock || status=1; \
+	signoff run $(FINAL_CONFIG) || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) build/signoff-bench
+	rm -rf $(BUILD) $(FINAL_BUILD) build/signoff-bench build/signoff-bench-final $(CI_MARKS)
 
 FORCE:

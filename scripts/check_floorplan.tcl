@@ -1,9 +1,12 @@
 #!/usr/bin/env tclsh
 # Usage: tclsh scripts/check_floorplan.tcl -def PLACED.def -netlist SYNTH.v [-settings flow/setup.tcl]
-# exits 0 when every item passes, 1 when one fails and 2 when the check cannot run.
+#            [-utilization-max FRACTION]
+# exits 0 when every item passes, 1 when one fails and 2 when the check cannot run. The netlist utilization is held
+# to the settings' netlist_utilization_max unless -utilization-max gives the level's own limit.
 
 proc usage {} {
-    puts stderr "usage: tclsh scripts/check_floorplan.tcl -def PLACED.def -netlist SYNTH.v \[-settings flow/setup.tcl\]"
+    puts stderr "usage: tclsh scripts/check_floorplan.tcl -def PLACED.def -netlist SYNTH.v \[-settings flow/setup.tcl\]\
+        \[-utilization-max FRACTION\]"
     exit 2
 }
 
@@ -15,7 +18,7 @@ proc stop {message} {
 
 set options [dict create -settings flow/setup.tcl]
 foreach {key value} $argv {
-    if {$key ni {-def -netlist -settings} || $value eq ""} usage
+    if {$key ni {-def -netlist -settings -utilization-max} || $value eq ""} usage
     dict set options $key $value
 }
 foreach key {-def -netlist} {
@@ -30,6 +33,12 @@ if {![info exists ::env(FLOW_HOME)]} {
     stop "FLOW_HOME is not set"
 }
 source [dict get $options -settings]
+if {[dict exists $options -utilization-max]} {
+    set netlist_utilization_max [dict get $options -utilization-max]
+    if {![string is double -strict $netlist_utilization_max] || $netlist_utilization_max <= 0 || $netlist_utilization_max > 1} {
+        stop "-utilization-max must be a fraction, not $netlist_utilization_max"
+    }
+}
 
 # results
 set failures 0

@@ -34,9 +34,11 @@ def source_files(paths):
     return files
 
 
+# A list names its files from the root of the tree that holds it (rtl/files.f names rtl/...), so the list of a
+# patched copy reads the copy's files and never the base's.
 def list_files(path):
     files = []
-    folder = os.path.dirname(os.path.abspath(path))
+    root = os.path.dirname(os.path.dirname(os.path.abspath(path)))
     with open(path) as handle:
         for line in handle:
             line = line.split("//")[0].split("#")[0].strip()
@@ -44,7 +46,7 @@ def list_files(path):
                 continue
             if line.startswith("-"):
                 raise CheckError(f"{path}: options are not read ({line})")
-            candidate = line if os.path.isabs(line) or os.path.exists(line) else os.path.join(folder, line)
+            candidate = line if os.path.isabs(line) else os.path.join(root, line)
             if not os.path.isfile(candidate):
                 raise CheckError(f"{path}: no file {line}")
             files.append(os.path.abspath(candidate))
