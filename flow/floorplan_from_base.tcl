@@ -36,14 +36,60 @@ foreach {name type} {VDD POWER VSS GROUND} {
     $bterm setSigType $type
     $bterm setIoType INOUT
 }
-suppress_message ODB 248
-read_def -floorplan_initialize $base_def
-unsuppress_message ODB 248
 
-# tap cells
+# The base's cells and nets are left out of the copy that is read: its netlist differs from this one, and the reader
+# stops at a net that names a cell of the base alone. Only the macros keep their lines among the components.
 set channel [open $base_def]
 set text [read $channel]
 close $channel
+set macro_masters [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    [$inst getMaster] getName
+}]
+set floorplan_def $flow::out/base_floorplan.def
+set channel [open $floorplan_def w]
+set section ""
+set kept {}
+foreach line [split $text "\n"] {
+    if {[regexp {^COMPONENTS } $line]} {
+        set section components
+        continue
+    }
+    if {[regexp {^END COMPONENTS} $line]} {
+        puts $channel "COMPONENTS [llength $kept] ;"
+        foreach component $kept {
+            puts $channel $component
+        }
+        puts $channel $line
+        set section ""
+        continue
+    }
+    if {[regexp {^NETS } $line]} {
+        set section nets
+        continue
+    }
+    if {[regexp {^END NETS} $line]} {
+        set section ""
+        continue
+    }
+    if {$section eq "components"} {
+        if {[regexp {^\s*- \S+ (\S+) } $line -> master] && $master in $macro_masters} {
+            lappend kept $line
+        }
+        continue
+    }
+    if {$section eq "nets"} continue
+    puts $channel $line
+}
+close $channel
+if {[llength $kept] != [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]]} {
+    error "floorplan_from_base.tcl: the base places [llength $kept] macros, the netlist has others"
+}
+suppress_message ODB 248
+read_def -floorplan_initialize $floorplan_def
+unsuppress_message ODB 248
+
+# tap cells
 set orientations {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90}
 set statuses {FIXED FIRM PLACED PLACED COVER COVER}
 set tap_master [[ord::get_db] findMaster $tap_cell]
