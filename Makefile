@@ -27,7 +27,7 @@ endef
 .PHONY: check-slvt check-passthru check-pins check-clock check-cases reports
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
-.PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock
+.PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
 
 all: place
 
@@ -152,6 +152,13 @@ views: $(BUILD)/final.odb
 
 final-views: $(FINAL_BUILD)/final.odb
 	$(call views,$(FINAL_BUILD),$(FINAL_LAYOUT))
+
+# the views read back against the routed layout: the abstract's pins and straps, each model's arcs and the GDS's labels
+check-views:
+	$(TIMER) flow/read_views.tcl
+
+final-check-views:
+	FLOW_OUT=$(FINAL_BUILD) $(TIMER) flow/read_views.tcl
 
 # checks of the placed design
 early: $(BUILD)/place.odb
@@ -295,7 +302,7 @@ ci:
 
 # every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
 # sign-off command on each and the block's own checks on both routed designs. One whole sign-off run at a time.
-SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
 	@status=0; \

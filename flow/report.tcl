@@ -242,12 +242,71 @@ proc buffer_class {inst} {
     return "functional paths"
 }
 
+# port margins
+# Each group's inputs are timed to the registers and its outputs from them, with the budgets of the constraints as
+# they stand. scan_en is held by case analysis and adds no path to its group, and test_mode, held alike, is left out.
+proc port_group {name} {
+    foreach {pattern group} {clk {} apb_pclk {} rst_n resets apb_presetn resets in_* in_* out_* out_* pt_* pt_*
+            apb_* apb_* scan_* scan_*} {
+        if {[string match $pattern $name]} {
+            return $group
+        }
+    }
+    return {}
+}
+
+proc report_port_margins {check} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set members [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set group [port_group [$bterm getName]]
+        if {$group eq "" || [$bterm getSigType] in {POWER GROUND}} continue
+        dict lappend members "$group [string tolower [$bterm getIoType]]" [$bterm getName]
+    }
+
+    set file $flow::out/reports/final.port_${check}.rpt
+    set channel [open $file w]
+    puts $channel "Worst $check slack of the port paths, func mode, $::corner corner, parasitics of $flow::out/final.spef\
+        (times in ps)"
+    puts $channel ""
+    set row "%-8s %-7s %6s %8s  %s"
+    puts $channel [format $row group paths ports slack "worst port"]
+    foreach group {in_* out_* pt_* apb_* scan_* resets} {
+        foreach direction {input output} {
+            if {![dict exists $members "$group $direction"]} continue
+            set names [dict get $members "$group $direction"]
+            set side [expr {$direction eq "input" ? "-from" : "-to"}]
+            set found [find_timing_paths $side [get_ports $names] -path_delay $delay -group_path_count 1 \
+                -endpoint_path_count 1 -sort_by_slack]
+            set worst {}
+            foreach path $found {
+                set slack [get_property $path slack]
+                if {![llength $worst] || $slack < [lindex $worst 0]} {
+                    set point [get_property $path [expr {$direction eq "input" ? "startpoint" : "endpoint"}]]
+                    set worst [list $slack [get_full_name $point]]
+                }
+            }
+            set paths [expr {$direction eq "input" ? "in" : "out"}]
+            if {[llength $worst]} {
+                puts $channel [format $row $group $paths [llength $names] [format %.1f [lindex $worst 0]] \
+                    [lindex $worst 1]]
+            } else {
+                puts $channel [format $row $group $paths [llength $names] - "no $check check"]
+            }
+        }
+    }
+    close $channel
+    puts "report: $file"
+}
+
 switch $corner {
     slow {
         report_paths setup
+        report_port_margins setup
     }
     fast {
         report_paths hold
+        report_port_margins hold
     }
     typical {
         # Power is the timer's own estimate with every data net toggling once in ten cycles, since the block's
