@@ -317,8 +317,41 @@ switch $corner {
         set total_power 0.0
         set total_area 0.0
         set figures [dict create]
+        set kinds [dict create]
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
+            set name [$inst getName]
+            set output_clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set output_clock 1
+                }
+            }
+            if {[$master isBlock]} {
+                set cell_kind macros
+            } elseif {[$master isFiller]} {
+                set cell_kind fill
+            } elseif {[$master getType] eq "CORE_WELLTAP"} {
+                set cell_kind "tap cells"
+            } elseif {[string match ICG* [$master getName]]} {
+                set cell_kind "clock gates"
+            } elseif {[$master isSequential]} {
+                set cell_kind flops
+            } elseif {$output_clock} {
+                set cell_kind "clock tree"
+            } elseif {[string match hold* $name]} {
+                set cell_kind "hold buffers"
+            } elseif {[regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire)[0-9]} $name]} {
+                set cell_kind "repair buffers"
+            } else {
+                set cell_kind logic
+            }
+            set area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
+            set slvt [string match *_SL [$master getName]]
+            foreach {field value} [list count 1 area $area slvt $slvt] {
+                set sum [expr {[dict exists $kinds $cell_kind $field] ? [dict get $kinds $cell_kind $field] : 0}]
+                dict set kinds $cell_kind $field [expr {$sum + $value}]
+            }
             if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
             set area [expr {[flow::um [$master getWidth]] * [flow::um [$master getHeight]]}]
             set power [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_corner]]
@@ -364,6 +397,24 @@ switch $corner {
                     [format %.2f [expr {100 * $power / $total_power}]]]
             }
         }
+        puts $channel ""
+        puts $channel "Cells by kind"
+        set row "%-16s %7s %10s %7s"
+        puts $channel [format $row kind count "area um2" SLVT]
+        lassign {0 0 0} all_count all_area all_slvt
+        foreach cell_kind {logic flops "clock gates" "clock tree" "hold buffers" "repair buffers" "tap cells" fill macros} {
+            lassign {0 0 0} count area slvt
+            if {[dict exists $kinds $cell_kind]} {
+                dict with kinds $cell_kind {}
+            }
+            puts $channel [format $row $cell_kind $count [format %.1f $area] $slvt]
+            if {$cell_kind ni {macros fill}} {
+                set all_count [expr {$all_count + $count}]
+                set all_area [expr {$all_area + $area}]
+                set all_slvt [expr {$all_slvt + $slvt}]
+            }
+        }
+        puts $channel [format $row "placed cells" $all_count [format %.1f $all_area] $all_slvt]
         puts $channel ""
         puts $channel "In func mode the power of each class follows:"
         puts $channel "  scan inputs: the register output that the scan path branches from, which toggles with the data"
