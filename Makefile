@@ -260,6 +260,20 @@ doc/layout.png: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/layout-picture.log 2>&1
 
+# the implementation note's pictures: the routed final revision, and the congestion map of each level that make
+# reports draws
+doc/layout_final.png: $(FINAL_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/picture.tcl > $(FINAL_BUILD)/logs/layout-picture.log 2>&1
+
+doc/congestion_base.png: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory reports REPORT_LEVEL=$(TOP)
+	cp $(BUILD)/reports/final.congestion.png $@
+
+doc/congestion_final.png: $(FINAL_BUILD)/final.odb
+	$(MAKE) --no-print-directory reports REPORT_LEVEL=$(FINAL_TOP)
+	cp $(FINAL_BUILD)/reports/final.congestion.png $@
+
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(BUILD))/$(PICTURE_STAGE).png \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
