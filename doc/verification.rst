@@ -41,7 +41,8 @@ cases are grouped into two runs.
    * - resets
      - ``rst_n`` between edges in mid-codeword and in mid-result; a counter read pending across a core reset;
        ``apb_presetn`` alone in mid-traffic; a beat and an access in the first cycle after each reset; ``in_ready``
-       held after a core reset until the configuration has arrived
+       held after a core reset until the configuration has arrived; in ``test_mode``, an access in the first cycle
+       after ``apb_presetn`` rises answered without wait states, and a codeword decoded after both resets
    * - backpressure
      - ``out_ready`` held low for thousands of cycles while input keeps arriving
    * - apb

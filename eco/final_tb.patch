@@ -1,6 +1,6 @@
 diff -ruN main/tb/midge_pdec_tb.sv final-tb/tb/midge_pdec_tb.sv
 --- main/tb/midge_pdec_tb.sv	2026-12-20 21:28:17.144973617 +0000
-+++ final-tb/tb/midge_pdec_tb.sv	2026-12-20 21:37:18.744900961 +0000
++++ final-tb/tb/midge_pdec_tb.sv	2026-12-20 23:18:34.293908673 +0000
 @@ -44,5 +44,6 @@
    `include "midge_pdec_tb_drive.svh"
    `include "midge_pdec_tb_apb.svh"
@@ -10,7 +10,7 @@ diff -ruN main/tb/midge_pdec_tb.sv final-tb/tb/midge_pdec_tb.sv
  endmodule
 diff -ruN main/tb/midge_pdec_tb_cases.svh final-tb/tb/midge_pdec_tb_cases.svh
 --- main/tb/midge_pdec_tb_cases.svh	2026-12-20 21:28:17.145244354 +0000
-+++ final-tb/tb/midge_pdec_tb_cases.svh	2026-12-20 21:36:13.279457873 +0000
++++ final-tb/tb/midge_pdec_tb_cases.svh	2026-12-20 23:18:34.293982715 +0000
 @@ -16,6 +16,9 @@
  int item_beats[MAX_CODEWORDS];
  int item_beat_start[MAX_CODEWORDS];
@@ -54,7 +54,7 @@ diff -ruN main/tb/midge_pdec_tb_cases.svh final-tb/tb/midge_pdec_tb_cases.svh
          beat_frozen[beat_count] = value[1][7:0];
 diff -ruN main/tb/midge_pdec_tb_drive.svh final-tb/tb/midge_pdec_tb_drive.svh
 --- main/tb/midge_pdec_tb_drive.svh	2026-12-20 21:28:17.145244354 +0000
-+++ final-tb/tb/midge_pdec_tb_drive.svh	2026-12-20 21:36:20.379571318 +0000
++++ final-tb/tb/midge_pdec_tb_drive.svh	2026-12-20 23:18:34.294056273 +0000
 @@ -4,6 +4,11 @@
  bit input_aborted = 1'b0;
  bit input_busy = 1'b0;
@@ -85,7 +85,7 @@ diff -ruN main/tb/midge_pdec_tb_drive.svh final-tb/tb/midge_pdec_tb_drive.svh
  task automatic send_items(int first, int last);
 diff -ruN main/tb/midge_pdec_tb_early.svh final-tb/tb/midge_pdec_tb_early.svh
 --- main/tb/midge_pdec_tb_early.svh	1970-01-01 00:00:00.000000000 +0000
-+++ final-tb/tb/midge_pdec_tb_early.svh	2026-12-20 22:01:01.013639533 +0000
++++ final-tb/tb/midge_pdec_tb_early.svh	2026-12-20 23:18:34.294140812 +0000
 @@ -0,0 +1,336 @@
 +localparam logic [11:0] ADDR_CNT_EARLY_STOP = 12'h018;
 +
@@ -425,7 +425,7 @@ diff -ruN main/tb/midge_pdec_tb_early.svh final-tb/tb/midge_pdec_tb_early.svh
 +endtask
 diff -ruN main/tb/midge_pdec_tb_monitor.svh final-tb/tb/midge_pdec_tb_monitor.svh
 --- main/tb/midge_pdec_tb_monitor.svh	2026-12-20 21:28:17.145244354 +0000
-+++ final-tb/tb/midge_pdec_tb_monitor.svh	2026-12-20 21:36:17.095058536 +0000
++++ final-tb/tb/midge_pdec_tb_monitor.svh	2026-12-20 23:18:34.294255771 +0000
 @@ -50,6 +50,10 @@
  
  bit enable_low = 1'b0;
@@ -469,9 +469,9 @@ diff -ruN main/tb/midge_pdec_tb_monitor.svh final-tb/tb/midge_pdec_tb_monitor.sv
      return;
    end
 diff -ruN main/tb/midge_pdec_tb_runs.svh final-tb/tb/midge_pdec_tb_runs.svh
---- main/tb/midge_pdec_tb_runs.svh	2026-12-20 21:28:17.145244354 +0000
-+++ final-tb/tb/midge_pdec_tb_runs.svh	2026-12-20 21:37:18.744542714 +0000
-@@ -345,11 +345,11 @@
+--- main/tb/midge_pdec_tb_runs.svh	2026-12-20 23:18:28.211614370 +0000
++++ final-tb/tb/midge_pdec_tb_runs.svh	2026-12-20 23:18:34.302116746 +0000
+@@ -373,11 +373,11 @@
    apb_expect_read(ADDR_STATUS, 32'h0);
    check_counters();
  
@@ -486,7 +486,7 @@ diff -ruN main/tb/midge_pdec_tb_runs.svh final-tb/tb/midge_pdec_tb_runs.svh
    apb_expect_write(ADDR_CTRL, 32'h1);
    apb_expect_read(ADDR_CTRL, 32'h1);
  
-@@ -516,6 +516,8 @@
+@@ -544,6 +544,8 @@
        run_apb();
      end
      "passthru": run_passthru();

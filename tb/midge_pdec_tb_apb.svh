@@ -109,8 +109,8 @@ task automatic check_counters();
   for (int i = 0; i < 5; i++) apb_expect_read(ADDR_CNT_DECODED + 12'(4 * i), count[i]);
 endtask
 
-// apb_pready is a flop, so it is checked from the first edge inside an APB reset
-// until the synchronizer has released the logic
+// apb_pready is a flop, so it is checked from the first edge inside an APB reset until the logic
+// has left reset, which takes two edges after the pin rises, or one in test mode
 int apb_reset_samples = 0;
 int apb_release_samples = 0;
 bit apb_reset_done = 1'b0;
@@ -123,7 +123,8 @@ always @(apb_sample) begin
   end else if (apb_reset_samples > 0 || apb_release_samples > 0) begin
     apb_reset_samples = 0;
     apb_release_samples++;
-    if (apb_release_samples <= 2 && apb_pready !== 1'b0) fail("apb_pready high before the APB logic left reset");
+    if (apb_release_samples <= (test_mode ? 1 : 2) && apb_pready !== 1'b0)
+      fail("apb_pready high before the APB logic left reset");
     if (apb_release_samples > 2) apb_reset_done = 1'b1;
     if (apb_reset_done && ($isunknown(apb_pready) || $isunknown(apb_pslverr)))
       fail("apb_pready or apb_pslverr unknown after reset");

@@ -331,6 +331,34 @@ task automatic run_resets();
   join
   input_gap_percent = 0;
   finish_traffic();
+
+  // test mode, where each reset acts at its pin and the logic leaves reset as the pin rises
+  between_edges();
+  rst_n = 1'b0;
+  @(negedge apb_pclk);
+  apb_presetn = 1'b0;
+  test_mode = 1'b1;
+  wait_apb_cycles(2);
+  apb_presetn = 1'b1;
+  apb_setup(1'b0, ADDR_ID, 32'h0);
+  apb_complete();
+  if (apb_error !== 1'b0 || apb_data !== ID_VALUE || apb_waits != 0)
+    fail("ID read in the first cycle after an APB reset in test mode was not answered at once");
+  between_edges();
+  rst_n = 1'b1;
+  wait_in_ready(1000);
+  send_items(1, 1);
+  finish_traffic();
+
+  // back to functional mode
+  between_edges();
+  rst_n = 1'b0;
+  @(negedge apb_pclk);
+  apb_presetn = 1'b0;
+  test_mode = 1'b0;
+  wait_cycles(16);
+  release_resets();
+  wait_in_ready(1000);
 endtask
 
 task automatic run_apb();
