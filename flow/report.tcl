@@ -147,6 +147,23 @@ proc report_paths {check} {
         }
     }
 
+    # worst path of each class among the worst endpoints
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack] {
+        set class [path_class $path]
+        set slack [get_property $path slack]
+        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+            dict set worst $class [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    puts $channel ""
+    puts $channel "Worst path of each class among the 3000 worst endpoints"
+    foreach class [lsort [dict keys $worst]] {
+        lassign [dict get $worst $class] slack start end
+        puts $channel [format "   %-14s %7.1f  %s to %s" $class $slack $start $end]
+    }
+
     with_output_to_variable text {
         report_checks -path_delay $delay -to [get_property [lindex $paths 0 1] endpoint] \
             -fields {slew capacitance fanout} -digits 1
