@@ -22,7 +22,7 @@ define run
 	echo "$(notdir $(3)) $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: final-src model-check all cases synth floorplan place cts route final views early equiv equiv-synth bench picture ci signoff clean FORCE
+.PHONY: release final-src model-check all cases synth floorplan place cts route final views early equiv equiv-synth bench picture ci signoff clean FORCE
 .PHONY: check-floorplan check-floorplan-fails check-scripts check-scan check-known-rtl check-known-netlist
 .PHONY: check-slvt check-passthru check-pins check-clock check-cases reports
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
@@ -315,14 +315,30 @@ ci:
 	test $$failed -eq 0
 
 # every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
-# sign-off command on each and the block's own checks on both routed designs. One whole sign-off run at a time.
+# sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
+# on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views
+SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
-	signoff run $(FINAL_CONFIG) || status=1; \
+	signoff run $(CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(TOP).log 2>&1 & base=$$!; \
+	signoff run $(FINAL_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(FINAL_TOP).log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log; \
 	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) || status=1; \
+	exit $$status
+
+# the release bars on both levels, once make signoff has built them
+release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb
+	@status=0; \
+	signoff run $(CONFIG) -j 7 --release --out build/release/$(TOP) > build/release-$(TOP).log 2>&1 & base=$$!; \
+	signoff run $(FINAL_CONFIG) -j 7 --release --out build/release/$(FINAL_TOP) > build/release-$(FINAL_TOP).log 2>&1 & \
+	final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	tail -n 1 build/release-$(TOP).log build/release-$(FINAL_TOP).log; \
 	exit $$status
 
 clean:
