@@ -353,29 +353,36 @@ In ``shift`` every port has half the 10 ns period. Minimum delays are zero. Setu
 100 C) with 5% OCV and 30 ps of uncertainty, and hold at SS and FF with 8 ps.
 
 The ``clk`` tree starts at the ``clk`` pin and runs its trunk down the middle band to a root buffer at the core
-centre. The macros' clock pins are taken off the tree builder's net and driven by buffers of their own one stage
-ahead of the flops, which eases their 50 ps hold at the cost of write-side setup. The tree is held to these limits
+centre. The macros' clock pins are taken off the tree builder's net and driven from a branch of their own, one stage
+shorter than the paths to most flops, which eases their 50 ps hold at the cost of write-side setup. The tree is held to these limits
 at SS, on the routed block with its parasitics. The latency limit leaves room for the final revision's extra logic.
 
 .. list-table:: Clock tree limits of ``clk`` at SS
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - figure
      - limit
      - base revision
+     - final revision
    * - skew among flop clock pins
      - 50 ps
-     - 42.4 ps
+     - 32.3 ps
+     - 23.2 ps
    * - skew among macro clock pins
      - 50 ps
-     - 49.6 ps
+     - 16.2 ps
+     - 16.1 ps
    * - largest insertion delay
      - 350 ps
-     - 315.3 ps
+     - 304.9 ps
+     - 288.1 ps
 
-The base figures come from ``make check-clock`` on the routed block of the third whole sign-off run. The macro skew
-has almost no margin left, since the macros' own buffers are placed beside their pins on the east and west edges.
+The figures come from ``make check-clock`` and ``make final-check-clock`` on the routed blocks of the fourth whole
+sign-off run of the base and the first of the final revision. The macros hang on a branch of their own from the
+clock root, three buffers deep: a branch buffer, one buffer for each column of abutting macros at one distance from
+it, and one buffer beside each clock pin. Their arrivals therefore follow the floorplan, which both revisions share,
+and not the placement of the registers (runs, macro clock skew record).
 
 Floorplan
 ---------

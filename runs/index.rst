@@ -89,7 +89,44 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 9,974
      - signoff_third
+   * - base with the macro clock branch, timing groups of the sign-off command
+     - sign-off, ``--only slack,clocks,electrical``
+     - +70.5
+     - 0
+     - +11.5
+     - 0
+     -
+     - 9,936
+     - macro_skew
+   * - fourth whole sign-off run, SIGNOFF PASS
+     - sign-off
+     - +70.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,936
+     - signoff_fourth
+   * - final revision, first build from the base's floorplan
+     - floorplan, stopped by the DEF reader
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_final_first
+   * - final revision, first whole sign-off run
+     - sign-off
+     - +70.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,318
+     - signoff_final_first
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
-third run and is written by ``signoff run signoff/midge_pdec.toml --record``; the sign-off command's record check
-compares later runs with it.
+fourth run of the base and the first of the final revision, written by ``signoff run signoff/midge_pdec.toml
+--record`` and ``signoff run signoff/midge_pdec_final.toml --record``; the sign-off command's record check compares
+later runs of each level with its rows.
