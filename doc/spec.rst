@@ -621,9 +621,13 @@ The final revision's checks and early stop are modelled under their own switch (
      - function
    * - ``python3 model/pdec_model.py check``
      - checks that the interleaver table is a permutation of 0 to 163 (and rejects a broken copy), that every
-       noiseless codeword of each size decodes with its payload, and that a codeword for another RNTI fails its CRC
+       noiseless codeword of each size decodes with its payload, and that a codeword for another RNTI fails its CRC.
+       For the final revision it checks that every CRC bit comes after the payload bits its parity depends on, for
+       every K (and rejects a broken table), and that on 200 DCI and PBCH codewords the checked results equal the
+       base's except that every CRC failure of a DCI codeword becomes an early stop
    * - ``python3 model/pdec_model.py cycles``
-     - prints the cycle budget of one codeword against the bound
+     - prints the cycle budget of one codeword against the bound; ``--final --summary`` gives the latency of checked
+       codewords with the walk's waits and early stops for every N
    * - ``python3 model/pdec_model.py trace ... --out DIR``
      - writes a channel buffer image, the expected traceback words, the final metrics, syndromes and results, and
        every leaf's LLRs and metrics, for unit tests of the engine and the traceback

@@ -1,0 +1,289 @@
+Midge-PDEC implementation note: the final RTL drop
+==================================================
+
+The final revision adds the distributed CRC checks and the early stop of DCI codewords to the frozen base revision
+(specification, section Final revision). Its RTL is the base's with the patch of ``eco/``, and it is placed and
+routed afresh in the base's outline, pins, macros, tap cells and power grid, with the base's scripts and settings.
+This note compares the two routed blocks. Each figure names the run that made it: the fourth whole sign-off run of
+the base revision and the first of the final revision (``runs/signoff_fourth.rst``, ``runs/signoff_final_first.rst``),
+``make reports`` and the block's own checks on the same two routed blocks. The release run repeated them
+(``runs/release_1_0.rst``). Figures of paths through the macros, of power and of IR drop rest on the macros'
+typical-only views and the requirements' assumed macro power, and are estimates.
+
+.. image:: layout_final.png
+   :alt: routed final revision, north at the top
+   :width: 180
+
+What the drop added
+-------------------
+
+The patch adds one unit, ``pdec_parity``: a 24-bit parity register and an alive flag for each of the six slots,
+copied with the parent through the partial sums' one-hot select, the forward walk of the interleaver table with a
+four-entry weight queue, and the expected syndrome formed four steps a cycle. It also makes small changes to the
+sequencer (waits for the walk, abandons a stopped codeword), the sorter (alive flags beside the active flags), the
+traceback (lends its table lookups, skips the walk on a stop), the result output and the APB registers.
+
+.. list-table:: Netlist, synthesis of each revision's RTL, scan flops counted as SDFHx1
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - base
+     - final
+     - change
+   * - cells
+     - 45,511
+     - 47,435
+     - +1,924 (+4.2%)
+   * - registers
+     - 7,426
+     - 7,762
+     - +336
+   * - cell area
+     - 7,192 um²
+     - 7,480 um²
+     - +288 um²
+   * - netlist utilization of the frozen core (limit 44% at freeze, 48% final)
+     - 43.97%
+     - 45.34%
+     - +1.37 points
+
+The drop added 4.2% of cells, against the 8% that the requirements expected, and the final netlist stays 2.66 points
+under its 48% limit.
+
+Timing
+------
+
+.. list-table:: Sign-off command, ``func`` mode, parasitics of the routed blocks, 5% OCV
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - base
+     - final
+     - change
+   * - setup WNS at SS
+     - +70.5 ps
+     - +70.6 ps
+     - +0.1 ps
+   * - setup TNS at SS
+     - 0
+     - 0
+     -
+   * - hold WNS at SS
+     - +34.8 ps
+     - +33.5 ps
+     - -1.3 ps
+   * - hold WNS at FF
+     - +11.5 ps
+     - +10.0 ps
+     - -1.5 ps
+
+The five worst setup paths at SS are leaf paths in both revisions, but different ones (``make reports``, with the
+flow's extraction, which reads 20 to 25 ps worse than sign-off). In the base they run from the stage-2 registers of
+the LLR store through the g adders and the partial-sum choice to the leaf LLR registers (+47.7 ps), and are bounded
+by 58 ps of negative clock skew between the two register groups and a chain of full adders. In the final revision
+the base's leaf paths are no longer among the five worst (all above +64.9 ps), and the worst run from the sorter's path metrics through the
+metric adders to the comparison registers of the next prune (+55.6 ps, 28 ps of negative skew, a 161 ps full-adder
+sum). The prune path, from the comparison registers through the rank count and the copy select to the partial sums,
+went from +82.8 ps to +95.1 ps: the parity and alive updates hang on the same select with one level of logic after
+it, and its placement came out better. The worst memory read went from +137.8 to +100.1 ps and the worst register
+path from +89.7 to +78.5 ps, since the new unit takes room near the sorter and the LLR store.
+
+The five worst hold paths at FF are scan paths between pass-through flops in the base (+12.1 ps). In the final
+revision two pass-through input ports come first (+9.9 ps, ``pt_in_data[143]`` and ``[93]``), then scan paths
+(+10.4 ps). Both are bounded by the hold buffers, which the repair adds up to its 10 ps margin, and by the 22 to 27 ps
+of clock skew between the two pass-through stages.
+
+Utilization and congestion
+--------------------------
+
+Placed utilization, the standard cells with taps and the macros over the core, goes from 47.8% (sign-off
+``placement`` area, base) to 49.6% in the final revision. Global routing of the routed blocks, with the route stage's layers
+and adjustments, gives no overflow in either revision.
+
+.. list-table:: Global-route usage of each layer (``make reports``)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - layer
+     - base
+     - final
+     - change
+   * - M2
+     - 40.6%
+     - 41.8%
+     - +1.2
+   * - M3
+     - 43.5%
+     - 44.5%
+     - +1.0
+   * - M4
+     - 30.7%
+     - 32.1%
+     - +1.4
+   * - M5
+     - 22.3%
+     - 24.4%
+     - +2.1
+   * - M6
+     - 14.0%
+     - 15.9%
+     - +1.9
+   * - M7
+     - 2.6%
+     - 2.5%
+     - -0.1
+   * - all
+     - 26.1%
+     - 27.4%
+     - +1.3
+
+The most used 10 um tiles lie in the middle band between the bank columns, at x = 30 to 70 um and y = 80 to 110 um,
+where the LLR store's register stages and their copy multiplexers sit next to the partial sums: 56.6 to 61.4% in
+the base and 56.0 to 62.2% in the final revision. This is the copy network that the requirements expected to
+congest, and the drop moved its peak by less than a point. The base's single busiest tile, 62.7% at (70, 40) in the
+south band, held a few sorter registers that the placer had drawn south; in the final revision that tile is no
+longer among the ten. The maps show the blocked tracks over the macros as used.
+
+.. image:: congestion_base.png
+   :alt: global-route congestion of the base revision
+   :width: 180
+
+.. image:: congestion_final.png
+   :alt: global-route congestion of the final revision
+   :width: 180
+
+Cells by kind
+-------------
+
+.. list-table:: Routed blocks, ``make reports``; placed cells leave out fill and the macros
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - kind
+     - base, count
+     - base, um²
+     - final, count
+     - final, um²
+   * - logic
+     - 38,620
+     - 4,512.9
+     - 40,104
+     - 4,693.6
+   * - flops
+     - 7,426
+     - 2,707.5
+     - 7,762
+     - 2,830.0
+   * - clock gates
+     - 74
+     - 39.8
+     - 84
+     - 47.2
+   * - clock tree buffers
+     - 356
+     - 83.0
+     - 460
+     - 107.3
+   * - hold buffers
+     - 3,662
+     - 296.2
+     - 3,772
+     - 306.9
+   * - repair buffers
+     - 3,724
+     - 260.4
+     - 3,764
+     - 296.3
+   * - tap cells
+     - 3,361
+     - 98.0
+     - 3,361
+     - 98.0
+   * - placed cells
+     - 57,223
+     - 7,997.9
+     - 59,307
+     - 8,379.4
+
+The hold buffers fall into classes set by what they guard. The scan inputs (2,208 in the base, 2,463 in the final
+revision) are set by the short scan paths between neighbouring flops and the clock skew across them. The pass-through
+inputs (809 and 680) are set by the zero minimum input delay of ``pt_in_data`` against the clock insertion delay at
+the first stage. The macro pins (357 and 463) are set by the 50 ps hold of the macro inputs. Functional paths take
+288 and 166. Together they are about 3.0% of the placed area. At the typical corner, with every data net toggling
+once in ten cycles, they take about 0.4% of the block's estimated power, since the scan and hold buffers switch only
+with the data that they delay.
+
+Clocks, Vt and power
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - base
+     - final
+     - run
+   * - skew among flop clock pins at SS (limit 50 ps)
+     - 32.3 ps
+     - 23.2 ps
+     - ``check-clock``
+   * - skew among macro clock pins at SS (limit 50 ps)
+     - 16.2 ps
+     - 16.1 ps
+     - ``check-clock``
+   * - largest insertion delay at SS (limit 350 ps)
+     - 304.9 ps
+     - 288.1 ps
+     - ``check-clock``
+   * - SLVT share of placed cells (limit 35%)
+     - 2.5%
+     - 2.1%
+     - ``check-slvt``
+   * - power on the workload run, TT (estimate)
+     - 57.98 mW
+     - 58.43 mW
+     - sign-off
+   * - static IR drop, VDD / VSS (limit 2%, estimate)
+     - 1.61% / 1.43%
+     - 1.61% / 1.43%
+     - sign-off
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+     - sign-off
+   * - LVS (metal traced to the cells' pins)
+     - clean
+     - clean
+     - sign-off
+
+The macro clock branch keeps the macros' skew the same in both revisions, since its buffers are placed from the
+floorplan, which the revisions share. The flops' skew and insertion delay fell in the final revision, where the tree
+builder balanced a slightly larger register set differently.
+
+What moved, and what was done
+-----------------------------
+
+The drop cost no timing. Setup at SS stayed at +70.6 ps against the base's +70.5 ps, because neither revision is
+bounded by the logic that the drop touched: the worst paths of both are leaf paths that the clock tree's skew
+bounds, and the tree came out with less skew in the final revision (flops 23.2 against 32.3 ps), which moved the
+worst path from the LLR store to the sorter's metric adders. The prune path, which takes the parity and alive
+updates, kept more slack than the leaf paths (+95.1 ps with the flow's extraction).
+
+Utilization moved as planned: 1.37 points of netlist utilization (45.34% against the limit of 48%) and 1.8 points
+placed (49.6%). Congestion rose by 1.3 points of global-route usage, most on M5 and M6 (about 2 points each), for
+4.6% more wire (435,652 against 416,435 um). The busiest
+region is still the copy network in the middle band, at 62.2% of a 10 um tile, with no overflow.
+
+Hold lost 1.5 ps at FF. The worst hold paths are now two pass-through inputs rather than scan paths between
+pass-through flops, and both kinds stay at the hold repair's 10 ps margin. Power rose by 0.45 mW (0.8%), mostly in the clock tree (2.32 against 1.95 mW) for the 336 new
+flops, and the static drop did not change, since the macros set it.
+
+Two changes were made for the drop, both to the flow and neither to the base's layout. The macros' clock pins were
+moved onto a branch of their own before the final revision was built, so that their skew follows the shared
+floorplan (16.2 and 16.1 ps against the limit of 50 ps, where the base had 49.6 ps before). The floorplan of the
+final revision is read from the base's floorplan database with the base's cells and nets left out, after the first
+build stopped in the DEF reader (first sign-off record of the final revision). No ECO beyond the flow's own repair
+stage was needed: the stage ran on both levels and left no violation.
