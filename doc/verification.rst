@@ -68,15 +68,20 @@ cases are grouped into two runs.
 Figures
 -------
 
-From the sign-off command's bench check (runs, first sign-off record): interval 2,043 cycles and worst latency 2,048
-cycles, against 2,300. Coverage 100% of lines and 99.6% of branches. The mutant draw was caught 28 of 30 times over
-all modules and 17 of 20 times in control logic (bars 26 and 14), in the run after the reorder and apb runs were
-sharpened.
+From the bench checks of the base's fourth whole sign-off run and the final revision's first (runs, their
+records): interval 2,043 cycles and worst latency 2,048 cycles in both revisions, against 2,300. Coverage 100% of
+lines and 99.8% of branches in both. The mutant draw was caught 27 of 30 times over all modules and 17 of 20 times in
+control logic in the base (bars 26 and 14), and 27 of 30 (one more set aside by the sign-off command) and 18 of 20
+in the final revision. One survivor of the final revision's draw, the test-mode bypass of the APB reset's
+synchronizer into the core held off, was then caught by a new step of the resets run. The release run's draws are
+in its record.
 
 Mutants that survive
 --------------------
 
-Each changes nothing that can be seen at the ports, for the reason given.
+Each changes nothing that can be seen at the ports, for the reason given. The same mutants survive in the final
+revision's draws, where the early stop leaves each reason standing: a stopped codeword skips the traceback's choice
+and reports slot 0, and the first descent writes every stage pointer before an early stop can come.
 
 .. list-table::
    :header-rows: 1
