@@ -14,6 +14,17 @@ typical-only views and the requirements' assumed macro power, and are estimates.
    :alt: routed final revision, north at the top
    :width: 180
 
+The base stays as it is
+-----------------------
+
+``make final-src`` copies ``rtl/`` and ``tb/`` to ``build/midge_pdec_final/src`` and applies the patches there, so
+the base's sources are never written. Every stage of the base is redone only when the hash of its inputs changes,
+and the final revision's scripts are separate files, so adding the final revision changed none of the base's
+inputs but the synthesis script, whose new file resolution reads the same files for the base. This was checked by
+building the base in one build folder before and after the final revision's flow was added: the netlist, the ten
+stage DEFs from the floorplan to ``final.def``, ``final.v`` and ``final.spef`` were equal byte for byte, and only
+the GDS differed, in the time stamp of its header. The release run rebuilt both levels from a clean clone.
+
 What the drop added
 -------------------
 

@@ -172,6 +172,31 @@ The worst path of each other class at SS: prune +95.1 ps (comparison register to
 register +78.5 ps, memory read +100.1 ps, memory write +240.8 ps, port +211.3 ps (``out_ready``), crossing
 +461.8 ps. At FF: memory write +20.3 ps, register +15.8 ps.
 
+Hold and repair buffers
+-----------------------
+
+From ``make reports`` on the same routed block (10,318 um² of cells and macros in all, 52.8 mW at the typical corner). Each buffer
+is classed by the ends of its chain. The scan inputs' class is set by the short scan paths between neighbouring flops
+and the clock skew across them, the pass-through inputs' by the zero minimum input delay of ``pt_in_data`` against
+the clock's insertion delay at the first stage, the macro pins' by the 50 ps hold of the macro inputs, and the
+functional paths' by the logic that they repair. Power is the timer's estimate at the typical corner with every data
+net toggling once in ten cycles; the ``scan_en`` and ``test_mode`` trees count their leakage alone, since both are
+held at 0 in ``func``.
+
+.. code-block:: text
+
+   class                        kind      count   area um2   area %   power uW  power %
+   scan inputs                  hold       2463      188.1     1.82      137.1     0.26
+   scan inputs                  repair       22        1.6     0.02        4.9     0.01
+   pass-through inputs          hold        680       64.5     0.62       55.4     0.10
+   pass-through inputs          repair        0        0.0     0.00        0.0     0.00
+   macro pins                   hold        463       38.9     0.38       35.5     0.07
+   macro pins                   repair       81        8.4     0.08       58.0     0.11
+   functional paths             hold        166       15.4     0.15       12.2     0.02
+   functional paths             repair     3261      250.4     2.43     1170.5     2.22
+   scan_en and test_mode trees  hold          0        0.0     0.00        0.0     0.00
+   scan_en and test_mode trees  repair      400       35.9     0.35        0.0     0.00
+
 The block's own checks passed on the same routed block:
 
 .. code-block:: text

@@ -131,6 +131,31 @@ The worst path of each other class at SS: prune +82.8 ps (sorter floor to path m
 read +137.8 ps, port +221.4 ps (``out_ready``), crossing +546.4 ps. At FF: memory write +18.0 ps, port +14.1 ps
 (``apb_paddr[3]``), register +15.9 ps.
 
+Hold and repair buffers
+-----------------------
+
+From ``make reports`` on the same routed block (9,936 um² of cells and macros in all, 51.5 mW at the typical corner). Each buffer
+is classed by the ends of its chain. The scan inputs' class is set by the short scan paths between neighbouring flops
+and the clock skew across them, the pass-through inputs' by the zero minimum input delay of ``pt_in_data`` against
+the clock's insertion delay at the first stage, the macro pins' by the 50 ps hold of the macro inputs, and the
+functional paths' by the logic that they repair. Power is the timer's estimate at the typical corner with every data
+net toggling once in ten cycles; the ``scan_en`` and ``test_mode`` trees count their leakage alone, since both are
+held at 0 in ``func``.
+
+.. code-block:: text
+
+   class                        kind      count   area um2   area %   power uW  power %
+   scan inputs                  hold       2208      165.6     1.67      119.7     0.23
+   scan inputs                  repair       19        1.4     0.01        4.7     0.01
+   pass-through inputs          hold        809       74.5     0.75       61.0     0.12
+   pass-through inputs          repair        0        0.0     0.00        0.0     0.00
+   macro pins                   hold        357       29.8     0.30       25.9     0.05
+   macro pins                   repair       94        8.4     0.08       58.5     0.11
+   functional paths             hold        288       26.4     0.27       20.9     0.04
+   functional paths             repair     3141      214.4     2.16     1083.8     2.10
+   scan_en and test_mode trees  hold          0        0.0     0.00        0.0     0.00
+   scan_en and test_mode trees  repair      470       36.2     0.36        0.0     0.00
+
 The block's own checks passed on the same layout, rebuilt at commit "Read only the floorplan of the base's database
 for the final revision" (the same netlist and scripts):
 
