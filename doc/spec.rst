@@ -605,6 +605,9 @@ The parity update and the flag update are on the prune path. Their inputs are pr
 of the 2L candidates, whether its CRC bit agrees. The prune cycle then only selects, through the same parent select
 as the partial sums.
 
+The final netlist has 47,435 cells against the base's 45,511, and takes 45.34% of the frozen core against the
+limit of 48% (Midge-PDEC implementation note, section What the drop added).
+
 Reference model
 ---------------
 
