@@ -5,9 +5,9 @@ The final revision adds the distributed CRC checks and the early stop of DCI cod
 (specification, section Final revision). Its RTL is the base's with the patch of ``eco/``, and it is placed and
 routed afresh in the base's outline, pins, macros, tap cells and power grid, with the base's scripts and settings.
 This note compares the two routed blocks. Each figure names the run that made it: the fourth whole sign-off run of
-the base revision and the first of the final revision (``runs/signoff_fourth.rst``, ``runs/signoff_final_first.rst``),
-``make reports`` and the block's own checks on the same two routed blocks. The release run repeated them
-(``runs/release_1_0.rst``). Figures of paths through the macros, of power and of IR drop rest on the macros'
+the base revision and the first of the final revision (run records "Fourth whole sign-off run" and "First build and
+sign-off of the final revision"), ``make reports`` and the block's own checks on the same two routed blocks. The
+release run repeated them (run record "Release 1.0"). Figures of paths through the macros, of power and of IR drop rest on the macros'
 typical-only views and the requirements' assumed macro power, and are estimates.
 
 .. image:: layout_final.png

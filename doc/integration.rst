@@ -5,7 +5,7 @@ Midge-PDEC is delivered as a hardened block in two revisions with one outline an
 revision, which is the fallback tapeout, and the final revision, which adds the early stop of DCI codewords. The
 modem places two instances. This note gives what the chip's integration needs to place them, connect them and time
 them. The ports and registers are specified in the interface document, and the figures below come from the whole
-sign-off runs named in ``runs/index.rst``.
+sign-off runs of the run records, whose table lists every run.
 
 Views
 -----
@@ -222,7 +222,7 @@ Known limits
 Figures
 -------
 
-.. list-table:: Whole sign-off runs: the base's fourth and the final revision's first (``runs/``), and ``check-clock``
+.. list-table:: Whole sign-off runs: the base's fourth and the final revision's first, and ``check-clock``
    :header-rows: 1
    :widths: 46 27 27
 
