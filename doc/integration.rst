@@ -82,7 +82,7 @@ edges and south to north on the west and east edges.
      - 0.75 of the width
      - ``scan_out``
    * - west
-     - the south band, 45 um above the core's south edge
+     - the middle of the south band, the lowest 45 um of the core
      - ``pt_in_data``, ``pt_in_valid``
    * - east
      - the south band
@@ -90,12 +90,13 @@ edges and south to north on the west and east edges.
 
 The pass-through pins of both edges lie at the same heights, so two instances abutted west to east, or a bus
 routed straight across, line up bit for bit. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry
-only the supply. A parent may route over the block on M8 and above only.
+its supply straps over the whole core, so a parent routes no signal over the block.
 
 Supply
 ------
 
-VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um, alternating, which the LEF gives as pins.
+VDD and VSS are the block's vertical M9 straps, 1.6 um wide, each rail every 10.8 um with the other 3.2 um beside
+it (9 straps of VDD and 10 of VSS), which the LEF gives as pins.
 The parent connects its own grid to every strap. The block's static IR drop, with the straps as ideal sources, is
 given in the table of figures: 1.61% on VDD. The requirements hold the whole drop to 2% per rail, and the drops of
 the levels add, so the parent's grid down to the straps may take 0.39% of VDD.
