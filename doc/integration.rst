@@ -216,9 +216,12 @@ Known limits
   router drops a rule that it does not list.
 * The static IR drop is the block's own, with its M9 straps as ideal sources.
 * The timing models are more optimistic than the flat block: timed as a cell in a generated parent with ideal
-  clocks, their setup slack on the ``clk`` groups was 57 to 75 ps better than the block's own (114 ps on
-  ``scan_in``), and their hold slack at FF 1 to 38 ps better. The cause was not found. Until it is, time the block
-  flat at the chip level, with ``final.v`` and ``final.spef``, and use the models for planning only.
+  clocks and the block's SDC, their setup slack at SS was 34 to 74 ps better than the block's own on ``in_*``,
+  ``out_*`` and ``pt_*`` with the derates kept (the base's model of release 1.0), and 57 to 75 ps better with them
+  removed, and their hold slack at FF 1 to 38 ps better. In one expanded path the timer put -215 ps of clock
+  network delay at the model's clock pin, about the model's smallest clock tree path at SS. The cause was not
+  settled. Until it is, time the block flat at the chip level, with ``final.v`` and ``final.spef``, and use the
+  models for planning only.
 
 Figures
 -------
