@@ -6,6 +6,8 @@ LAYOUT = laypnr -exit -no_splash -threads 8
 
 # a Tcl shell with the timer's commands, which reads laypnr's databases
 export TIMER = laypnr -exit -no_init
+# the same on 2 threads, for the model correlation's sessions, four side by side
+CORRELATE_TIMER = $(TIMER) -threads 2
 
 # equivalence: eqcheck, through its job writer
 EQUIVALENCE = bash tools/equiv.sh
