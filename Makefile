@@ -141,10 +141,12 @@ MODES := func shift
 define views
 	$(call run,views-slow,VIEW_CORNER=slow $(2) flow/views.tcl,$(1))
 	$(call run,views-fast,VIEW_CORNER=fast $(2) flow/views.tcl,$(1))
+	$(call run,views-shift-slow,VIEW_CORNER=slow SIGNOFF_MODE=shift $(2) flow/views.tcl,$(1))
+	$(call run,views-shift-fast,VIEW_CORNER=fast SIGNOFF_MODE=shift $(2) flow/views.tcl,$(1))
 	$(foreach mode,$(MODES),$(call run,views-$(mode),SIGNOFF_MODE=$(mode) $(2) flow/mode_sdc.tcl,$(1))
 	)
 	@cd $(1) && ls final.gds final.v final.spef views/$(TOP).lef views/$(TOP)_slow.lib views/$(TOP)_fast.lib \
-	    $(foreach mode,$(MODES),views/$(TOP)_$(mode).sdc)
+	    views/$(TOP)_shift_slow.lib views/$(TOP)_shift_fast.lib $(foreach mode,$(MODES),views/$(TOP)_$(mode).sdc)
 endef
 
 views: $(BUILD)/final.odb
