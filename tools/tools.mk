@@ -8,9 +8,6 @@ LAYOUT = laypnr -exit -no_splash -threads 8
 export TIMER = laypnr -exit -no_init
 # the same on 2 threads, for the model correlation's sessions, four side by side
 CORRELATE_TIMER = $(TIMER) -threads 2
-# the timer's warning for parasitics whose loads it finds unjoined to their driver, which the correlation's netlist
-# sessions must not give
-UNJOINED_PARASITICS = STA-3192
 
 # equivalence: eqcheck, through its job writer
 EQUIVALENCE = bash tools/equiv.sh
