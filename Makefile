@@ -28,6 +28,7 @@ endef
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
+.PHONY: check-models final-check-models check-models-fails final-check-models-fails
 
 all: place
 
@@ -161,6 +162,60 @@ check-views:
 
 final-check-views:
 	FLOW_OUT=$(FINAL_BUILD) $(TIMER) flow/read_views.tcl
+
+# the timing models against the routed netlist and its parasitics, each as the instance of a generated parent, in
+# both modes, setup at SS and hold at FF (flow/correlate.tcl, scripts/check_models.py). Three rounds of four sessions
+# side by side: the block alone, which writes its constraints as read; the netlist, which measures the clocks'
+# arrivals at the reference registers; the model, which takes them.
+CORRELATE_CASES := func_slow func_fast shift_slow shift_fast
+
+# $(call correlate,FOLDER,SET-UP,LABEL,MORE ENVIRONMENT,CASES)
+define correlate
+	@echo "$(notdir $(1)) correlate $(3)"; pids=""; for case in $(5); do \
+	    FLOW_OUT=$(1) CORRELATE_SETUP=$(2) CORRELATE_CORNER=$${case#*_} SIGNOFF_MODE=$${case%_*} $(4) \
+	        $(CORRELATE_TIMER) flow/correlate.tcl > $(1)/logs/correlate-$(3)-$$case.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(1)/logs/correlate-$(3)-*.log; echo "correlate $(3) failed"; exit 1; fi
+endef
+
+define check_models
+	@rm -rf $(1)/correlate && mkdir -p $(1)/correlate $(1)/logs
+	python3 scripts/parent.py $(1)/final.v $(1)/final.spef --top $(TOP) --out-netlist $(1)/correlate/parent.v \
+	    --out-spef $(1)/correlate/parent.spef
+	$(call correlate,$(1),block,block,,$(CORRELATE_CASES))
+	$(call correlate,$(1),netlist,netlist,,$(CORRELATE_CASES))
+	$(call correlate,$(1),model,model,,$(CORRELATE_CASES))
+	@python3 scripts/check_models.py $(1)/correlate > $(1)/correlate/check.txt; \
+	status=$$?; cat $(1)/correlate/check.txt; exit $$status
+endef
+
+# the bad input: the func models with the arcs of pt_in_* cut by 20 ps, which must fail on that group alone
+define check_models_fails
+	@mkdir -p $(1)/correlate/cut
+	$(foreach corner,slow fast,python3 scripts/cut_arcs.py $(1)/views/$(TOP)_$(corner).lib \
+	    $(1)/correlate/cut/$(TOP)_$(corner).lib --pins 'pt_in_*' --by 20 &&) true
+	$(call correlate,$(1),model,cut,CORRELATE_LABEL=cut CORRELATE_MODEL=$(1)/correlate/cut/$(TOP)_$${case#*_}.lib,\
+	    func_slow func_fast)
+	@python3 scripts/check_models.py $(1)/correlate --modes func --model cut > $(1)/correlate/cut/check.txt; \
+	status=$$?; cat $(1)/correlate/cut/check.txt; \
+	failed=$$(grep -c 'FAIL: [0-9.]* ps ' $(1)/correlate/cut/check.txt); \
+	cut=$$(grep -c ' pt_in .*FAIL: .* optimistic' $(1)/correlate/cut/check.txt); \
+	if [ $$status -eq 1 ] && [ $$failed -eq 2 ] && [ $$cut -eq 2 ]; then \
+	    echo "the check fails on the cut model, on pt_in alone, as it must"; \
+	else echo "the check did not fail on the cut model as it must"; exit 1; fi
+endef
+
+check-models:
+	$(call check_models,$(BUILD))
+
+final-check-models:
+	$(call check_models,$(FINAL_BUILD))
+
+check-models-fails: check-models
+	$(call check_models_fails,$(BUILD))
+
+final-check-models-fails: final-check-models
+	$(call check_models_fails,$(FINAL_BUILD))
 
 # checks of the placed design
 early: $(BUILD)/place.odb
@@ -319,7 +374,8 @@ ci:
 # every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
 # sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
 # on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
-SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views \
+    check-models check-models-fails
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views

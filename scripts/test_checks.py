@@ -58,6 +58,17 @@ def cases(out):
         ("clock tree without limit", timer + [f"{SCRIPTS}/check_clock_tree.tcl"], {"CLOCK_DB": clock["CLOCK_DB"]}, 2),
         ("clock tree without macro limit", timer + [f"{SCRIPTS}/check_clock_tree.tcl"],
          {key: value for key, value in clock.items() if key != "CLOCK_MACRO_SKEW_MAX_PS"}, 2),
+        ("models correlate", python("check_models.py", f"{CASES}/models_good", "--modes", "func"), {}, 0, "4 groups"),
+        ("models optimistic", python("check_models.py", f"{CASES}/models_optimistic", "--modes", "func"), {}, 1,
+         "1 failures"),
+        ("models pessimistic", python("check_models.py", f"{CASES}/models_pessimistic", "--modes", "func"), {}, 1,
+         "1 failures"),
+        ("models without a path", python("check_models.py", f"{CASES}/models_no_path", "--modes", "func"), {}, 1,
+         "1 failures"),
+        ("models missing a result", python("check_models.py", f"{CASES}/models_missing", "--modes", "func"), {}, 2,
+         "cannot run"),
+        ("models unparsed line", python("check_models.py", f"{CASES}/models_unparsed", "--modes", "func"), {}, 2,
+         "cannot run"),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 

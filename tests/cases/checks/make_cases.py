@@ -108,6 +108,52 @@ def slvt_case():
     return lines + ["END DESIGN"]
 
 
+# results of the model correlation's sessions, in func only: two groups, the worst slack of each set-up in ps
+def model_results(changes=None, drop=None):
+    figures = {
+        ("slow", "block"): {"in": "360.17", "out": "260.03"},
+        ("slow", "netlist"): {"in": "362.79", "out": "248.59"},
+        ("slow", "model"): {"in": "362.50", "out": "248.16"},
+        ("fast", "block"): {"in": "27.10", "out": "36.71"},
+        ("fast", "netlist"): {"in": "28.16", "out": "29.90"},
+        ("fast", "model"): {"in": "28.59", "out": "29.71"},
+    }
+    times = {"slow": {"in": "775.42 1144.77", "out": "586.17 865.00"},
+             "fast": {"in": "166.46 120.05", "out": "190.12 -154.00"}}
+    for key, value in (changes or {}).items():
+        figures[key[:2]][key[2]] = value
+    files = {}
+    for (corner, setup), groups in figures.items():
+        delay = "max" if corner == "slow" else "min"
+        inside = "u_block/" if setup != "block" else ""
+        ends = {"in": f"in_first {inside}u_in_buf.ready/D", "out": f"{inside}u_out.valid/QN out_valid"}
+        files[f"func_{corner}_{setup}.txt"] = [HEADER] + [
+            f"{name} {'input' if name == 'in' else 'output'} {delay} {value}" + ("" if value == "none" else
+                                                                               f" {ends[name]}")
+            for name, value in groups.items()]
+    for corner, groups in times.items():
+        delay = "max" if corner == "slow" else "min"
+        files[f"func_{corner}_model_times.txt"] = [HEADER] + [
+            f"{name} {'input' if name == 'in' else 'output'} {delay} {value}" for name, value in groups.items()]
+    if drop:
+        del files[drop]
+    return files
+
+
+def model_cases():
+    variants = {
+        "models_good": model_results(),
+        "models_optimistic": model_results({("fast", "model", "in"): "34.16"}),
+        "models_pessimistic": model_results({("slow", "model", "out"): "222.59"}),
+        "models_no_path": model_results({("slow", "model", "out"): "none"}),
+        "models_missing": model_results(drop="func_fast_model.txt"),
+    }
+    unparsed = model_results()
+    unparsed["func_fast_model_times.txt"] = unparsed["func_fast_model_times.txt"] + ["out output min 190.12"]
+    variants["models_unparsed"] = unparsed
+    return {f"{folder}/{name}": lines for folder, files in variants.items() for name, lines in files.items()}
+
+
 def cases():
     misplaced = {
         "in_llr[1]": (VERTICAL, 13000, NORTH_Y),
@@ -122,6 +168,7 @@ def cases():
         "pins_moved.def": pin_case({"out_data[1]": (VERTICAL, 50384, SOUTH_Y)}),
         "clock_skewed.def": clock_case(),
         "slvt_heavy.def": slvt_case(),
+        **model_cases(),
     }
 
 
@@ -135,6 +182,7 @@ def main():
             if not os.path.isfile(path) or open(path).read() != text:
                 stale.append(name)
         else:
+            os.makedirs(os.path.dirname(path), exist_ok=True)
             with open(path, "w") as handle:
                 handle.write(text)
     if not options.check:
