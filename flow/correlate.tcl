@@ -30,16 +30,17 @@ if {[info exists ::env(CORRELATE_MODEL)] && $setup eq "model"} {
     set model $::env(CORRELATE_MODEL)
     set label $::env(CORRELATE_LABEL)
 }
-# Two parents that the check does not use, kept to show what they get wrong:
+# Parents that the check does not use, kept to show what they get wrong or what the model holds:
 #   ideal      the clocks are not propagated, so the block's tree counts for nothing in the netlist, and the timer
 #              puts the model's clock tree path at its clock pin
 #   spef_path  the netlist is linked with its hierarchy and the block's parasitics read under the instance's path,
 #              which leaves each port net's network unjoined to the parent's port that drives it
+#   nominal    the parent sets no derates, which shows which of the model's arcs hold the block's own
 set variant ""
 set suffix ""
 if {[info exists ::env(CORRELATE_VARIANT)]} {
     set variant $::env(CORRELATE_VARIANT)
-    if {$variant ni {ideal spef_path} || ($variant eq "spef_path" && $setup ne "netlist")} {
+    if {$variant ni {ideal spef_path nominal} || ($variant eq "spef_path" && $setup ne "netlist")} {
         error "correlate.tcl: variant '$variant' unknown for the $setup set-up"
     }
     set suffix _$variant
@@ -112,6 +113,7 @@ proc split_constraints {text} {
         if {[regexp {^set_driving_cell .*\[get_ports \{(\w+)\}\]$} $line -> port] && $port in $clocks} continue
         if {$setup eq "model" && [regexp {^set_timing_derate .*get_lib_cells} $line]} continue
         if {$::variant eq "ideal" && [string match "set_propagated_clock *" $line]} continue
+        if {$::variant eq "nominal" && [string match "set_timing_derate *" $line]} continue
         lappend rest $line
     }
     return [list [join $rest "\n"] $delays]
