@@ -26,6 +26,8 @@ final-views`` the final revision's in ``build/midge_pdec_final/views``. Nothing 
    * - ``views/midge_pdec_slow.lib``, ``views/midge_pdec_fast.lib``
      - timing models of ``func`` at SS and FF, each written in a session with one corner loaded, from an SDC
        without driving cells, with every port's arcs and the setup and hold at the port registers
+   * - ``views/midge_pdec_shift_slow.lib``, ``views/midge_pdec_shift_fast.lib``
+     - the same of ``shift``, for the scan ports
    * - ``final.v``
      - the routed netlist with the scan chains
    * - ``final.spef``
@@ -39,8 +41,12 @@ and its supply pins are the M9 straps. Each model has a setup and a hold arc on 
 clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs only,
 ``scan_en`` and ``test_mode`` have none, since the models are of ``func``, where both are held at 0, and the unread
 bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, and a label on a pin shape for every
-port. The written SDC files, the abstract's obstructions, the SPEF and the models' table values beyond a comparison
-of SS with FF were not read back.
+port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models are
+not read by this check.
+
+``make check-models`` and ``make final-check-models`` time every model against the routed netlist and its SPEF in
+a generated parent, and so check the models' table values where the ports' worst paths use them (section Timing
+models).
 
 Both revisions have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so one
 instance can be swapped for the other by swapping its views. Only the ``CTRL`` bit 1 and the early-stop status code
@@ -107,7 +113,8 @@ Clocks and resets
 ``clk`` is the core clock, 1.25 ns (800 MHz) in ``func`` and 10 ns in ``shift``, and ``apb_pclk`` the APB clock,
 10 ns in both modes, asynchronous to ``clk``. The block's tree starts at the ``clk`` pin, and its insertion delay at
 SS is given in the table of figures. The parent balances ``clk`` at the block's pin against its own registers with
-that latency, and times the block flat with its netlist and SPEF (see Known limits).
+that latency, and times the block with its models and propagated clocks (section Timing models), or flat with its
+netlist and SPEF.
 
 ``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through two flops of their own
 domain inside the block, so the parent needs no synchronizer. Either may be asserted alone, and what each does is
@@ -178,6 +185,167 @@ every port has half the 10 ns period. The hold margins are those inside the bloc
 timing of a larger block was 4 to 6 ps worse in hold than the block alone, so a parent should count on the hold
 margin less that much.
 
+Timing models
+-------------
+
+The models are timed with propagated clocks. The parent creates ``clk`` and ``apb_pclk`` at its own source and
+propagates them through its tree to the block's pins. Every arc of a model counts from the clock's arrival at the
+block's ``clk`` or ``apb_pclk`` pin:
+
+* an input's setup and hold arcs hold the block's tree to the capturing register;
+* an output's clock-to-output arcs hold the tree to the launching register.
+
+The block's insertion delay is therefore inside the arcs, and the parent adds none of its own for the block. With
+the clocks left ideal, the timer instead puts the model's clock tree path at its clock pin (-215 ps at SS on a
+capturing edge), and the models read up to 64 ps more setup slack and up to 34 ps more hold slack than the block.
+Keep the clocks propagated, also before the parent's tree is built.
+
+The setup and hold arcs hold the block's own 5% OCV derates, and 10% on the macro paths. The clock-to-output arcs
+are nominal and take the parent's cell derate, like the delay of any cell, so the parent times the models with its
+OCV derates set, as the block's constraints set them.
+
+The block's port budgets (section Port budgets) count from the clock's arrival at a reference register of the
+block, as the sign-off constraints give them. Against the clock at the block's pin, a parent's port delay is the
+budget plus that arrival at the corner: the late arrival for a maximum input delay and the early one for a minimum
+input delay, and the early arrival taken off a maximum output delay and the late one off a minimum output delay.
+With the clock at 0 at the pin, the arrivals are:
+
+.. list-table:: Clock arrival at the reference register, ps after the clock at the block's pin, early / late
+   :header-rows: 1
+
+   * - clock
+     - base, SS
+     - base, FF
+     - final, SS
+     - final, FF
+   * - ``clk``
+     - 239.3 / 276.8
+     - 144.2 / 166.2
+     - 229.0 / 265.7
+     - 140.3 / 160.2
+   * - ``apb_pclk``
+     - 50.3 / 58.3
+     - 30.9 / 35.5
+     - 50.0 / 57.9
+     - 30.8 / 35.3
+
+Worked example, the base's ``in_first`` at SS. The block closes with the input at its pin up to 500 ps after
+``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 276.8 ps after the pin, so
+the parent may bring ``in_first`` in up to 776.8 ps after the edge at the pin:
+
+.. code-block:: tcl
+
+   create_clock -name clk -period 1250 [get_ports clk]   ;# the parent's clock source
+   set_propagated_clock [all_clocks]
+   set_input_delay -clock clk -max 776.8 [get_ports in_first]   ;# 500 + 276.8, against the clock at the block's pin
+   set_input_delay -clock clk -min 144.2 [get_ports in_first]   ;# at FF: 0 + 144.2
+
+Driven by a BUFx2, the input then reaches the pin at 782.3 ps. The slow model's setup arc is 75.2 ps and the
+setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 75.2 = 1,144.8 ps. That leaves 362.5 ps of
+slack, where the routed netlist in the same parent has 362.8 ps and the block alone 360.2 ps. For an output,
+``out_valid``: the budget of 625 ps less the early arrival, 239.3 ps, gives an output delay of 385.7 ps against the
+pin. The model's clock-to-output is 586.2 ps with the parent's 5% derate at a load of 5 fF, so the slack is 1,250
+- 30 - 385.7 - 586.2 = 248.2 ps. The netlist gives 248.6 ps. The block alone gives 260.0 ps, since its constraints
+credit the clock path that the launching register shares with the reference register, which a parent's output
+delay cannot.
+
+What the block leaves to the parent, in ps against the clock edge at the block's pin, from each model's worst port
+of the group. An input must reach the pin by the first time at SS and may not change before the second at FF. An
+output is valid at the pin at the first time at SS and changes no earlier than the second at FF. The times hold the
+30 ps and 8 ps of uncertainty, a BUFx2 driving each input, 5 fF on each output (10 fF on ``pt_out_*``) and the
+parent's 5% derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 16 15 12 12 12 12
+
+   * - mode
+     - group
+     - kind
+     - base, SS
+     - base, FF
+     - final, SS
+     - final, FF
+   * - func
+     - ``in_*``
+     - input
+     - 1,144.8
+     - 120.1
+     - 1,119.8
+     - 124.2
+   * - func
+     - ``in_ready``
+     - output
+     - 593.2
+     - 262.3
+     - 620.4
+     - 260.7
+   * - func
+     - ``out_ready``
+     - input
+     - 1,130.2
+     - 120.5
+     - 1,107.8
+     - 115.0
+   * - func
+     - ``out_valid``, ``out_data``, ``out_last``
+     - output
+     - 586.2
+     - 204.0
+     - 539.8
+     - 196.1
+   * - func
+     - ``pt_in_*``
+     - input
+     - 1,267.5
+     - 123.0
+     - 1,273.1
+     - 131.1
+   * - func
+     - ``pt_out_*``
+     - output
+     - 474.2
+     - 208.6
+     - 508.2
+     - 202.6
+   * - func
+     - ``apb_*`` in
+     - input
+     - 9,429.6
+     - 17.3
+     - 9,585.5
+     - 18.8
+   * - func
+     - ``apb_*`` out
+     - output
+     - 238.2
+     - 87.8
+     - 249.9
+     - 86.1
+   * - shift
+     - ``scan_in``
+     - input
+     - 9,993.6
+     - 124.3
+     - 9,990.1
+     - 132.1
+   * - shift
+     - ``scan_out``
+     - output
+     - 583.8
+     - 222.5
+     - 677.7
+     - 220.7
+
+``make check-models`` times each level three ways in both modes: the block alone with its constraints, the routed
+netlist with its SPEF as the one instance of a generated parent as above, and the model as the same instance. It
+passes when no port group of the model is more than 5 ps optimistic or 25 ps pessimistic against the netlist, setup
+at SS and hold at FF. In the run of the run record Timing models against the routed block, section The check, every
+group of both levels and both modes was within 2.6 ps, the most 2.63 ps pessimistic and 1.93 ps optimistic, both
+on ``scan_in`` in ``shift``; in ``func`` no group differed by more than 0.6 ps. The times above come from that run.
+The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
+check compares only their scan groups.
+
 Scan
 ----
 
@@ -215,13 +383,11 @@ Known limits
 * The clock trunk has double spacing but the least width, since the kit lists no wider rule on M5 to M7 and the
   router drops a rule that it does not list.
 * The static IR drop is the block's own, with its M9 straps as ideal sources.
-* The timing models are more optimistic than the flat block: timed as a cell in a generated parent with ideal
-  clocks and the block's SDC, their setup slack at SS was 34 to 74 ps better than the block's own on ``in_*``,
-  ``out_*`` and ``pt_*`` with the derates kept (the base's model of release 1.0), and 57 to 75 ps better with them
-  removed, and their hold slack at FF 1 to 38 ps better. In one expanded path the timer put -215 ps of clock
-  network delay at the model's clock pin, about the model's smallest clock tree path at SS. The cause was not
-  settled. Until it is, time the block flat at the chip level, with ``final.v`` and ``final.spef``, and use the
-  models for planning only.
+* A model's pin is a lumped capacitance, while the netlist has each port net's resistance. On single inputs with
+  long port nets (``in_rnti``, ``in_payload``, ``in_log2n``) a model was up to 5.6 ps off the netlist in a port by
+  port comparison of the base, pessimistic in setup at SS and optimistic in hold at FF; no group's worst port
+  differed by more than 0.6 ps in ``func``.
+* The models hold for propagated clocks only (section Timing models).
 
 Figures
 -------

@@ -132,6 +132,11 @@ Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is
      - skew and insertion delay of ``clk`` at SS, flops and macro clock pins apart
    * - ``check-floorplan``
      - netlist utilization, halos, pin sides, macro orientation, routing layers and the pass-through regions
+   * - ``check-models``
+     - the timing models against the routed netlist and its SPEF, each as the instance of a generated parent: no
+       port group's worst slack more than 5 ps optimistic or 25 ps pessimistic, setup at SS and hold at FF, in
+       ``func`` and ``shift``. ``check-models-fails`` cuts one group's arcs by 20 ps and requires the check to fail
+       on that group alone. Both need a routed level, so CI runs only the comparison's written cases
 
 The simulations use the kit's RVT cell models for every threshold flavour. Flat timing across a hierarchy does not
 apply to a one-level block.

@@ -143,6 +143,16 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,318
      - release_1_0
+   * - timing models against the routed netlist in a generated parent, both levels and modes, and the parents
+       that misled: ideal clocks, hierarchical parasitics, no derates
+     - timing of the release 1.0 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - model_correlation
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 fourth run of the base and the first of the final revision, written by ``signoff run signoff/midge_pdec.toml
