@@ -137,6 +137,9 @@ Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is
        port group's worst slack more than 5 ps optimistic or 25 ps pessimistic, setup at SS and hold at FF, in
        ``func`` and ``shift``. ``check-models-fails`` cuts one group's arcs by 20 ps and requires the check to fail
        on that group alone. Both need a routed level, so CI runs only the comparison's written cases
+   * - ``scripts/same_gds.py``, no target
+     - two GDS files the same record by record but for the dates of the library and its structures, which the
+       writer sets at each write; used to compare a rebuilt layout with a release's
 
 The simulations use the kit's RVT cell models for every threshold flavour. Flat timing across a hierarchy does not
 apply to a one-level block.

@@ -69,6 +69,10 @@ def cases(out):
          "cannot run"),
         ("models unparsed line", python("check_models.py", f"{CASES}/models_unparsed", "--modes", "func"), {}, 2,
          "cannot run"),
+        ("gds same but for dates", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_redated.gds"), {}, 0,
+         "dates of 2 left out"),
+        ("gds box moved", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_moved.gds"), {}, 1),
+        ("gds cut short", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_cut.gds"), {}, 2),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 

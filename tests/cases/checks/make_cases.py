@@ -154,6 +154,33 @@ def model_cases():
     return {f"{folder}/{name}": lines for folder, files in variants.items() for name, lines in files.items()}
 
 
+# GDS files for the date-blind comparison: a library with one structure and one box, written on two dates, with
+# the box moved, and cut short
+def gds_record(kind, datatype, payload=b""):
+    return (4 + len(payload)).to_bytes(2, "big") + bytes([kind, datatype]) + payload
+
+
+def gds_library(date, x=0, cut=False):
+    stamp = b"".join(value.to_bytes(2, "big") for value in date) * 2
+    points = [(x, 0), (x + 1000, 0), (x + 1000, 500), (x, 500), (x, 0)]
+    data = (gds_record(0x00, 0x02, (600).to_bytes(2, "big")) + gds_record(0x01, 0x02, stamp)
+            + gds_record(0x02, 0x06, b"CASE") + gds_record(0x03, 0x05, bytes.fromhex("3e4189374bc6a7f0 3944b82fa09b5a54"))
+            + gds_record(0x05, 0x02, stamp) + gds_record(0x06, 0x06, b"TOP\0") + gds_record(0x08, 0x00)
+            + gds_record(0x0d, 0x02, (1).to_bytes(2, "big")) + gds_record(0x0e, 0x02, (0).to_bytes(2, "big"))
+            + gds_record(0x10, 0x03, b"".join(v.to_bytes(4, "big", signed=True) for point in points for v in point))
+            + gds_record(0x11, 0x00) + gds_record(0x07, 0x00) + gds_record(0x04, 0x00))
+    return data[:-10] if cut else data
+
+
+def gds_cases():
+    return {
+        "gds_first.gds": gds_library((2026, 12, 1, 10, 0, 0)),
+        "gds_redated.gds": gds_library((2026, 12, 21, 4, 0, 0)),
+        "gds_moved.gds": gds_library((2026, 12, 1, 10, 0, 0), x=10),
+        "gds_cut.gds": gds_library((2026, 12, 1, 10, 0, 0), cut=True),
+    }
+
+
 def cases():
     misplaced = {
         "in_llr[1]": (VERTICAL, 13000, NORTH_Y),
@@ -169,6 +196,7 @@ def cases():
         "clock_skewed.def": clock_case(),
         "slvt_heavy.def": slvt_case(),
         **model_cases(),
+        **gds_cases(),
     }
 
 
@@ -177,14 +205,14 @@ def main():
     stale = []
     for name, lines in cases().items():
         path = os.path.join(FOLDER, name)
-        text = "\n".join(lines) + "\n"
+        data = lines if isinstance(lines, bytes) else ("\n".join(lines) + "\n").encode()
         if options.check:
-            if not os.path.isfile(path) or open(path).read() != text:
+            if not os.path.isfile(path) or open(path, "rb").read() != data:
                 stale.append(name)
         else:
             os.makedirs(os.path.dirname(path), exist_ok=True)
-            with open(path, "w") as handle:
-                handle.write(text)
+            with open(path, "wb") as handle:
+                handle.write(data)
     if not options.check:
         return 0
     if stale:
