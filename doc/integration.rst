@@ -342,7 +342,8 @@ netlist with its SPEF as the one instance of a generated parent as above, and th
 passes when no port group of the model is more than 5 ps optimistic or 25 ps pessimistic against the netlist, setup
 at SS and hold at FF. In the run of the run record Timing models against the routed block, section The check, every
 group of both levels and both modes was within 2.6 ps, the most 2.63 ps pessimistic and 1.93 ps optimistic, both
-on ``scan_in`` in ``shift``; in ``func`` no group differed by more than 0.6 ps. The times above come from that run.
+on ``scan_in`` in ``shift``; in ``func`` no group differed by more than 0.6 ps. The times above come from that run,
+and the release 1.1 run (run record Release 1.1) gave them line for line.
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 

@@ -153,6 +153,24 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      -
      - model_correlation
+   * - release 1.1, base, from a clean clone, SIGNOFF PASS, the models' check passed
+     - sign-off and release bars
+     - +70.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 9,936
+     - release_1_1
+   * - release 1.1, final revision, SIGNOFF PASS, the models' check passed
+     - sign-off and release bars
+     - +70.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,318
+     - release_1_1
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 fourth run of the base and the first of the final revision, written by ``signoff run signoff/midge_pdec.toml
