@@ -244,8 +244,8 @@ Driven by a BUFx2, the input then reaches the pin at 782.3 ps. The slow model's 
 setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 75.2 = 1,144.8 ps. That leaves 362.5 ps of
 slack, where the routed netlist in the same parent has 362.8 ps and the block alone 360.2 ps. For an output,
 ``out_valid``: the budget of 625 ps less the early arrival, 239.3 ps, gives an output delay of 385.7 ps against the
-pin. The model's clock-to-output is 586.2 ps with the parent's 5% derate at a load of 5 fF, so the slack is 1,250
-- 30 - 385.7 - 586.2 = 248.2 ps. The netlist gives 248.6 ps. The block alone gives 260.0 ps, since its constraints
+pin. The model's clock-to-output is 586.2 ps with the parent's 5% derate at a load of 5 fF, so the slack is
+1,250 - 30 - 385.7 - 586.2 = 248.2 ps. The netlist gives 248.6 ps. The block alone gives 260.0 ps, since its constraints
 credit the clock path that the launching register shares with the reference register, which a parent's output
 delay cannot.
 
