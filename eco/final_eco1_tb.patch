@@ -1,6 +1,6 @@
 diff -ruN final/tb/midge_pdec_tb.sv eco1/tb/midge_pdec_tb.sv
---- final/tb/midge_pdec_tb.sv	2026-12-21 06:13:49.783252468 +0000
-+++ eco1/tb/midge_pdec_tb.sv	2026-12-21 06:13:49.786533356 +0000
+--- final/tb/midge_pdec_tb.sv	2026-12-21 06:21:23.568885926 +0000
++++ eco1/tb/midge_pdec_tb.sv	2026-12-21 06:21:23.572857800 +0000
 @@ -45,5 +45,6 @@
    `include "midge_pdec_tb_apb.svh"
    `include "midge_pdec_tb_runs.svh"
@@ -9,8 +9,8 @@ diff -ruN final/tb/midge_pdec_tb.sv eco1/tb/midge_pdec_tb.sv
  
  endmodule
 diff -ruN final/tb/midge_pdec_tb_apb.svh eco1/tb/midge_pdec_tb_apb.svh
---- final/tb/midge_pdec_tb_apb.svh	2026-12-21 06:13:49.783384542 +0000
-+++ eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 06:13:49.786665290 +0000
+--- final/tb/midge_pdec_tb_apb.svh	2026-12-21 06:21:23.569038540 +0000
++++ eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 06:21:23.572994682 +0000
 @@ -3,7 +3,7 @@
  localparam logic [11:0] ADDR_STATUS = 12'h008;
  localparam logic [11:0] ADDR_CNT_DECODED = 12'h010;
@@ -32,18 +32,20 @@ diff -ruN final/tb/midge_pdec_tb_apb.svh eco1/tb/midge_pdec_tb_apb.svh
    if (apb_error !== expected_error)
 diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 --- final/tb/midge_pdec_tb_busy.svh	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/midge_pdec_tb_busy.svh	2026-12-21 06:13:49.787053487 +0000
-@@ -0,0 +1,331 @@
++++ eco1/tb/midge_pdec_tb_busy.svh	2026-12-21 06:21:23.573309911 +0000
+@@ -0,0 +1,330 @@
 +localparam int HISTORY_SIZE = 256;
 +
-+// codewords held by the core, counted at the ports from first beat taken to status word taken, and the
-+// times at which the count left or reached zero
++// codewords held by the core, counted at the ports from first beat taken to status word taken, and each time
++// the count left or reached zero with the earliest and latest lag at which a read shows it
 +int busy_held = 0;
 +real busy_change_time[HISTORY_SIZE];
 +bit busy_change_value[HISTORY_SIZE];
++real busy_change_earliest[HISTORY_SIZE];
++real busy_change_latest[HISTORY_SIZE];
 +int busy_changes = 0;
 +
-+// the first apb_pclk edge at which the APB logic runs after an APB reset
++// the second apb_pclk edge after an APB reset's release, or the first in test mode
 +real apb_logic_release = -1.0;
 +int apb_running_edges = 0;
 +
@@ -58,24 +60,20 @@ diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 +
 +bit busy_polling = 1'b0;
 +
-+function automatic real busy_rise_lag();
-+  return period_ns + 3.0 * apb_period_ns;
-+endfunction
++function automatic void note_held(int held, real moment, real earliest, real latest);
++  int slot = busy_changes % HISTORY_SIZE;
 +
-+function automatic real busy_fall_lag();
-+  return 2.0 * period_ns + 3.0 * apb_period_ns;
-+endfunction
-+
-+function automatic void note_held(int held, real moment);
 +  if ((held != 0) != (busy_held != 0)) begin
-+    busy_change_time[busy_changes % HISTORY_SIZE] = moment;
-+    busy_change_value[busy_changes % HISTORY_SIZE] = held != 0;
++    busy_change_time[slot] = moment;
++    busy_change_value[slot] = held != 0;
++    busy_change_earliest[slot] = moment + earliest;
++    busy_change_latest[slot] = moment + latest;
 +    busy_changes++;
 +  end
 +  busy_held = held;
 +endfunction
 +
-+always @(negedge rst_n) note_held(0, $realtime);
++always @(negedge rst_n) note_held(0, $realtime, 2.0 * apb_period_ns, period_ns + 3.0 * apb_period_ns);
 +
 +always @(clk_sample) begin
 +  int held;
@@ -85,7 +83,8 @@ diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 +    if (in_valid === 1'b1 && in_ready === 1'b1 && in_first === 1'b1) held++;
 +    if (out_valid === 1'b1 && out_ready === 1'b1 && out_last === 1'b1) held--;
 +    if (held < 0) fail("a status word was taken while no codeword was held");
-+    note_held(held, $realtime + sample_skew_ns);
++    if (held != 0) note_held(held, $realtime + sample_skew_ns, period_ns + 2.0 * apb_period_ns, period_ns + 3.0 * apb_period_ns);
++    else note_held(held, $realtime + sample_skew_ns, 2.0 * period_ns + 2.0 * apb_period_ns, 2.0 * period_ns + 3.0 * apb_period_ns);
 +  end
 +end
 +
@@ -98,41 +97,41 @@ diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 +  end
 +end
 +
-+// whether the held state had this value at some time after earliest and before latest
-+task automatic held_between(bit value, real earliest, real latest, output bit seen, output real since);
++// The values that a read registered at an edge from first to last can show: each change that it may see,
++// back to the latest that it must see.
++task automatic busy_allowed(real first, real last, output bit allowed[2]);
 +  int i;
 +
-+  seen = 1'b0;
-+  since = 0.0;
++  allowed = '{1'b0, 1'b0};
 +  for (i = busy_changes - 1; i >= 0 && i >= busy_changes - HISTORY_SIZE; i--) begin
-+    if (busy_change_time[i % HISTORY_SIZE] <= earliest) break;
-+    if (busy_change_time[i % HISTORY_SIZE] < latest && busy_change_value[i % HISTORY_SIZE] == value) seen = 1'b1;
++    if (busy_change_earliest[i % HISTORY_SIZE] >= last + 0.001) continue;
++    allowed[busy_change_value[i % HISTORY_SIZE]] = 1'b1;
++    if (busy_change_latest[i % HISTORY_SIZE] < first - 0.001) break;
 +  end
 +  if (i >= 0 && i < busy_changes - HISTORY_SIZE) fail("the held-codeword history is too short for the read");
-+  if (i >= 0) since = busy_change_time[i % HISTORY_SIZE];
-+  if ((i >= 0 ? busy_change_value[i % HISTORY_SIZE] : 1'b0) == value) seen = 1'b1;
++  if (i < 0) allowed[0] = 1'b1;
++  else if (busy_change_latest[i % HISTORY_SIZE] >= first - 0.001) allowed[!busy_change_value[i % HISTORY_SIZE]] = 1'b1;
 +endtask
 +
-+// A read may show the old value up to the lag after a change and must show the new one later. For a
-+// read with wait states, the value may have been taken at any edge up to the one before pready.
++// A read with wait states may have registered its value at any edge up to the one before pready. The
++// flops are cleared by an APB reset, so reads registered up to the fourth edge after its release show 0.
 +task automatic check_busy_read(bit value, real first, real last);
-+  bit set_allowed;
-+  bit clear_allowed;
-+  bit other;
-+  real since;
-+  string held;
++  bit allowed[2];
++  int i;
 +
-+  held_between(1'b1, first - busy_fall_lag() - 0.001, last, set_allowed, since);
-+  held_between(1'b0, first - busy_rise_lag() - 0.001, last, clear_allowed, since);
-+  if (apb_logic_release >= 0.0 && first < apb_logic_release + 2.0 * apb_period_ns + 0.001) clear_allowed = 1'b1;
-+  if (value ? !set_allowed : !clear_allowed) begin
-+    held_between(!value, first, first, other, since);
-+    held = value ? "no codeword" : "a codeword";
-+    fail($sformatf("STATUS read set up at %.3f ns shows BUSY %0d, while the core has held %s since %.3f ns (lag %.2f ns)",
-+                   first, value, held, since, value ? busy_fall_lag() : busy_rise_lag()));
++  busy_allowed(first, last, allowed);
++  if (!test_mode && apb_logic_release >= 0.0 && last < apb_logic_release + 2.0 * apb_period_ns + 0.001)
++    allowed = '{1'b1, 1'b0};
++  else if (test_mode && apb_logic_release >= 0.0 && first < apb_logic_release + 2.0 * apb_period_ns + 0.001)
++    allowed[0] = 1'b1;
++  if (!allowed[value]) begin
++    for (i = busy_changes - 1; i > 0 && busy_change_time[i % HISTORY_SIZE] > first; i--);
++    fail($sformatf("STATUS read registered at %.3f ns shows BUSY %0d; the held state last changed to %0d at %.3f ns, to be seen from %.3f to %.3f ns",
++                   first, value, busy_change_value[i % HISTORY_SIZE], busy_change_time[i % HISTORY_SIZE],
++                   busy_change_earliest[i % HISTORY_SIZE], busy_change_latest[i % HISTORY_SIZE]));
 +  end
-+  if (!clear_allowed) busy_reads_set++;
-+  if (!set_allowed) busy_reads_clear++;
++  if (!allowed[0]) busy_reads_set++;
++  if (!allowed[1]) busy_reads_clear++;
 +endtask
 +
 +// every STATUS read on the port, whoever makes it
@@ -366,8 +365,8 @@ diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 +  finish_traffic();
 +endtask
 diff -ruN final/tb/midge_pdec_tb_runs.svh eco1/tb/midge_pdec_tb_runs.svh
---- final/tb/midge_pdec_tb_runs.svh	2026-12-21 06:13:49.783565075 +0000
-+++ eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 06:13:49.786935452 +0000
+--- final/tb/midge_pdec_tb_runs.svh	2026-12-21 06:21:23.569254166 +0000
++++ eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 06:21:23.573200504 +0000
 @@ -533,17 +533,36 @@
    case (test_name)
      "workload": run_workload();
