@@ -156,30 +156,22 @@ proc worst_path {ports direction} {
 
 set ::clock_tree_built 1
 file mkdir $work
+define_corners $corner
+foreach lib [set ::${corner}_libs] {
+    read_liberty -corner $corner $lib
+}
+read_lef $::tech_lef
+foreach lef $::cell_lefs {
+    read_lef $lef
+}
 if {$setup eq "block"} {
     # the parasitics before the constraints, so that the reference registers are chosen on them
-    define_corners $corner
-    foreach lib [set ::${corner}_libs] {
-        read_liberty -corner $corner $lib
-    }
-    read_lef $::tech_lef
-    foreach lef $::cell_lefs {
-        read_lef $lef
-    }
     read_db $flow::out/final.odb
     read_spef $flow::out/final.spef
     flow::read_constraints
     write_sdc $work/${tag}_block.sdc
 } else {
     lassign [split_constraints [read_text $work/${tag}_block.sdc]] rest delays
-    define_corners $corner
-    foreach lib [set ::${corner}_libs] {
-        read_liberty -corner $corner $lib
-    }
-    read_lef $::tech_lef
-    foreach lef $::cell_lefs {
-        read_lef $lef
-    }
     if {$setup eq "model"} {
         read_lef $flow::out/views/$top.lef
         read_liberty -corner $corner [file normalize $model]

@@ -34,48 +34,44 @@ class Unreadable(Exception):
     pass
 
 
-def read_results(path, delay):
+def read_lines(path, delay, widths):
+    """The lines of a result file, split into words, each of one of the given word counts and with the delay."""
     if not os.path.isfile(path):
         raise Unreadable(f"{path} is missing")
-    groups = {}
+    lines = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) not in (4, 6) or words[1] not in ("input", "output") or words[2] != delay:
+            if len(words) not in widths or words[1] not in ("input", "output") or words[2] != delay:
                 raise Unreadable(f"{path}:{number}: unparsed line '{line.rstrip()}'")
-            if words[3] == "none":
-                slack = None
-            else:
-                try:
-                    slack = float(words[3])
-                except ValueError:
-                    raise Unreadable(f"{path}:{number}: unparsed slack '{words[3]}'")
-            if words[0] in groups:
-                raise Unreadable(f"{path}:{number}: group {words[0]} twice")
-            groups[words[0]] = (words[1], slack, words[4:])
+            lines.append((number, words))
+    return lines
+
+
+def number_of(path, number, word):
+    try:
+        return float(word)
+    except ValueError:
+        raise Unreadable(f"{path}:{number}: unparsed figure '{word}'")
+
+
+def read_results(path, delay):
+    groups = {}
+    for number, words in read_lines(path, delay, (4, 6)):
+        slack = None if words[3] == "none" else number_of(path, number, words[3])
+        if words[0] in groups:
+            raise Unreadable(f"{path}:{number}: group {words[0]} twice")
+        groups[words[0]] = (words[1], slack, words[4:])
     if not groups:
         raise Unreadable(f"{path} holds no group")
     return groups
 
 
 def read_times(path, delay):
-    if not os.path.isfile(path):
-        raise Unreadable(f"{path} is missing")
-    times = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
-                continue
-            try:
-                if len(words) != 5 or words[1] not in ("input", "output") or words[2] != delay:
-                    raise ValueError
-                times[words[0]] = (words[1], float(words[3]), float(words[4]))
-            except ValueError:
-                raise Unreadable(f"{path}:{number}: unparsed line '{line.rstrip()}'")
-    return times
+    return {words[0]: (words[1], number_of(path, number, words[3]), number_of(path, number, words[4]))
+            for number, words in read_lines(path, delay, (5,))}
 
 
 def print_budgets(options, unreadable):
