@@ -110,7 +110,7 @@ def build(design, source, folder, jobs, timeout):
 
 # a run passes as at sign-off: its last line is BENCH PASS, and no failure is printed
 def run_passes(executable, plusargs, period_ns, log_path, timeout):
-    command = [executable] + plusargs.split() + [f"+period_ns={period_ns}"]
+    command = [executable, "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period_ns}"]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
         output = result.stdout + result.stderr
@@ -123,7 +123,8 @@ def run_passes(executable, plusargs, period_ns, log_path, timeout):
         returncode = None
     with open(log_path, "w") as handle:
         handle.write(" ".join(command) + "\n" + output)
-    lines = [line.strip() for line in output.splitlines() if line.strip()]
+    # the simulator's own report lines start with "- "
+    lines = [line.strip() for line in output.splitlines() if line.strip() and not line.startswith("- ")]
     failed = any("BENCH FAIL" in line or line.startswith("%Error") or "Assertion failed" in line for line in lines)
     return returncode == 0 and not failed and bool(lines) and lines[-1] == "BENCH PASS"
 
