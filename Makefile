@@ -29,7 +29,7 @@ endef
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
 .PHONY: check-models final-check-models check-models-fails final-check-models-fails
-.PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
+.PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes eco1-mutate-changes-fails
 
 all: place
 
@@ -340,7 +340,15 @@ eco1-check-known-rtl: $(ECO1_SRC)/rtl/files.f
 # the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
 eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(ECO1_SRC) --design designs/$(ECO1_TOP).json \
-	    --out build/checks/eco1/mutations
+	    --out build/checks/eco1/mutations --parallel 4 --jobs 3
+
+# the bad input: a mutation that changes nothing must be reported as surviving, with exit 1
+eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
+	@status=0; python3 scripts/mutate_changes.py --source $(ECO1_SRC) --design designs/$(ECO1_TOP).json \
+	    --mutations tests/cases/mutations/eco1_noop.txt --out build/checks/eco1/mutations_noop \
+	    > build/checks/eco1/mutations_noop.log 2>&1 || status=$$?; cat build/checks/eco1/mutations_noop.log; \
+	if [ $$status -eq 1 ] && grep -q '^unchanged_status: SURVIVED' build/checks/eco1/mutations_noop.log; then \
+	    echo "the no-op mutation survives, as it must"; else echo "the no-op mutation was not reported as surviving"; exit 1; fi
 
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)

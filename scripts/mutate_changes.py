@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import glob
 import json
 import os
@@ -144,7 +145,8 @@ def main():
     parser.add_argument("--design", required=True, help="the level's design description")
     parser.add_argument("--mutations", default="tests/cases/mutations/eco1.txt")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="compile jobs of each build")
+    parser.add_argument("--parallel", type=int, default=1, help="mutations built and run side by side")
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=120)
     options = parser.parse_args()
@@ -168,19 +170,24 @@ def main():
             raise CheckError(f"the unchanged copy fails its run {failure}, see {folder}")
         print(f"unchanged: every run passes ({time.time() - start:.0f} s)", flush=True)
 
-        survivors = []
-        for mutation in mutations:
+        def judge(mutation):
             folder = os.path.join(out, mutation["name"])
             make_copy(source, folder, mutation)
             start = time.time()
             executable = build(design, source, folder, options.jobs, options.build_timeout)
             failure = first_failure(design, executable, folder, period_ns, options.run_timeout)
-            verdict = f"caught by {failure}" if failure else "SURVIVED"
-            print(f"{mutation['name']}: {verdict} ({time.time() - start:.0f} s)", flush=True)
-            if failure is None:
-                survivors.append(mutation["name"])
-            else:
+            if failure is not None:
                 shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
+            return failure, time.time() - start
+
+        survivors = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.parallel)) as pool:
+            verdicts = pool.map(judge, mutations)
+            for mutation, (failure, seconds) in zip(mutations, verdicts):
+                verdict = f"caught by {failure}" if failure else "SURVIVED"
+                print(f"{mutation['name']}: {verdict} ({seconds:.0f} s)", flush=True)
+                if failure is None:
+                    survivors.append(mutation["name"])
     except (CheckError, OSError, KeyError, ValueError) as error:
         print(f"ERROR: {error}")
         return 2
