@@ -325,7 +325,7 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every acc
    * - 0x000
      - ``ID``
      - RO
-     - 0x5044_4301
+     - 0x5044_4301 in the base and final revisions, 0x5044_4302 in the ECO revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -334,7 +334,8 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every acc
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 the core is in reset, bit 1 a configuration update is in flight, other bits 0
+     - bit 0 the core is in reset, bit 1 a configuration update is in flight, bit 2 ``BUSY`` the core holds a
+       codeword (ECO revision only, 0 in the others), other bits 0
    * - 0x010
      - ``CNT_DECODED``
      - RO
@@ -465,3 +466,59 @@ The final revision has the base's ports, registers and result formats. It differ
 
 PBCH codewords, and every codeword with ``EARLY_STOP_EN`` at 0, give exactly the base's results. The decoding
 algorithm of the final revision is given in the specification, section Final revision.
+
+ECO revision
+------------
+
+The ECO revision is the final revision after its first metal-only ECO. It has the final revision's ports, results
+and registers, with two differences.
+
+* ``ID`` reads 0x5044_4302.
+* ``STATUS`` bit 2, ``BUSY``, shows that the core holds a codeword.
+
+The core holds a codeword from the ``clk`` edge at which its first beat is taken until the edge at which its status
+word is taken, whether it is loading, waiting for the decoder, decoding or waiting for the output. This covers a
+header error from its failing beat to its status word. A stray beat is not held, and the core holds nothing while it
+is in reset.
+
+The held state is a register in the core, which changes at these ``clk`` edges.
+
+* It rises at the first edge after the edge at which a codeword's first beat is taken.
+* It falls at the second edge after the edge at which a status word is taken, unless the core then still holds
+  another codeword.
+* It falls at the first edge at which ``rst_n`` is low.
+
+``BUSY`` is that register passed through two flops on ``apb_pclk``. A read whose setup phase is registered at an
+``apb_pclk`` edge returns the register as it stood at the ``apb_pclk`` edge two cycles earlier. A change of the
+register is therefore seen by reads registered more than 2 and at most 3 ``apb_pclk`` cycles after it, and the lag
+from each event to the first read that must show it is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - event
+     - ``BUSY`` read as 1 or 0 at the latest after
+     - never before
+   * - first beat of a codeword taken, core idle
+     - 1 ``clk`` + 3 ``apb_pclk``
+     - 1 ``clk`` + 2 ``apb_pclk``
+   * - status word taken, no other codeword held
+     - 2 ``clk`` + 3 ``apb_pclk``
+     - 2 ``clk`` + 2 ``apb_pclk``
+   * - ``rst_n`` falls while a codeword is held
+     - 1 ``clk`` + 3 ``apb_pclk``
+     - 2 ``apb_pclk``
+
+Each lag runs from the event to the ``apb_pclk`` edge at which the read's setup phase registers ``apb_prdata``. The
+bounds assume that no ``apb_pclk`` edge falls within a flop's sampling window of the ``clk`` edge at which the
+register changes. If one does, the first flop can resolve either way, and the change can come one ``apb_pclk`` cycle
+later.
+
+A hold shorter than one ``apb_pclk`` cycle can be missed by every read. A header error whose status word is taken
+at once is held for about five ``clk`` cycles, for example. Two holds less than one ``apb_pclk`` cycle apart can
+likewise read as one.
+
+An APB reset clears both flops and leaves the core's register as it is. Reads registered at the third and fourth
+rising ``apb_pclk`` edges after ``apb_presetn`` rises, the first two at which an access can complete, return
+``BUSY`` 0. From the fifth edge on, ``BUSY`` follows the register as above.

@@ -8,7 +8,8 @@ semi-parallel SC decoder of *Polar Code Decoder Hardware Design for 5G Implement
 3.2 to 3.6), with P = 4 sign-magnitude min-sum processing elements (PEs) a path, and runs all paths through one
 schedule in lockstep. The block is implemented flat in two revisions that share one outline and one pin placement.
 The base revision checks the CRC after the last bit, and the final revision adds per-path checks of the distributed
-CRC bits with early termination.
+CRC bits with early termination. The ECO revision is the final revision after its first metal-only ECO, which adds a
+busy flag to the status register.
 
 What is seen at the ports and registers is specified in the interface document (Midge-PDEC interface).
 
@@ -21,7 +22,7 @@ What is seen at the ports and registers is specified in the interface document (
    * - top module
      - ``midge_pdec``
    * - sign-off levels
-     - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision)
+     - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision), ``midge_pdec_final_eco1`` (ECO revision)
    * - clocks
      - ``clk`` (core), ``apb_pclk`` (APB)
    * - resets
@@ -318,7 +319,8 @@ Clocks, resets and modes
      - APB registers and the APB side of the crossings
 
 The two clocks are asynchronous. The configuration crosses to the core under a request and acknowledge handshake,
-and the counters cross back as snapshots under a second one. Every crossing is a single bit through ``pdec_sync``
+and the counters cross back as snapshots under a second one. In the ECO revision the core's busy flag crosses to the
+APB side as a level. Every crossing is a single bit through ``pdec_sync``
 (two flops) or a data bus that is held stable while its request crosses. Each reset is asserted asynchronously and
 released through ``pdec_reset_sync`` in its own domain. All other flops reset synchronously, since ASAP7 scan flops
 have no asynchronous reset. Each reset is also synchronized into the other domain, so that either side knows when
@@ -607,6 +609,42 @@ as the partial sums.
 
 The final netlist has 47,435 cells against the base's 45,511, and takes 45.34% of the frozen core against the
 limit of 48% (Midge-PDEC implementation note, section What the drop added).
+
+ECO revision
+------------
+
+The ECO revision changes the final revision's routed layout in metal alone, with spare cells for the new logic, so
+the change reads only registers and ports that the final revision already has. It adds ``STATUS`` bit 2
+(``BUSY``), and ``ID`` becomes 0x5044_4302. The interface document (Midge-PDEC interface, section ECO revision)
+gives what a read returns and when.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - register
+     - clock
+     - next state
+   * - ``u_in_buf.holding``
+     - ``clk``
+     - ``taken & taken_first | loading | (reserved != 0)``, cleared by the core reset
+   * - ``u_apb.u_busy_sync.first_stage``
+     - ``apb_pclk``
+     - ``holding``, cleared by the APB reset
+   * - ``u_apb.u_busy_sync.second_stage``
+     - ``apb_pclk``
+     - ``first_stage``, cleared by the APB reset, read as ``STATUS`` bit 2
+
+The three terms cover a codeword from its first beat to its status word. ``taken`` and ``taken_first`` hold a first
+beat in the cycle after it is taken, ``loading`` takes over from the next edge until the last beat, and an entry of
+the result queue stays reserved from the last beat, or from a header error's failing beat, until the edge after
+``queue_free``. ``pdec_out`` registers ``queue_free`` at the edge where the status word is taken, so the flag falls two
+``clk`` edges after that. A stray beat has ``taken`` without ``taken_first`` while nothing loads, and sets nothing.
+``holding`` resets synchronously like its neighbours in ``pdec_in_buf``, and ``u_busy_sync`` is a ``pdec_sync``
+beside the acknowledge synchronizers of ``pdec_apb``.
+
+The change costs three flops and a few gates: a 5-input OR for the next state, one more term in the read data
+multiplexer, and the changed ``ID`` bits 0 and 1.
 
 Reference model
 ---------------
