@@ -29,6 +29,7 @@ endef
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
 .PHONY: check-models final-check-models check-models-fails final-check-models-fails
+.PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
 
 all: place
 
@@ -44,29 +45,32 @@ $(NETLIST): $(BUILD)/synth.stamp
 
 synth: $(NETLIST)
 
-# final revision: the patches of eco/ applied to a copy of the base's RTL and testbench. The base's own sources are
+# final revision: its patches of eco/ applied to a copy of the base's RTL and testbench. The base's own sources are
 # never written, so its database rebuilds unchanged.
 FINAL_TOP := midge_pdec_final
 FINAL_BUILD := build/$(FINAL_TOP)
 FINAL_SRC := $(FINAL_BUILD)/src
 FINAL_NETLIST := $(FINAL_BUILD)/synth/$(TOP).v
 FINAL_CONFIG := signoff/$(FINAL_TOP).toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/final_rtl.patch eco/final_tb.patch
 
 $(FINAL_BUILD)/src.stamp: FORCE
 	@scripts/stamp $@ $(ECO_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
 
-# the design description must list the patched copy's RTL in the order of its files.f
-$(FINAL_SRC)/rtl/files.f: $(FINAL_BUILD)/src.stamp
-	@rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC) && cp -r rtl tb $(FINAL_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch -d $(FINAL_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+$(FINAL_SRC)/rtl/files.f: SOURCE_PATCHES := $(ECO_PATCHES)
+
+# a level's patched copy, in build/LEVEL/src. The design description must list the copy's RTL in the order of its
+# files.f.
+build/%/src/rtl/files.f: build/%/src.stamp
+	@rm -rf build/$*/src && mkdir -p build/$*/src && cp -r rtl tb build/$*/src/
+	@for patch in $(SOURCE_PATCHES); do \
+	    patch -d build/$*/src -p1 -s --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	@python3 -c 'import json, sys; listed = [line.strip() for line in open(sys.argv[1]) if line.strip()[:1] not in ("", "#", "/")]; \
 	    described = [name.removeprefix(sys.argv[3] + "/") for name in json.load(open(sys.argv[2]))["files"]]; \
 	    sys.exit(0 if listed == described else sys.argv[2] + " does not list the RTL of " + sys.argv[1] + " in its order")' \
-	    $@ designs/$(FINAL_TOP).json $(FINAL_SRC) || { rm -f $@; exit 1; }
-	@echo "final sources in $(FINAL_SRC)"
+	    $@ designs/$*.json build/$*/src || { rm -f $@; exit 1; }
+	@echo "$* sources in build/$*/src"
 
 final-src: $(FINAL_SRC)/rtl/files.f
 
@@ -79,6 +83,31 @@ $(FINAL_NETLIST): $(FINAL_BUILD)/synth.stamp
 	$(call run,synth,$(SYNTHESIZE) $(FINAL_SRC)/rtl/files.f $(SDC) $(FINAL_BUILD)/synth,$(FINAL_BUILD))
 
 final-synth: $(FINAL_NETLIST)
+
+# ECO revision: the final revision's copy with the ECO's own patches applied after the final revision's. Its layout
+# is the final revision's routed database changed in metal by the ECO script, and its netlist here is the reference
+# that the ECO must match.
+ECO1_TOP := midge_pdec_final_eco1
+ECO1_BUILD := build/$(ECO1_TOP)
+ECO1_SRC := $(ECO1_BUILD)/src
+ECO1_NETLIST := $(ECO1_BUILD)/synth/$(TOP).v
+ECO1_CONFIG := signoff/$(ECO1_TOP).toml
+ECO1_PATCHES := $(ECO_PATCHES) eco/final_eco1_rtl.patch eco/final_eco1_tb.patch
+
+$(ECO1_BUILD)/src.stamp: FORCE
+	@scripts/stamp $@ $(ECO1_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
+
+$(ECO1_SRC)/rtl/files.f: SOURCE_PATCHES := $(ECO1_PATCHES)
+
+eco1-src: $(ECO1_SRC)/rtl/files.f
+
+$(ECO1_BUILD)/synth.stamp: $(ECO1_SRC)/rtl/files.f FORCE
+	@scripts/stamp $@ $< $$(grep -v '^\s*\(#\|//\|$$\)' $< | sed 's|^|$(ECO1_SRC)/|') $(SDC) flow/setup.tcl tools/synth.tcl
+
+$(ECO1_NETLIST): $(ECO1_BUILD)/synth.stamp
+	$(call run,synth,$(SYNTHESIZE) $(ECO1_SRC)/rtl/files.f $(SDC) $(ECO1_BUILD)/synth,$(ECO1_BUILD))
+
+eco1-synth: $(ECO1_NETLIST)
 
 # run-time views of the macros
 $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
@@ -301,6 +330,18 @@ bench: $(VIEWS)/fakeregfile_128x64.lef
 final-bench: $(VIEWS)/fakeregfile_128x64.lef $(FINAL_SRC)/rtl/files.f
 	signoff run $(FINAL_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-final $(BENCH_CORES)
 
+eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(ECO1_SRC)/rtl/files.f
+	signoff run $(ECO1_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-eco1 $(BENCH_CORES)
+
+eco1-check-known-rtl: $(ECO1_SRC)/rtl/files.f
+	python3 scripts/check_known_outputs.py --files $(ECO1_SRC)/rtl/files.f --macros $(ECO1_SRC)/rtl/macros.f \
+	    --out build/checks/eco1/known_rtl
+
+# the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
+eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
+	python3 scripts/mutate_changes.py --source $(ECO1_SRC) --design designs/$(ECO1_TOP).json \
+	    --out build/checks/eco1/mutations
+
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
 REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)
@@ -400,6 +441,7 @@ release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(FINAL_BUILD) build/signoff-bench build/signoff-bench-final $(CI_MARKS)
+	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) build/signoff-bench build/signoff-bench-final build/signoff-bench-eco1 \
+	    $(CI_MARKS)
 
 FORCE:
