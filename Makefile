@@ -30,6 +30,9 @@ endef
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
 .PHONY: check-models final-check-models check-models-fails final-check-models-fails
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
+.PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
+.PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock
+.PHONY: eco1-signoff
 
 all: place
 
@@ -282,34 +285,34 @@ check-cases:
 	python3 tests/cases/checks/make_cases.py --check
 
 # the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
-# Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder and
-# the options of the floorplan and pin checks. The final level's netlist may fill 48% of the base's outline, and its
-# pins must equal the base's.
+# Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder, the
+# options of the floorplan and pin checks, and the stage checked where it is not CHECKED. The final level's netlist
+# may fill 48% of the base's outline, and its pins must equal the base's.
 CHECKED ?= place
 
 define checks
 $(1)check-floorplan: $(2)/place.odb
 	tclsh scripts/check_floorplan.tcl -def $(2)/place.def -netlist $(3) $(6)
 
-$(1)check-scan: $(2)/$(CHECKED).odb
-	python3 scripts/check_scan_chains.py $(2)/$(CHECKED).v --order $(2)/reports/scan_chains.rpt \
+$(1)check-scan: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_scan_chains.py $(2)/$(or $(9),$(CHECKED)).v --order $(2)/reports/scan_chains.rpt \
 	    --hold rst_n=1 --hold apb_presetn=1 --macros $(4)/rtl/macros.f --out $(5)/scan
 
 $(1)check-known-rtl: $(4)/rtl/files.f
 	python3 scripts/check_known_outputs.py --files $(4)/rtl/files.f --macros $(4)/rtl/macros.f --out $(5)/known_rtl
 
-$(1)check-known-netlist: $(2)/$(CHECKED).odb
-	python3 scripts/check_known_outputs.py --netlist $(2)/$(CHECKED).v --macros $(4)/rtl/macros.f --out $(5)/known_netlist
+$(1)check-known-netlist: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_known_outputs.py --netlist $(2)/$(or $(9),$(CHECKED)).v --macros $(4)/rtl/macros.f --out $(5)/known_netlist
 
-$(1)check-slvt: $(2)/$(CHECKED).odb
-	python3 scripts/check_slvt_share.py $(2)/$(CHECKED).def --max 35
+$(1)check-slvt: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_slvt_share.py $(2)/$(or $(9),$(CHECKED)).def --max 35
 
-$(1)check-passthru: $(2)/$(CHECKED).odb
+$(1)check-passthru: $(2)/$(or $(9),$(CHECKED)).odb
 	python3 scripts/check_passthru.py $(3)
-	python3 scripts/check_passthru.py $(2)/$(CHECKED).v --scan yes
+	python3 scripts/check_passthru.py $(2)/$(or $(9),$(CHECKED)).v --scan yes
 
-$(1)check-pins: $(2)/$(CHECKED).odb $(7)
-	python3 scripts/check_pins.py $(2)/$(CHECKED).def $(8)
+$(1)check-pins: $(2)/$(or $(9),$(CHECKED)).odb $(7)
+	python3 scripts/check_pins.py $(2)/$(or $(9),$(CHECKED)).def $(8)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
 $(1)check-clock: $(2)/final.odb
@@ -320,6 +323,47 @@ endef
 $(eval $(call checks,,$(BUILD),$(NETLIST),.,build/checks,,,))
 $(eval $(call checks,final-,$(FINAL_BUILD),$(FINAL_NETLIST),$(FINAL_SRC),build/checks/final,-utilization-max 0.48,\
     $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
+
+# ECO revision's layout: the final revision's routed database, changed in metal by the spares' table (flow/eco1.tcl
+# connects the spares and routes the changed nets globally, eco1_route.tcl routes them in detail, eco1_finish.tcl
+# writes the level's files without new fill). Each step saves its database, so a rerun starts at the step whose
+# inputs changed.
+ECO1_LAYOUT := FLOW_OUT=$(ECO1_BUILD) FLOW_BASE=$(FINAL_BUILD) $(LAYOUT)
+ECO1_TABLE := eco/final_eco1_spares.tsv
+
+$(ECO1_BUILD)/connect.stamp: $(FINAL_BUILD)/final.stamp FORCE
+	@scripts/stamp $@ $(FINAL_BUILD)/final.stamp flow/eco1.tcl $(ECO1_TABLE) $(FLOW_COMMON)
+
+$(ECO1_BUILD)/connect.odb: $(ECO1_BUILD)/connect.stamp | $(FINAL_BUILD)/final.odb
+	$(call run,connect,$(ECO1_LAYOUT) flow/eco1.tcl,$(ECO1_BUILD))
+
+$(eval $(call stage,$(ECO1_BUILD),route,connect,eco1_route,,$(ECO1_BUILD)/connect.odb,$(ECO1_LAYOUT)))
+$(eval $(call stage,$(ECO1_BUILD),final,route,eco1_finish,flow/merge_gds.py $(ECO1_TABLE),$(ECO1_BUILD)/route.odb,\
+    $(ECO1_LAYOUT)))
+
+eco1: $(ECO1_BUILD)/final.odb
+
+# the nets that the table takes from the final revision carry the functions that it states
+eco1-match: $(FINAL_BUILD)/final.odb
+	python3 scripts/match_nets.py $(FINAL_BUILD)/final.v @eco/final_eco1_terms.txt
+
+eco1-views: $(ECO1_BUILD)/final.odb
+	$(call views,$(ECO1_BUILD),$(ECO1_LAYOUT))
+
+eco1-check-views:
+	FLOW_OUT=$(ECO1_BUILD) $(TIMER) flow/read_views.tcl
+
+eco1-check-models:
+	$(call check_models,$(ECO1_BUILD))
+
+eco1-check-models-fails: eco1-check-models
+	$(call check_models_fails,$(ECO1_BUILD))
+
+$(eval $(call checks,eco1-,$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO1_SRC),build/checks/eco1,-utilization-max 0.48,\
+    $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def,final))
+
+eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out build/signoff-eco1
 
 # the testbench with coverage and mutants, at each level
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -332,10 +376,6 @@ final-bench: $(VIEWS)/fakeregfile_128x64.lef $(FINAL_SRC)/rtl/files.f
 
 eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(ECO1_SRC)/rtl/files.f
 	signoff run $(ECO1_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-eco1 $(BENCH_CORES)
-
-eco1-check-known-rtl: $(ECO1_SRC)/rtl/files.f
-	python3 scripts/check_known_outputs.py --files $(ECO1_SRC)/rtl/files.f --macros $(ECO1_SRC)/rtl/macros.f \
-	    --out build/checks/eco1/known_rtl
 
 # the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
 eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
