@@ -59,10 +59,11 @@ scheme = "qualified"
 from = ["u_apb.config_value*", "u_apb.snapshot_select*", "u_apb.u_core_side.snapshot_value*"]
 reason = "held stable while the request or acknowledge that qualifies them is up, and read only after its synchronizer"
 
-# the ECO script names the spare flop's output net u_in_buf.holding, as synthesis names the register
+# The ECO script names the spare flop u_in_buf.holding$_SDFF_PP0_ as synthesis names the register, or else names
+# its output net u_in_buf.holding, so that this entry matches the new register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_in_buf.holding"]
+from = ["u_in_buf.holding*"]
 reason = "the level behind STATUS bit 2 (BUSY), through a two-flop pdec_sync (u_apb.u_busy_sync), which the APB side only reports; the interface specification gives its lag"
 
 # asynchronous resets
