@@ -61,6 +61,14 @@ set tree_cells [lmap inst [$block getInsts] {
 }]
 puts "clock: [llength $tree_cells] tree cells"
 
+# spare flops
+# They stay free while the tree is built, and repair may not touch them from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # macro clock branch
 # The macros hang on a branch of their own from the output of the clock root, three buffers deep: a branch buffer
 # beside the root, a buffer for each column of abutting macros, and a buffer beside each macro clock pin. The column

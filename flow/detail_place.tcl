@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/lib.tcl
 
-flow::load_stage stitch
+flow::load_stage spares
 
 detailed_placement
 improve_placement

@@ -53,7 +53,8 @@ proc flow::read_constraints {} {
 }
 
 # the stage stops where an endpoint is untimed or a port has no delay. The asynchronous inputs are left out, since the
-# constraints bound them by set_max_delay, and so are inputs that drive nothing (apb_pwdata bits above the first).
+# constraints bound them by set_max_delay, and so are inputs that drive nothing (apb_pwdata bits above the first) and
+# clock pins held by a tie cell, which only spare flops have.
 proc flow::check_constraints {} {
     with_output_to_variable found {
         check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -no_clock -loops
@@ -69,6 +70,7 @@ proc flow::check_constraints {} {
             continue
         }
         if {$name in $::asynchronous_inputs} continue
+        if {[tied_pin $block $name]} continue
         set bterm [$block findBTerm $name]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
                 && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue
@@ -78,6 +80,19 @@ proc flow::check_constraints {} {
         puts [join $faults "\n"]
         error "the constraints leave [llength $faults] ports, pins or registers untimed"
     }
+}
+
+proc flow::tied_pin {block name} {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set iterm [$inst findITerm [file tail $name]]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    lassign [driver_of [$iterm getNet]] kind driver
+    return [expr {$kind eq "pin" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
 proc flow::load_stage {name} {
