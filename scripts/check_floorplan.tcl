@@ -467,8 +467,9 @@ proc trace_clock {inst} {
 set clock_of_net {}
 set scan_flops {}
 set stitched 0
+# spare flops stay off the chains, with SI tied low
 dict for {name component} $components {
-    if {![string match SDF* [lindex $component 0]]} continue
+    if {![string match SDF* [lindex $component 0]] || [string match spare_* $name]} continue
     dict set scan_flops $name 0
     if {[dict exists $net_of "$name/SI"]} {
         set stitched 1

@@ -44,10 +44,15 @@ class Design:
         self.masters = masters
         self.scan_flops = {}
         self.flops = set()
+        self.spares = set()
         for instance in netlist.instances.values():
             pins = masters[instance.master]["pins"]
             clocked = any(pin["use"] == "CLOCK" for pin in pins.values())
-            if "SI" in pins and "SE" in pins:
+            # spare flops stay off the chains, with SI and SE tied low
+            if instance.name.startswith("spare_"):
+                if clocked:
+                    self.spares.add(instance.name)
+            elif "SI" in pins and "SE" in pins:
                 self.scan_flops[instance.name] = instance
             elif clocked and masters[instance.master]["class"] == "CORE" and "GCLK" not in pins:
                 self.flops.add(instance.name)
@@ -286,7 +291,7 @@ def main():
     gated = sum(1 for chain in chains if chain and chain["gated"])
     summary = (f"{len(design.scan_flops)} scan flops, each on one of {chain_count} chains of "
                f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, {gated} of them ending in a gate on "
-               f"scan_en; {len(design.flops)} flops without scan")
+               f"scan_en; {len(design.flops)} flops without scan, {len(design.spares)} spare flops off the chains")
     for name in sorted(design.flops)[:10]:
         print(f"  without scan: {name}")
     if problems:
