@@ -28,7 +28,7 @@ endef
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
-.PHONY: check-models final-check-models check-models-fails final-check-models-fails
+.PHONY: check-models final-check-models check-models-fails final-check-models-fails check-spares final-check-spares
 
 all: place
 
@@ -254,10 +254,12 @@ check-cases:
 	python3 tests/cases/checks/make_cases.py --check
 
 # the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
+# SPARES_USED names the spare cells that an ECO has taken.
 # Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder and
 # the options of the floorplan and pin checks. The final level's netlist may fill 48% of the base's outline, and its
 # pins must equal the base's.
 CHECKED ?= place
+SPARES_USED ?=
 
 define checks
 $(1)check-floorplan: $(2)/place.odb
@@ -282,6 +284,9 @@ $(1)check-passthru: $(2)/$(CHECKED).odb
 
 $(1)check-pins: $(2)/$(CHECKED).odb $(7)
 	python3 scripts/check_pins.py $(2)/$(CHECKED).def $(8)
+
+$(1)check-spares: $(2)/$(CHECKED).odb
+	python3 scripts/check_spares.py $(2)/$(CHECKED).def --used $$(SPARES_USED)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
 $(1)check-clock: $(2)/final.odb
@@ -353,7 +358,7 @@ model-check:
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
-    check-pins final-check-pins
+    check-pins final-check-pins check-spares final-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
@@ -375,8 +380,8 @@ ci:
 # every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
 # sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
 # on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
-SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views \
-    check-models check-models-fails
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
+    check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views

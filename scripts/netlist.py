@@ -69,6 +69,8 @@ def read_lefs(paths):
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macro["class"] = " ".join(word for word in words[1:] if word != ";")
+            elif words[0] == "SIZE" and pin is None and len(words) >= 4:
+                macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = {"direction": "INPUT", "use": "SIGNAL"}
                 macro["pins"][words[1]] = pin

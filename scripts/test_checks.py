@@ -20,6 +20,10 @@ def python(script, *words):
     return [sys.executable, f"{SCRIPTS}/{script}", *words]
 
 
+def spares(case, *words):
+    return python("check_spares.py", f"{CASES}/spares_{case}/layout.def", "--plan", f"{CASES}/spares_plan.tcl", *words)
+
+
 def cases(out):
     timer = shlex.split(os.environ.get("TIMER", ""))
     clock = {"CLOCK_DB": f"{CASES}/clock_skewed.def", "CLOCK_SDC": f"{CASES}/clock_case.sdc",
@@ -73,6 +77,16 @@ def cases(out):
          "dates of 2 left out"),
         ("gds box moved", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_moved.gds"), {}, 1),
         ("gds cut short", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_cut.gds"), {}, 2),
+        ("spares good", spares("good"), {}, 0, "3 clusters, 18 spare cells, 0 used"),
+        ("spares used and listed", spares("used", "--used", "spare_ctl0_NAND2x1_0"), {}, 0, "1 used"),
+        ("spares used and not listed", spares("used"), {}, 1, "inputs_tied, outputs_open"),
+        ("spares tied across clusters", spares("untied"), {}, 1, "tie_cells, inputs_tied"),
+        ("spares on the clock", spares("clock"), {}, 1, "clock_and_scan"),
+        ("spares on a chain", spares("scan"), {}, 1, "clock_and_scan"),
+        ("spares in a macro keep-out", spares("halo"), {}, 1, "macro_halos, places"),
+        ("spares missing a cell", spares("missing"), {}, 1, "count_and_mix"),
+        ("spares missing a cluster", spares("uncovered"), {}, 1, "coverage"),
+        ("spares missing layout", spares("none"), {}, 2, "cannot run"),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 

@@ -181,6 +181,88 @@ def gds_cases():
     }
 
 
+# spare cells: a 35.6 x 55.6 um core with one macro, two registers of a control unit u_ctl on one scan chain, and
+# the clusters of the plan below, which each variant breaks in one way
+SPARE_PLAN = [HEADER, "set spare_flavour L", "set spare_cells {INVx1 1 NAND2x1 1 SDFHx1 1 DFFASRHQNx1 1}",
+              "set spare_tied_high {SETN RESETN}", "set spare_columns 1", "set spare_rows 2",
+              "set spare_control {ctl u_ctl 1}", "set spare_control_radius 4.0", "set spare_cluster_width 2.7",
+              "set spare_search 3.0", "set spare_gap 2.0", "set spare_reach 25.0"]
+SPARE_ROWS = [("INVx1", "NAND2x1", "SDFHx1"), ("DFFASRHQNx1", "TIEHIx1", "TIELOx1")]
+SPARE_WIDTHS = {"INVx1": 162, "NAND2x1": 324, "SDFHx1": 1350, "DFFASRHQNx1": 1404, "TIEHIx1": 162, "TIELOx1": 162}
+SPARE_INPUTS = {"INVx1": ["A"], "NAND2x1": ["A", "B"], "SDFHx1": ["CLK", "D", "SE", "SI"],
+                "DFFASRHQNx1": ["CLK", "D", "SETN", "RESETN"]}
+
+
+def spare_case(variant):
+    core = (2160, 2160, 37800, 57780)
+    registers = [("u_ctl.state_reg_0", 9990, 29970), ("u_ctl.state_reg_1", 11340, 29970)]
+    centre = (11340, 30105)
+    places = {"r0c0": (19980, 16065), "r1c0": (19980, 43875), "ctl0": (centre[0] + 4000, centre[1])}
+    if variant == "halo":
+        places["r1c0"] = (25000, 43875)
+    components = [(name, "SDFHx1_ASAP7_75t_L", x, y, "PLACED", "N") for name, x, y in registers]
+    components.append(("u_ctl.memory", "fakeram7_256x32", 28080, 19980, "FIXED", "N"))
+    nets = {"clk": ["( PIN clk )"] + [f"( {name} CLK )" for name, _, _ in registers],
+            "scan_in\\[0\\]": ["( PIN scan_in[0] )", f"( {registers[0][0]} SI )"],
+            "u_ctl.chain": [f"( {registers[0][0]} QN )", f"( {registers[1][0]} SI )", f"( {registers[1][0]} D )"],
+            "scan_out\\[0\\]": [f"( {registers[1][0]} QN )", "( PIN scan_out[0] )"],
+            "u_ctl.next": [f"( {registers[0][0]} D )"]}
+    for cluster, (centre_x, centre_y) in places.items():
+        if variant == "uncovered" and cluster == "r1c0":
+            continue
+        left = 2160 + round((centre_x - 918 - 2160) / 54) * 54
+        bottom = 2160 + round((centre_y - 270 - 2160) / 270) * 270
+        high = f"spare_{cluster}_tie_hi"
+        low = f"spare_{cluster}_tie_lo"
+        nets.setdefault(high, [])
+        nets.setdefault(low, [])
+        for row, cells in enumerate(SPARE_ROWS):
+            x = left
+            for cell in cells:
+                if variant == "missing" and cluster == "r0c0" and cell == "NAND2x1":
+                    continue
+                name = f"spare_{cluster}_{cell}_0"
+                components.append((name, f"{cell}_ASAP7_75t_L", x, bottom + row * 270, "FIXED", "FS" if row else "N"))
+                x += SPARE_WIDTHS[cell]
+                if cell == "TIEHIx1":
+                    nets[high].append(f"( {name} H )")
+                elif cell == "TIELOx1":
+                    nets[low].append(f"( {name} L )")
+                for pin in SPARE_INPUTS.get(cell, []):
+                    net = high if pin in ("SETN", "RESETN") else low
+                    if variant == "untied" and name == "spare_r0c0_INVx1_0":
+                        net = "spare_r1c0_tie_lo"
+                    elif variant == "clock" and name == "spare_r1c0_SDFHx1_0" and pin == "CLK":
+                        net = "clk"
+                    elif variant == "scan" and name == "spare_r0c0_SDFHx1_0" and pin == "SI":
+                        net = "u_ctl.chain"
+                    elif variant == "used" and name == "spare_ctl0_NAND2x1_0" and pin == "A":
+                        net = "u_ctl.chain"
+                    nets.setdefault(net, []).append(f"( {name} {pin} )")
+    if variant == "used":
+        nets["u_ctl.next"].append("( spare_ctl0_NAND2x1_0 Y )")
+    lines = head("spare_case", 40000, 60000)
+    lines.append(f"ROW ROW_0 asap7sc7p5t {core[0]} {core[1]} N DO 660 BY 206 STEP 54 270 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, x, y, status, orientation in components:
+        lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orientation} ;")
+    lines.append("END COMPONENTS")
+    lines += pin_lines([("clk", "INPUT", "SIGNAL", VERTICAL, 19980, 59750),
+                        ("scan_in[0]", "INPUT", "SIGNAL", VERTICAL, 10044, 250),
+                        ("scan_out[0]", "OUTPUT", "SIGNAL", VERTICAL, 12096, 250)])
+    lines.append(f"NETS {len(nets)} ;")
+    for name, connections in nets.items():
+        lines.append(f"    - {name} {' '.join(connections)} + USE {'CLOCK' if name == 'clk' else 'SIGNAL'} ;")
+    lines.append("END NETS")
+    return lines + ["END DESIGN"]
+
+
+def spare_cases():
+    variants = ["good", "used", "untied", "clock", "scan", "halo", "missing", "uncovered"]
+    return {"spares_plan.tcl": SPARE_PLAN,
+            **{f"spares_{variant}/layout.def": spare_case(variant) for variant in variants}}
+
+
 def cases():
     misplaced = {
         "in_llr[1]": (VERTICAL, 13000, NORTH_Y),
@@ -197,6 +279,7 @@ def cases():
         "slvt_heavy.def": slvt_case(),
         **model_cases(),
         **gds_cases(),
+        **spare_cases(),
     }
 
 
