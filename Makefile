@@ -28,7 +28,7 @@ endef
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
-.PHONY: check-models final-check-models check-models-fails final-check-models-fails
+.PHONY: check-models final-check-models check-models-fails final-check-models-fails check-spares final-check-spares
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
 .PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
 .PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock
@@ -132,7 +132,8 @@ define back_end
 $(eval $(call stage,$(1),scan,floorplan,scan_swap,,$(1)/floorplan.odb,$(2)))
 $(eval $(call stage,$(1),global,scan,global_place,,$(1)/scan.odb,$(2)))
 $(eval $(call stage,$(1),stitch,global,scan_stitch,,$(1)/global.odb,$(2)))
-$(eval $(call stage,$(1),place,stitch,detail_place,,$(1)/stitch.odb,$(2)))
+$(eval $(call stage,$(1),spares,stitch,spares,flow/spare_plan.tcl,$(1)/stitch.odb,$(2)))
+$(eval $(call stage,$(1),place,spares,detail_place,,$(1)/spares.odb,$(2)))
 $(eval $(call stage,$(1),cts,place,clock,,$(1)/place.odb,$(2)))
 $(eval $(call stage,$(1),route,cts,route,,$(1)/cts.odb,$(2)))
 $(eval $(call stage,$(1),eco,route,eco,,$(1)/route.odb,$(2)))
@@ -285,10 +286,12 @@ check-cases:
 	python3 tests/cases/checks/make_cases.py --check
 
 # the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
+# SPARES_USED names the spare cells that an ECO has taken.
 # Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder, the
 # options of the floorplan and pin checks, and the stage checked where it is not CHECKED. The final level's netlist
 # may fill 48% of the base's outline, and its pins must equal the base's.
 CHECKED ?= place
+SPARES_USED ?=
 
 define checks
 $(1)check-floorplan: $(2)/place.odb
@@ -313,6 +316,9 @@ $(1)check-passthru: $(2)/$(or $(9),$(CHECKED)).odb
 
 $(1)check-pins: $(2)/$(or $(9),$(CHECKED)).odb $(7)
 	python3 scripts/check_pins.py $(2)/$(or $(9),$(CHECKED)).def $(8)
+
+$(1)check-spares: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_spares.py $(2)/$(or $(9),$(CHECKED)).def --used $$(SPARES_USED)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
 $(1)check-clock: $(2)/final.odb
@@ -433,7 +439,7 @@ model-check:
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
-    check-pins final-check-pins
+    check-pins final-check-pins check-spares final-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
@@ -455,8 +461,8 @@ ci:
 # every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
 # sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
 # on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
-SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views \
-    check-models check-models-fails
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
+    check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
