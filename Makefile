@@ -31,7 +31,7 @@ endef
 .PHONY: check-models final-check-models check-models-fails final-check-models-fails check-spares final-check-spares
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
 .PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
-.PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock
+.PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock eco1-check-spares
 .PHONY: eco1-signoff
 
 all: place
@@ -367,6 +367,9 @@ eco1-check-models-fails: eco1-check-models
 
 $(eval $(call checks,eco1-,$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO1_SRC),build/checks/eco1,-utilization-max 0.48,\
     $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def,final))
+
+# the spares that the table takes are used, the rest stay tied
+eco1-check-spares: SPARES_USED = $(shell grep -o '^spare_[^[:space:]]*' $(ECO1_TABLE))
 
 eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out build/signoff-eco1

@@ -14,6 +14,7 @@ NAME = "scan chains"
 BUFFERS = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 MARGIN = 96
+TIE_NET = re.compile(r"^spare_.*_tie_(lo|hi)$|^1'b[01]$")
 
 
 def arguments():
@@ -48,14 +49,18 @@ class Design:
         for instance in netlist.instances.values():
             pins = masters[instance.master]["pins"]
             clocked = any(pin["use"] == "CLOCK" for pin in pins.values())
-            # spare flops stay off the chains, with SI and SE tied low
-            if instance.name.startswith("spare_"):
+            # spare flops stay off the chains, with SI and SE tied low, until an ECO puts one into a chain
+            if instance.name.startswith("spare_") and not self.stitched(instance):
                 if clocked:
                     self.spares.add(instance.name)
             elif "SI" in pins and "SE" in pins:
                 self.scan_flops[instance.name] = instance
             elif clocked and masters[instance.master]["class"] == "CORE" and "GCLK" not in pins:
                 self.flops.add(instance.name)
+
+    def stitched(self, instance):
+        net = instance.pins.get("SI")
+        return net is not None and not TIE_NET.match(net)
 
     def output_pin(self, instance):
         pins = self.masters[instance.master]["pins"]

@@ -260,12 +260,15 @@ def main():
         if spare["cell"] in TIES:
             continue
         connected = pins.get(name, {})
+        # a used spare flop either stays off the chains, SI and SE tied, or joins one with both connected
+        tied_scan = [pin for pin in ("SI", "SE") if pin in connected and connected[pin] == f"spare_{cluster}_tie_lo"]
+        chained = name in used and "SI" in connected and not tied_scan
         for pin, view in masters[spare["master"]]["pins"].items():
             if view["use"] in ("POWER", "GROUND"):
                 continue
             net = connected.get(pin)
-            # a used spare may read a flop's output that also shifts the chain, but may not drive the chain
-            if net in scan_nets and (name not in used or view["direction"] == "OUTPUT"):
+            # a used spare may read a flop's output that also shifts the chain, and drives it only from a chain
+            if net in scan_nets and (name not in used or (view["direction"] == "OUTPUT" and not chained)):
                 net_faults.append(f"{name}/{pin} is on the scan net {net}")
             if net in clock_nets and not (name in used and pin == "CLK"):
                 net_faults.append(f"{name}/{pin} is on the clock net {net}")
@@ -275,8 +278,8 @@ def main():
                     if net and net.startswith("spare_") and net.endswith(("_tie_hi", "_tie_lo")) and \
                             not net.startswith(f"spare_{cluster}_"):
                         input_faults.append(f"{name}/{pin} is on {net} of another cluster")
-                    if pin in ("SI", "SE") and net != tied:
-                        input_faults.append(f"{name}/{pin} is on {net}, not {tied}")
+                    if pin in ("SI", "SE") and len(tied_scan) == 1:
+                        input_faults.append(f"{name} has {tied_scan[0]} tied and the other scan pin connected")
                 elif net != tied:
                     input_faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tied}"
                                         + ("" if name in used else " (not listed as used)"))

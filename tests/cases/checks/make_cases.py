@@ -238,9 +238,17 @@ def spare_case(variant):
                         net = "u_ctl.chain"
                     elif variant == "used" and name == "spare_ctl0_NAND2x1_0" and pin == "A":
                         net = "u_ctl.chain"
+                    elif variant in ("chained", "half_chained") and name == "spare_ctl0_SDFHx1_0":
+                        chained = {"CLK": "clk", "D": "u_ctl.next", "SI": "u_ctl.chain", "SE": "scan_en"}
+                        if variant == "chained" or pin != "SE":
+                            net = chained[pin]
                     nets.setdefault(net, []).append(f"( {name} {pin} )")
     if variant == "used":
         nets["u_ctl.next"].append("( spare_ctl0_NAND2x1_0 Y )")
+    # an ECO's register on a spare flop, put into the chain between the two registers
+    if variant in ("chained", "half_chained"):
+        nets["u_ctl.chain"].remove(f"( {registers[1][0]} SI )")
+        nets["u_ctl.spare_chain"] = ["( spare_ctl0_SDFHx1_0 QN )", f"( {registers[1][0]} SI )"]
     lines = head("spare_case", 40000, 60000)
     lines.append(f"ROW ROW_0 asap7sc7p5t {core[0]} {core[1]} N DO 660 BY 206 STEP 54 270 ;")
     lines.append(f"COMPONENTS {len(components)} ;")
@@ -258,7 +266,7 @@ def spare_case(variant):
 
 
 def spare_cases():
-    variants = ["good", "used", "untied", "clock", "scan", "halo", "missing", "uncovered"]
+    variants = ["good", "used", "chained", "half_chained", "untied", "clock", "scan", "halo", "missing", "uncovered"]
     return {"spares_plan.tcl": SPARE_PLAN,
             **{f"spares_{variant}/layout.def": spare_case(variant) for variant in variants}}
 
