@@ -32,7 +32,7 @@ endef
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes
 .PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
 .PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock eco1-check-spares
-.PHONY: eco1-signoff
+.PHONY: eco1-signoff eco1-masks
 
 all: place
 
@@ -370,6 +370,13 @@ $(eval $(call checks,eco1-,$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO1_SRC),build/check
 
 # the spares that the table takes are used, the rest stay tied
 eco1-check-spares: SPARES_USED = $(shell grep -o '^spare_[^[:space:]]*' $(ECO1_TABLE))
+
+# shapes added and removed on each GDS layer against the final revision; the cells' own layers may not change
+eco1-masks: $(ECO1_BUILD)/final.odb
+	@mkdir -p $(ECO1_BUILD)/reports
+	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_BUILD)/final.gds $(ECO1_BUILD)/final.gds --fixed base \
+	    --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(ECO1_BUILD)/reports/masks.txt; \
+	status=$$?; cat $(ECO1_BUILD)/reports/masks.txt; exit $$status
 
 eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out build/signoff-eco1

@@ -172,12 +172,35 @@ def gds_library(date, x=0, cut=False):
     return data[:-10] if cut else data
 
 
+# boxes on several layers, (layer, datatype, x, y, width, height) each, for the comparison by layer
+def gds_boxes(boxes):
+    stamp = b"".join(value.to_bytes(2, "big") for value in (2026, 12, 1, 10, 0, 0)) * 2
+    data = (gds_record(0x00, 0x02, (600).to_bytes(2, "big")) + gds_record(0x01, 0x02, stamp)
+            + gds_record(0x02, 0x06, b"CASE") + gds_record(0x03, 0x05, bytes.fromhex("3e4189374bc6a7f0 3944b82fa09b5a54"))
+            + gds_record(0x05, 0x02, stamp) + gds_record(0x06, 0x06, b"TOP\0"))
+    for layer, datatype, x, y, width, height in boxes:
+        points = [(x, y), (x + width, y), (x + width, y + height), (x, y + height), (x, y)]
+        data += (gds_record(0x08, 0x00) + gds_record(0x0d, 0x02, layer.to_bytes(2, "big"))
+                 + gds_record(0x0e, 0x02, datatype.to_bytes(2, "big"))
+                 + gds_record(0x10, 0x03, b"".join(v.to_bytes(4, "big", signed=True) for point in points for v in point))
+                 + gds_record(0x11, 0x00))
+    return data + gds_record(0x07, 0x00) + gds_record(0x04, 0x00)
+
+
+# an active box under two M2 wires; a metal change moves one wire and adds one on M3, a base change moves the box
+GDS_ACTIVE = (11, 0, 0, 0, 2000, 1000)
+GDS_WIRES = [(20, 0, 0, 200, 3000, 72), (20, 0, 0, 600, 3000, 72)]
+
+
 def gds_cases():
     return {
         "gds_first.gds": gds_library((2026, 12, 1, 10, 0, 0)),
         "gds_redated.gds": gds_library((2026, 12, 21, 4, 0, 0)),
         "gds_moved.gds": gds_library((2026, 12, 1, 10, 0, 0), x=10),
         "gds_cut.gds": gds_library((2026, 12, 1, 10, 0, 0), cut=True),
+        "gds_layers_first.gds": gds_boxes([GDS_ACTIVE, *GDS_WIRES]),
+        "gds_layers_metal.gds": gds_boxes([GDS_ACTIVE, GDS_WIRES[0], (20, 0, 0, 800, 3000, 72), (30, 0, 500, 0, 72, 1000)]),
+        "gds_layers_base.gds": gds_boxes([(11, 0, 54, 0, 2000, 1000), *GDS_WIRES]),
     }
 
 
