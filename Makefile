@@ -378,6 +378,12 @@ eco1-masks: $(ECO1_BUILD)/final.odb
 	    --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(ECO1_BUILD)/reports/masks.txt; \
 	status=$$?; cat $(ECO1_BUILD)/reports/masks.txt; exit $$status
 
+# the routed ECO revision with the nets that the ECO made and routed again drawn over its cells
+doc/layout_eco1.png: $(ECO1_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+	    PICTURE_NETS=$(ECO1_BUILD)/reports/eco1_changes.rpt openroad -gui -exit -no_init flow/picture.tcl \
+	    > $(ECO1_BUILD)/logs/layout-picture.log 2>&1
+
 eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth
 	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out build/signoff-eco1
 
