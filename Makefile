@@ -330,22 +330,21 @@ $(eval $(call checks,,$(BUILD),$(NETLIST),.,build/checks,,,))
 $(eval $(call checks,final-,$(FINAL_BUILD),$(FINAL_NETLIST),$(FINAL_SRC),build/checks/final,-utilization-max 0.48,\
     $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
 
-# ECO revision's layout: the final revision's routed database, changed in metal by the spares' table (flow/eco1.tcl
-# connects the spares and routes the changed nets globally, eco1_route.tcl routes them in detail, eco1_finish.tcl
-# writes the level's files without new fill). Each step saves its database, so a rerun starts at the step whose
-# inputs changed.
-ECO1_LAYOUT := FLOW_OUT=$(ECO1_BUILD) FLOW_BASE=$(FINAL_BUILD) $(LAYOUT)
+# ECO revision's layout: the final revision's routed database, changed in metal by the spares' table. The connect
+# stage connects the spares and routes the changed nets globally, route routes them in detail, and final writes the
+# level's files without new fill. Each stage saves its database, so a rerun starts at the stage whose inputs changed.
 ECO1_TABLE := eco/final_eco1_spares.tsv
+ECO1_LAYOUT := FLOW_OUT=$(ECO1_BUILD) FLOW_BASE=$(FINAL_BUILD) ECO_TABLE=$(ECO1_TABLE) $(LAYOUT)
 
 $(ECO1_BUILD)/connect.stamp: $(FINAL_BUILD)/final.stamp FORCE
-	@scripts/stamp $@ $(FINAL_BUILD)/final.stamp flow/eco1.tcl $(ECO1_TABLE) $(FLOW_COMMON)
+	@scripts/stamp $@ $(FINAL_BUILD)/final.stamp flow/metal_eco.tcl $(ECO1_TABLE) $(FLOW_COMMON)
 
 $(ECO1_BUILD)/connect.odb: $(ECO1_BUILD)/connect.stamp | $(FINAL_BUILD)/final.odb
-	$(call run,connect,$(ECO1_LAYOUT) flow/eco1.tcl,$(ECO1_BUILD))
+	$(call run,connect,$(ECO1_LAYOUT) flow/metal_eco.tcl,$(ECO1_BUILD))
 
-$(eval $(call stage,$(ECO1_BUILD),route,connect,eco1_route,,$(ECO1_BUILD)/connect.odb,$(ECO1_LAYOUT)))
-$(eval $(call stage,$(ECO1_BUILD),final,route,eco1_finish,flow/merge_gds.py $(ECO1_TABLE),$(ECO1_BUILD)/route.odb,\
-    $(ECO1_LAYOUT)))
+$(eval $(call stage,$(ECO1_BUILD),route,connect,metal_eco_route,,$(ECO1_BUILD)/connect.odb,$(ECO1_LAYOUT)))
+$(eval $(call stage,$(ECO1_BUILD),final,route,metal_eco_finish,flow/merge_gds.py $(ECO1_TABLE),\
+    $(ECO1_BUILD)/route.odb,$(ECO1_LAYOUT)))
 
 eco1: $(ECO1_BUILD)/final.odb
 
@@ -381,7 +380,7 @@ eco1-masks: $(ECO1_BUILD)/final.odb
 # the routed ECO revision with the nets that the ECO made and routed again drawn over its cells
 doc/layout_eco1.png: $(ECO1_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
-	    PICTURE_NETS=$(ECO1_BUILD)/reports/eco1_changes.rpt openroad -gui -exit -no_init flow/picture.tcl \
+	    PICTURE_NETS=$(ECO1_BUILD)/reports/eco_changes.rpt openroad -gui -exit -no_init flow/picture.tcl \
 	    > $(ECO1_BUILD)/logs/layout-picture.log 2>&1
 
 eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth

@@ -18,7 +18,7 @@ read_spef $flow::out/final.spef
 flow::report final
 
 # paths through the used spares, worst setup at SS and worst hold at FF
-set channel [open eco/final_eco1_spares.tsv]
+set channel [open $::env(ECO_TABLE)]
 set spares {}
 foreach line [split [read $channel] "\n"] {
     set name [lindex [split $line "\t"] 0]
@@ -27,7 +27,7 @@ foreach line [split [read $channel] "\n"] {
     }
 }
 close $channel
-set report $flow::out/reports/eco1_paths.rpt
+set report $flow::out/reports/eco_paths.rpt
 file delete $report
 foreach name $spares {
     set output [flow::signal_output [$block findInst $name]]

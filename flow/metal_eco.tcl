@@ -13,7 +13,7 @@ foreach {layer adjustment} $routing_adjustments {
 # table
 # Each row names an instance, its cell, its new connections as PIN=NET and a purpose. A net written @INSTANCE/PIN is
 # the net on that pin before any change, and a net that does not exist yet is created.
-set table eco/final_eco1_spares.tsv
+set table $::env(ECO_TABLE)
 set channel [open $table]
 set rows {}
 set number 0
@@ -22,15 +22,15 @@ foreach line [split [read $channel] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue
     set fields [split $line "\t"]
     if {[llength $fields] != 4} {
-        error "eco1.tcl: $table:$number has [llength $fields] fields, not 4"
+        error "metal_eco.tcl: $table:$number has [llength $fields] fields, not 4"
     }
     lassign $fields name cell connections purpose
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        error "eco1.tcl: $table:$number: no instance $name"
+        error "metal_eco.tcl: $table:$number: no instance $name"
     }
     if {[[$inst getMaster] getName] ne $cell} {
-        error "eco1.tcl: $table:$number: $name is a [[$inst getMaster] getName], not a $cell"
+        error "metal_eco.tcl: $table:$number: $name is a [[$inst getMaster] getName], not a $cell"
     }
     lappend rows [list $number $inst $connections]
 }
@@ -42,7 +42,7 @@ proc pin_of {text number} {
     set inst [$::block findInst [string range $text 0 [expr {$split - 1}]]]
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $text [expr {$split + 1}] end]]}]
     if {$split < 0 || $iterm eq "NULL"} {
-        error "eco1.tcl: $::table:$number: no pin $text"
+        error "metal_eco.tcl: $::table:$number: no pin $text"
     }
     return $iterm
 }
@@ -53,20 +53,20 @@ foreach row $rows {
     set spare [string match spare_* [$inst getName]]
     foreach connection [split $connections " "] {
         if {![regexp {^([A-Za-z0-9]+)=(.+)$} $connection -> pin source]} {
-            error "eco1.tcl: $table:$number: '$connection' is not PIN=NET"
+            error "metal_eco.tcl: $table:$number: '$connection' is not PIN=NET"
         }
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
-            error "eco1.tcl: $table:$number: [$inst getName] has no pin $pin"
+            error "metal_eco.tcl: $table:$number: [$inst getName] has no pin $pin"
         }
         # a cell of the design only changes where its register takes data or scan data
         if {!$spare && $pin ni {D SI}} {
-            error "eco1.tcl: $table:$number: [$inst getName] is no spare, and only its D and SI may change"
+            error "metal_eco.tcl: $table:$number: [$inst getName] is no spare, and only its D and SI may change"
         }
         if {[string match @* $source]} {
             set net [[pin_of [string range $source 1 end] $number] getNet]
             if {$net eq "NULL"} {
-                error "eco1.tcl: $table:$number: $source is connected to no net"
+                error "metal_eco.tcl: $table:$number: $source is connected to no net"
             }
             set source [$net getName]
         }
@@ -84,11 +84,11 @@ proc clock_root {net number} {
         }
         set gate [expr {$driver eq "" ? "NULL" : [[lindex $driver 1] getInst]}]
         if {$gate eq "NULL" || ![flow::is_buffer $gate]} {
-            error "eco1.tcl: $::table:$number: [$net getName] is no leaf of an ungated clock tree"
+            error "metal_eco.tcl: $::table:$number: [$net getName] is no leaf of an ungated clock tree"
         }
         set net [[lindex [flow::signal_inputs $gate] 0] getNet]
     }
-    error "eco1.tcl: $::table:$number: [$net getName] is too deep for a clock leaf"
+    error "metal_eco.tcl: $::table:$number: [$net getName] is too deep for a clock leaf"
 }
 
 foreach edit $edits {
@@ -96,9 +96,9 @@ foreach edit $edits {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
     set net [$block findNet $source]
     if {$net eq "NULL"} {
-        error "eco1.tcl: $table:$number: no clock net $source"
+        error "metal_eco.tcl: $table:$number: no clock net $source"
     }
-    puts "eco1: [[$iterm getInst] getName] clocked from [clock_root $net $number] by $source"
+    puts "eco: [[$iterm getInst] getName] clocked from [clock_root $net $number] by $source"
 }
 
 # cells as they stand
@@ -114,7 +114,7 @@ global_route -start_incremental
 set touched {}
 set held {}
 file mkdir $flow::out/reports
-set channel [open $flow::out/reports/eco1_changes.rpt w]
+set channel [open $flow::out/reports/eco_changes.rpt w]
 foreach edit $edits {
     lassign $edit number iterm source
     set inst [$iterm getInst]
@@ -144,11 +144,11 @@ foreach object $held {
 
 # nothing but connections changed
 if {[llength [$block getInsts]] != $cells_before} {
-    error "eco1.tcl: the cell count changed from $cells_before to [llength [$block getInsts]]"
+    error "metal_eco.tcl: the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
 foreach inst [$block getInsts] {
     if {[dict get $places_before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        error "eco1.tcl: [$inst getName] changed its cell or place"
+        error "metal_eco.tcl: [$inst getName] changed its cell or place"
     }
 }
 
@@ -162,7 +162,7 @@ dict for {name net} $touched {
     incr rerouted
 }
 close $channel
-puts "eco1: [llength $edits] pins connected anew, $rerouted nets to route again"
+puts "eco: [llength $edits] pins connected anew, $rerouted nets to route again"
 global_route -end_incremental
 
 check_placement
@@ -178,19 +178,19 @@ proc chain_of {inst} {
             set driver [flow::driver_of $net]
             if {[lindex $driver 0] eq "port"} {
                 if {![regexp {^scan_in\[([0-9]+)\]$} [lindex $driver 1] -> index]} {
-                    error "eco1.tcl: the chain through [$inst getName] starts at [lindex $driver 1]"
+                    error "metal_eco.tcl: the chain through [$inst getName] starts at [lindex $driver 1]"
                 }
                 return $index
             }
             if {$driver eq ""} {
-                error "eco1.tcl: the chain through [$inst getName] has an undriven link"
+                error "metal_eco.tcl: the chain through [$inst getName] has an undriven link"
             }
             set inst [[lindex $driver 1] getInst]
             if {[$inst findITerm SI] ne "NULL"} break
             set net [[lindex [flow::signal_inputs $inst] 0] getNet]
         }
     }
-    error "eco1.tcl: no scan_in found before [$inst getName]"
+    error "metal_eco.tcl: no scan_in found before [$inst getName]"
 }
 
 set channel [open $::env(FLOW_BASE)/reports/scan_chains.rpt]
@@ -208,7 +208,7 @@ foreach edit $edits {
     set line [dict get $chains $index]
     lset line 3 [expr {[lindex $line 3] + 1}]
     dict set chains $index $line
-    puts "eco1: [$inst getName] joins chain $index"
+    puts "eco: [$inst getName] joins chain $index"
 }
 set channel [open $flow::out/reports/scan_chains.rpt w]
 dict for {index line} $chains {

@@ -9,14 +9,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M5-M7
 # detailed route of the whole block, which keeps the wires that stand
 # The router can stop with DRT-1231 on a pin without an access point, on nets that the change did not touch. Their
 # wires are destroyed too and the route is run again.
-set report $flow::out/reports/eco1_drc.rpt
+set report $flow::out/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {
         detailed_route -output_drc $report -bottom_routing_layer $min_signal_layer \
             -top_routing_layer $max_signal_layer -verbose 1
     } message]} break
     if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-        error "eco1_route.tcl: $message"
+        error "metal_eco_route.tcl: $message"
     }
     set cleared 0
     foreach name [regexp -all -inline {[^ ]+/[^ ]+} $message] {
@@ -32,16 +32,16 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     if {!$cleared} {
-        error "eco1_route.tcl: DRT-1231 names no pin whose nets could be routed again: $message"
+        error "metal_eco_route.tcl: DRT-1231 names no pin whose nets could be routed again: $message"
     }
-    puts "eco1: $cleared nets beside the pins of DRT-1231 routed again"
+    puts "eco: $cleared nets beside the pins of DRT-1231 routed again"
 }
 set channel [open $report]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "eco1: $markers router violations"
+puts "eco: $markers router violations"
 
 flow::save_stage route
 if {$markers > 0} {
-    error "eco1_route.tcl: $markers router violations, see $report"
+    error "metal_eco_route.tcl: $markers router violations, see $report"
 }
