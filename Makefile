@@ -473,21 +473,24 @@ ci:
 	echo "$$(( $(words $(CI_TARGETS)) - failed )) passed, $$failed failed, in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
 
-# every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
-# sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
-# on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
+# every level from the sources to GDS, the base first, then the final revision with its ECO round and the metal-only
+# ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. The
+# base's and the final revision's runs go side by side on 7 cores each, which the machine's memory holds (two runs
+# took 21 GB together), and the ECO revision's follows. SIGNOFF_FLAGS passes --record.
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
     check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
+signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BUILD)/final.odb eco1-views $(ECO1_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(TOP).log 2>&1 & base=$$!; \
 	signoff run $(FINAL_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(FINAL_TOP).log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
-	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log; \
-	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) || status=1; \
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(ECO1_TOP).log 2>&1 || status=1; \
+	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log build/signoff-$(ECO1_TOP).log; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) \
+	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks || status=1; \
 	exit $$status
 
 # the release bars on both levels, once make signoff has built them
