@@ -298,3 +298,89 @@ floorplan (16.2 and 16.1 ps against the limit of 50 ps, where the base had 49.6 
 final revision is read from the base's floorplan database with the base's cells and nets left out, after the first
 build stopped in the DEF reader (first sign-off record of the final revision). No ECO beyond the flow's own repair
 stage was needed: the stage ran on both levels and left no violation.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO changes the routed final revision with its spare cells and new wiring alone, so that the base
+layers of the mask set stay as they are. Every cell keeps its master, place and orientation, the fill is not
+touched, and only connections and wires change. The first such change is the ECO revision
+``midge_pdec_final_eco1``, built by ``make eco1`` into ``build/midge_pdec_final_eco1``.
+
+The change is written as a table, ``eco/final_eco1_spares.tsv``, with one row for each instance whose pins change:
+the instance, its cell, its new connections and their purpose. A connection is ``PIN=NET``. A net that does not
+exist yet is created, and ``@INSTANCE/PIN`` names the net on that pin before any change, which is how a row reads a
+register's output, takes a neighbour's clock leaf or scan enable, or splits a scan link. A spare keeps whatever
+input the table leaves out on its cluster's tie net, so a ``NOR3x1`` with one input left low serves as a
+``NOR2x1``. A cell of the design may only have its ``D`` or ``SI`` pin moved.
+
+The ECO is made in three layout stages, each of which saves its database, so that a rerun starts at the stage
+whose inputs changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - stage
+     - script
+     - what it does
+   * - ``connect``
+     - ``flow/metal_eco.tcl``
+     - Reads the final revision's ``final.odb`` and the table, resolves every ``@`` net, checks each cell and that
+       every clock pin goes to a leaf that reaches its clock port through buffers alone. It then starts the
+       incremental global route, moves the pins, destroys the wires of every net that gained or lost a pin (tie
+       nets, clock leaves and scan enables among them), routes them globally and stops if a cell was added,
+       removed, moved or resized. It writes ``reports/eco_changes.rpt`` and the chain order report, in which a
+       spare flop that joins a chain lengthens it.
+   * - ``route``
+     - ``flow/metal_eco_route.tcl``
+     - Detailed routing of the whole block, which keeps the wires that stand. Where the router stops with
+       DRT-1231 (a pin without an access point, seen on nets that the change did not touch), the wires of the
+       named pins' nets are destroyed and the route runs again. The stage fails on any router violation.
+   * - ``final``
+     - ``flow/metal_eco_finish.tcl``
+     - Writes ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds`` as the final revision's
+       ``finish.tcl`` does, without its fill step, and reports the worst setup path at SS and hold path at FF
+       through each used spare in ``reports/eco_paths.rpt``.
+
+The next ECO
+~~~~~~~~~~~~
+
+The next metal-only ECO is made in the same way, with a level of its own that starts from the previous level's
+``final.odb``:
+
+1. Write the RTL change as a patch in ``eco/`` that applies after the earlier ones, and give the level its
+   design description, sign-off configuration and synthesis target, as for ``midge_pdec_final_eco1``. The
+   configuration's ``[frozen]`` table starts from the previous level's ``final.def`` and keeps ``base_layers``.
+2. Find the nets that already carry the terms that the change needs, or their complements.
+   ``scripts/match_nets.py NETLIST --target NAME=EXPRESSION`` simulates the netlist's logic from biased random
+   register and port values, lists every net that carries the function or its inverse, and proves each over all
+   values of its cone's inputs. Register outputs are written ``{INSTANCE/QN}``, which carry the register's
+   inverse, and ports by name. A reset is found in the next-state logic of the registers beside the change, so
+   that the new register sees the same one.
+3. Map the new logic onto spares, with as few cells as the terms found allow. An XOR can stand for an OR or an
+   AND NOT where the old data input is fixed whenever the new term is 1, as for the ID bits of the first ECO.
+   Each such equality, and each net taken from the netlist, is written as ``--identity`` in a terms file
+   (``eco/final_eco1_terms.txt``), which ``make eco1-match`` proves on the starting level's netlist.
+4. Choose the cluster nearest to the logic that the spare reads and drives (``make final-check-spares`` lists
+   what each cluster has left). A long new net gets a spare buffer at its driver. A new register takes the clock
+   leaf of a register beside it in its own domain, ungated for the core clock, and the scan enable of that
+   register. It joins the nearest chain of its domain between two registers on the same leaf, with
+   ``SI=@NEXT/SI`` on the new register and ``SI`` of the next register moved to the new register's output, so
+   that the shift path is no shorter in skew than its neighbours'. The two stages of a synchronizer go next to
+   each other in the chain.
+5. Write the table, copy the ECO revision's block of the Makefile for the new level with its table and starting
+   level, and run the layout stages, the level's views and its own checks (``-check-scan``, ``-check-spares``,
+   ``-check-known-netlist``, ``-check-slvt``, ``-check-passthru``, ``-check-pins``, ``-check-clock``,
+   ``-check-views``, ``-check-models``, ``-match`` and ``-masks``), then the sign-off command.
+
+What to check:
+
+- the ``connect`` log names each new register's clock port, and each chain that a spare joins;
+- the ``route`` stage ends with no router violation;
+- ``reports/eco_paths.rpt`` gives the slack of every path through the new logic. A scan link into a register
+  with a later clock, such as one behind a clock gate, can lose most of its hold margin;
+- the masks report (``make eco1-masks``, ``scripts/gds_layers.py``) shows changes on M1 and above only. M1
+  changes where a new V1 via lands on a cell's pin, and the cells' own layers must show none;
+- sign-off's ``frozen`` check with ``base_layers``, and ``equiv`` against the resynthesized RTL;
+- the crossings entry of a new synchronizer names the new register by the output net that the table gives it.
