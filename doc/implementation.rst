@@ -298,3 +298,106 @@ floorplan (16.2 and 16.1 ps against the limit of 50 ps, where the base had 49.6 
 final revision is read from the base's floorplan database with the base's cells and nets left out, after the first
 build stopped in the DEF reader (first sign-off record of the final revision). No ECO beyond the flow's own repair
 stage was needed: the stage ran on both levels and left no violation.
+
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that the final revision can be changed later by a metal-only ECO: new wiring
+reaches cells that are already placed, powered and tied off. The spares are made by the layout stage ``spares``,
+which runs after the scan chains are stitched and before detailed placement, from the settings of
+``flow/spare_plan.tcl``. They are in the placed and the hand-off netlists, and the clock tree, the repair steps and
+the ECO stage leave them as they are.
+
+.. list-table:: One cluster, all cells LVT
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - inversions, and a drive of two strengths
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - buffering of a new or longer net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - small logic changes
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - wide address and state decodes
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a select or an enable folded into a data input
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``SDFHx1``
+     - 2
+     - a new register or a two-flop synchronizer, the scan flop that holds nearly every register of the design
+   * - ``DFFASRHQNx1``
+     - 1
+     - a register with an asynchronous set or reset, as in the reset synchronizers
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's own tie cells
+
+A cluster holds 16 cells in 2.38 um² and stands in four rows of at most 2.7 um. The flops are LVT because the
+design's flops are LVT only. The gates are LVT as well, although the design's logic is mostly RVT, because a gate
+added in an ECO on a ``clk`` path needs the faster flavour more than the few microwatts of leakage that the spares
+save in RVT, and the LVT share is not limited.
+
+Each cluster's TIELOx1 holds every input low, the clock, data, scan-in and scan-enable pins of the flops included,
+and its TIEHIx1 holds ``SETN`` and ``RESETN`` of the ``DFFASRHQNx1`` inactive. Every output is open. A spare flop is
+thus on no clock tree and on no scan chain, and the spares toggle nothing. An ECO disconnects the inputs that it
+needs from the tie nets and leaves the rest tied.
+
+Names follow one rule, which the ECO scripts and the check rely on: a spare is ``spare_<cluster>_<cell>_<n>`` (such
+as ``spare_apb1_NAND2x1_0`` or ``spare_r3c1_SDFHx1_1``), and its cluster's tie nets are ``spare_<cluster>_tie_hi``
+and ``spare_<cluster>_tie_lo``.
+
+.. list-table:: Clusters
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - clusters
+     - count
+     - place
+   * - ``r0c0`` to ``r6c2``
+     - 21
+     - a grid of 3 columns and 7 rows over the core, 33.8 um by 29.6 um apart, each at the centre of its cell
+   * - ``apb0`` to ``apb2``
+     - 3
+     - a ring of 8 um radius around the mean place of the APB registers (``u_apb``)
+   * - ``seq0`` to ``seq3``
+     - 4
+     - the same around the sequencer's registers (``u_engine.u_seq``)
+   * - ``tb0`` to ``tb3``
+     - 4
+     - the same around the traceback and selection registers (``u_traceback``)
+   * - ``out0`` to ``out2``
+     - 3
+     - the same around the result output's registers (``u_out``)
+
+The grid leaves no point of the core farther than half its diagonal, 22.5 um, from a cluster, against the planned
+25 um. The control logic gets 14 clusters more, since ECOs mostly change control and status. There is room for
+them there (``layout_final.png``): the control units' registers stand among the logic outside the copy network, and
+a ring is drawn from the registers' mean place in the run's own global placement, so that it follows the unit in
+both revisions (the sequencer, for one, is placed west of the middle in the base and east of it in the final
+revision). The 35 clusters hold 560 cells, 1.0% of the placed cells.
+
+Each cluster stands at its place, or at the nearest free spot within 10 um of it, on sites and rows, clear of the
+macros, their keep-outs, the tap cells and 2 um from other clusters, and is fixed there before detailed placement.
+Its gates, tie cells and tie nets are marked not to be touched, so that repair neither sizes, buffers nor removes
+them. The flops are marked so only once the clock tree is built, because the tree builder stops on a flop that may
+not be touched. The flow's check of the constraints passes over a clock pin that a tie cell holds, since only
+the spare flops have one.
+
+``make check-spares`` (``final-check-spares``, with ``CHECKED=final`` on the routed block) reads the level's DEF and
+the plan's settings and checks the count and mix of every cluster, the fixed placement, that each input is on its
+own cluster's tie net and each output open, that no spare is on a clock net or a scan chain, that no spare lies in a
+macro's keep-out, that every cluster stands within the search distance of its place, and that every point of the
+standard-cell area lies within 25 um of a cluster. The spares that an ECO has taken are named by ``SPARES_USED``
+(names or patterns): for those the check requires a connected output and tied scan pins, and it lists how many
+spares each cluster has used and left. A spare that is connected but not named fails the check.
