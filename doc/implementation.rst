@@ -399,8 +399,9 @@ the plan's settings and checks the count and mix of every cluster, the fixed pla
 own cluster's tie net and each output open, that no spare is on a clock net or a scan chain, that no spare lies in a
 macro's keep-out, that every cluster stands within the search distance of its place, and that every point of the
 standard-cell area lies within 25 um of a cluster. The spares that an ECO has taken are named by ``SPARES_USED``
-(names or patterns): for those the check requires a connected output and tied scan pins, and it lists how many
-spares each cluster has used and left. A spare that is connected but not named fails the check.
+(names or patterns): for those the check requires a connected output, and a used spare flop either keeps both
+scan pins tied or, where the ECO puts it into a chain, has both connected. It lists how many spares each cluster has
+used and left. A spare that is connected but not named fails the check.
 
 Metal-only ECOs
 ---------------
