@@ -335,7 +335,8 @@ def main():
             print(f"  {net} {outcome}, driven by {owner}/{pin} ({master}), {loads} loads, {inputs} inputs")
         if not proved:
             status = 1
-    return nl.verdict(NAME, status == 0, f"{len(targets)} targets, {len(candidates)} nets searched")
+    return nl.verdict(NAME, status == 0, f"{len(targets)} targets, {len(candidates)} nets searched; "
+                                         f"{len(options.identity) - failed} of {len(options.identity)} identities hold")
 
 
 if __name__ == "__main__":
