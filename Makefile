@@ -28,8 +28,11 @@ endef
 .PHONY: final-synth final-floorplan final-place final-cts final-route final-final final-views final-early final-equiv
 .PHONY: final-bench final-picture final-check-floorplan final-check-scan final-check-known-rtl final-check-known-netlist
 .PHONY: final-check-slvt final-check-passthru final-check-pins final-check-clock check-views final-check-views
-.PHONY: check-models final-check-models check-models-fails final-check-models-fails
+.PHONY: check-models final-check-models check-models-fails final-check-models-fails check-spares final-check-spares
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes eco1-mutate-changes-fails
+.PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
+.PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock eco1-check-spares
+.PHONY: eco1-signoff eco1-masks
 
 all: place
 
@@ -129,7 +132,8 @@ define back_end
 $(eval $(call stage,$(1),scan,floorplan,scan_swap,,$(1)/floorplan.odb,$(2)))
 $(eval $(call stage,$(1),global,scan,global_place,,$(1)/scan.odb,$(2)))
 $(eval $(call stage,$(1),stitch,global,scan_stitch,,$(1)/global.odb,$(2)))
-$(eval $(call stage,$(1),place,stitch,detail_place,,$(1)/stitch.odb,$(2)))
+$(eval $(call stage,$(1),spares,stitch,spares,flow/spare_plan.tcl,$(1)/stitch.odb,$(2)))
+$(eval $(call stage,$(1),place,spares,detail_place,,$(1)/spares.odb,$(2)))
 $(eval $(call stage,$(1),cts,place,clock,,$(1)/place.odb,$(2)))
 $(eval $(call stage,$(1),route,cts,route,,$(1)/cts.odb,$(2)))
 $(eval $(call stage,$(1),eco,route,eco,,$(1)/route.odb,$(2)))
@@ -282,34 +286,39 @@ check-cases:
 	python3 tests/cases/checks/make_cases.py --check
 
 # the block's own checks that signoff does not make, on the placed design or, with CHECKED=final, the routed one.
-# Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder and
-# the options of the floorplan and pin checks. The final level's netlist may fill 48% of the base's outline, and its
-# pins must equal the base's.
+# SPARES_USED names the spare cells that an ECO has taken.
+# Arguments: the targets' prefix, the level's folder, its synthesized netlist, its sources, the checks' folder, the
+# options of the floorplan and pin checks, and the stage checked where it is not CHECKED. The final level's netlist
+# may fill 48% of the base's outline, and its pins must equal the base's.
 CHECKED ?= place
+SPARES_USED ?=
 
 define checks
 $(1)check-floorplan: $(2)/place.odb
 	tclsh scripts/check_floorplan.tcl -def $(2)/place.def -netlist $(3) $(6)
 
-$(1)check-scan: $(2)/$(CHECKED).odb
-	python3 scripts/check_scan_chains.py $(2)/$(CHECKED).v --order $(2)/reports/scan_chains.rpt \
+$(1)check-scan: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_scan_chains.py $(2)/$(or $(9),$(CHECKED)).v --order $(2)/reports/scan_chains.rpt \
 	    --hold rst_n=1 --hold apb_presetn=1 --macros $(4)/rtl/macros.f --out $(5)/scan
 
 $(1)check-known-rtl: $(4)/rtl/files.f
 	python3 scripts/check_known_outputs.py --files $(4)/rtl/files.f --macros $(4)/rtl/macros.f --out $(5)/known_rtl
 
-$(1)check-known-netlist: $(2)/$(CHECKED).odb
-	python3 scripts/check_known_outputs.py --netlist $(2)/$(CHECKED).v --macros $(4)/rtl/macros.f --out $(5)/known_netlist
+$(1)check-known-netlist: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_known_outputs.py --netlist $(2)/$(or $(9),$(CHECKED)).v --macros $(4)/rtl/macros.f --out $(5)/known_netlist
 
-$(1)check-slvt: $(2)/$(CHECKED).odb
-	python3 scripts/check_slvt_share.py $(2)/$(CHECKED).def --max 35
+$(1)check-slvt: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_slvt_share.py $(2)/$(or $(9),$(CHECKED)).def --max 35
 
-$(1)check-passthru: $(2)/$(CHECKED).odb
+$(1)check-passthru: $(2)/$(or $(9),$(CHECKED)).odb
 	python3 scripts/check_passthru.py $(3)
-	python3 scripts/check_passthru.py $(2)/$(CHECKED).v --scan yes
+	python3 scripts/check_passthru.py $(2)/$(or $(9),$(CHECKED)).v --scan yes
 
-$(1)check-pins: $(2)/$(CHECKED).odb $(7)
-	python3 scripts/check_pins.py $(2)/$(CHECKED).def $(8)
+$(1)check-pins: $(2)/$(or $(9),$(CHECKED)).odb $(7)
+	python3 scripts/check_pins.py $(2)/$(or $(9),$(CHECKED)).def $(8)
+
+$(1)check-spares: $(2)/$(or $(9),$(CHECKED)).odb
+	python3 scripts/check_spares.py $(2)/$(or $(9),$(CHECKED)).def --used $$(SPARES_USED)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
 $(1)check-clock: $(2)/final.odb
@@ -320,6 +329,62 @@ endef
 $(eval $(call checks,,$(BUILD),$(NETLIST),.,build/checks,,,))
 $(eval $(call checks,final-,$(FINAL_BUILD),$(FINAL_NETLIST),$(FINAL_SRC),build/checks/final,-utilization-max 0.48,\
     $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
+
+# ECO revision's layout: the final revision's routed database, changed in metal by the spares' table. The connect
+# stage connects the spares and routes the changed nets globally, route routes them in detail, and final writes the
+# level's files without new fill. Each stage saves its database, so a rerun starts at the stage whose inputs changed.
+ECO1_TABLE := eco/final_eco1_spares.tsv
+ECO1_LAYOUT := FLOW_OUT=$(ECO1_BUILD) FLOW_BASE=$(FINAL_BUILD) ECO_TABLE=$(ECO1_TABLE) $(LAYOUT)
+
+$(ECO1_BUILD)/connect.stamp: $(FINAL_BUILD)/final.stamp FORCE
+	@scripts/stamp $@ $(FINAL_BUILD)/final.stamp flow/metal_eco.tcl $(ECO1_TABLE) $(FLOW_COMMON)
+
+$(ECO1_BUILD)/connect.odb: $(ECO1_BUILD)/connect.stamp | $(FINAL_BUILD)/final.odb
+	$(call run,connect,$(ECO1_LAYOUT) flow/metal_eco.tcl,$(ECO1_BUILD))
+
+$(eval $(call stage,$(ECO1_BUILD),route,connect,metal_eco_route,,$(ECO1_BUILD)/connect.odb,$(ECO1_LAYOUT)))
+$(eval $(call stage,$(ECO1_BUILD),final,route,metal_eco_finish,flow/merge_gds.py $(ECO1_TABLE),\
+    $(ECO1_BUILD)/route.odb,$(ECO1_LAYOUT)))
+
+eco1: $(ECO1_BUILD)/final.odb
+
+# the nets that the table takes from the final revision carry the functions that it states
+eco1-match: $(FINAL_BUILD)/final.odb
+	python3 scripts/match_nets.py $(FINAL_BUILD)/final.v @eco/final_eco1_terms.txt
+
+eco1-views: $(ECO1_BUILD)/final.odb
+	$(call views,$(ECO1_BUILD),$(ECO1_LAYOUT))
+
+eco1-check-views:
+	FLOW_OUT=$(ECO1_BUILD) $(TIMER) flow/read_views.tcl
+
+eco1-check-models:
+	$(call check_models,$(ECO1_BUILD))
+
+eco1-check-models-fails: eco1-check-models
+	$(call check_models_fails,$(ECO1_BUILD))
+
+$(eval $(call checks,eco1-,$(ECO1_BUILD),$(ECO1_NETLIST),$(ECO1_SRC),build/checks/eco1,-utilization-max 0.48,\
+    $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def,final))
+
+# the spares that the table takes are used, the rest stay tied
+eco1-check-spares: SPARES_USED = $(shell grep -o '^spare_[^[:space:]]*' $(ECO1_TABLE))
+
+# shapes added and removed on each GDS layer against the final revision; the cells' own layers may not change
+eco1-masks: $(ECO1_BUILD)/final.odb
+	@mkdir -p $(ECO1_BUILD)/reports
+	$(PYTHON_EXE) scripts/gds_layers.py $(FINAL_BUILD)/final.gds $(ECO1_BUILD)/final.gds --fixed base \
+	    --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(ECO1_BUILD)/reports/masks.txt; \
+	status=$$?; cat $(ECO1_BUILD)/reports/masks.txt; exit $$status
+
+# the routed ECO revision with the nets that the ECO made and routed again drawn over its cells
+doc/layout_eco1.png: $(ECO1_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+	    PICTURE_NETS=$(ECO1_BUILD)/reports/eco_changes.rpt openroad -gui -exit -no_init flow/picture.tcl \
+	    > $(ECO1_BUILD)/logs/layout-picture.log 2>&1
+
+eco1-signoff: $(ECO1_BUILD)/final.odb eco1-views eco1-synth
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out build/signoff-eco1
 
 # the testbench with coverage and mutants, at each level
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
@@ -332,10 +397,6 @@ final-bench: $(VIEWS)/fakeregfile_128x64.lef $(FINAL_SRC)/rtl/files.f
 
 eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(ECO1_SRC)/rtl/files.f
 	signoff run $(ECO1_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-eco1 $(BENCH_CORES)
-
-eco1-check-known-rtl: $(ECO1_SRC)/rtl/files.f
-	python3 scripts/check_known_outputs.py --files $(ECO1_SRC)/rtl/files.f --macros $(ECO1_SRC)/rtl/macros.f \
-	    --out build/checks/eco1/known_rtl
 
 # the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
 eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
@@ -401,7 +462,7 @@ model-check:
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
-    check-pins final-check-pins
+    check-pins final-check-pins check-spares final-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
@@ -420,21 +481,24 @@ ci:
 	echo "$$(( $(words $(CI_TARGETS)) - failed )) passed, $$failed failed, in $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	test $$failed -eq 0
 
-# every level from the sources to GDS, the base first and then the final revision with its ECO round, then the
-# sign-off command on each and the block's own checks on both routed designs. The two sign-off runs go side by side
-# on 7 cores each, which the machine's memory holds (two runs took 21 GB together). SIGNOFF_FLAGS passes --record.
-SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-clock check-views \
-    check-models check-models-fails
+# every level from the sources to GDS, the base first, then the final revision with its ECO round and the metal-only
+# ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. The
+# base's and the final revision's runs go side by side on 7 cores each, which the machine's memory holds (two runs
+# took 21 GB together), and the ECO revision's follows. SIGNOFF_FLAGS passes --record.
+SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
+    check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
 
-signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views
+signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BUILD)/final.odb eco1-views $(ECO1_NETLIST)
 	@status=0; \
 	signoff run $(CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(TOP).log 2>&1 & base=$$!; \
 	signoff run $(FINAL_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(FINAL_TOP).log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
-	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log; \
-	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) || status=1; \
+	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(ECO1_TOP).log 2>&1 || status=1; \
+	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log build/signoff-$(ECO1_TOP).log; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) \
+	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks || status=1; \
 	exit $$status
 
 # the release bars on both levels, once make signoff has built them

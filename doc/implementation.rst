@@ -298,3 +298,193 @@ floorplan (16.2 and 16.1 ps against the limit of 50 ps, where the base had 49.6 
 final revision is read from the base's floorplan database with the base's cells and nets left out, after the first
 build stopped in the DEF reader (first sign-off record of the final revision). No ECO beyond the flow's own repair
 stage was needed: the stage ran on both levels and left no violation.
+
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that the final revision can be changed later by a metal-only ECO: new wiring
+reaches cells that are already placed, powered and tied off. The spares are made by the layout stage ``spares``,
+which runs after the scan chains are stitched and before detailed placement, from the settings of
+``flow/spare_plan.tcl``. They are in the placed and the hand-off netlists, and the clock tree, the repair steps and
+the ECO stage leave them as they are.
+
+.. list-table:: One cluster, all cells LVT
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - inversions, and a drive of two strengths
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - buffering of a new or longer net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - small logic changes
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - wide address and state decodes
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a select or an enable folded into a data input
+   * - ``XOR2x1``
+     - 1
+     - parity and compare
+   * - ``SDFHx1``
+     - 2
+     - a new register or a two-flop synchronizer, the scan flop that holds nearly every register of the design
+   * - ``DFFASRHQNx1``
+     - 1
+     - a register with an asynchronous set or reset, as in the reset synchronizers
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the cluster's own tie cells
+
+A cluster holds 16 cells in 2.38 um² and stands in four rows of at most 2.7 um. The flops are LVT because the
+design's flops are LVT only. The gates are LVT as well, although the design's logic is mostly RVT, because a gate
+added in an ECO on a ``clk`` path needs the faster flavour more than the few microwatts of leakage that the spares
+save in RVT, and the LVT share is not limited.
+
+Each cluster's TIELOx1 holds every input low, the clock, data, scan-in and scan-enable pins of the flops included,
+and its TIEHIx1 holds ``SETN`` and ``RESETN`` of the ``DFFASRHQNx1`` inactive. Every output is open. A spare flop is
+thus on no clock tree and on no scan chain, and the spares toggle nothing. An ECO disconnects the inputs that it
+needs from the tie nets and leaves the rest tied.
+
+Names follow one rule, which the ECO scripts and the check rely on: a spare is ``spare_<cluster>_<cell>_<n>`` (such
+as ``spare_apb1_NAND2x1_0`` or ``spare_r3c1_SDFHx1_1``), and its cluster's tie nets are ``spare_<cluster>_tie_hi``
+and ``spare_<cluster>_tie_lo``.
+
+.. list-table:: Clusters
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - clusters
+     - count
+     - place
+   * - ``r0c0`` to ``r6c2``
+     - 21
+     - a grid of 3 columns and 7 rows over the core, 33.8 um by 29.6 um apart, each at the centre of its cell
+   * - ``apb0`` to ``apb2``
+     - 3
+     - a ring of 8 um radius around the mean place of the APB registers (``u_apb``)
+   * - ``seq0`` to ``seq3``
+     - 4
+     - the same around the sequencer's registers (``u_engine.u_seq``)
+   * - ``tb0`` to ``tb3``
+     - 4
+     - the same around the traceback and selection registers (``u_traceback``)
+   * - ``out0`` to ``out2``
+     - 3
+     - the same around the result output's registers (``u_out``)
+
+The grid leaves no point of the core farther than half its diagonal, 22.5 um, from a cluster, against the planned
+25 um. The control logic gets 14 clusters more, since ECOs mostly change control and status. There is room for
+them there (``layout_final.png``): the control units' registers stand among the logic outside the copy network, and
+a ring is drawn from the registers' mean place in the run's own global placement, so that it follows the unit in
+both revisions (the sequencer, for one, is placed west of the middle in the base and east of it in the final
+revision). The 35 clusters hold 560 cells, 1.0% of the placed cells.
+
+Each cluster stands at its place, or at the nearest free spot within 10 um of it, on sites and rows, clear of the
+macros, their keep-outs, the tap cells and 2 um from other clusters, and is fixed there before detailed placement.
+Its gates, tie cells and tie nets are marked not to be touched, so that repair neither sizes, buffers nor removes
+them. The flops are marked so only once the clock tree is built, because the tree builder stops on a flop that may
+not be touched. The flow's check of the constraints passes over a clock pin that a tie cell holds, since only
+the spare flops have one.
+
+``make check-spares`` (``final-check-spares``, with ``CHECKED=final`` on the routed block) reads the level's DEF and
+the plan's settings and checks the count and mix of every cluster, the fixed placement, that each input is on its
+own cluster's tie net and each output open, that no spare is on a clock net or a scan chain, that no spare lies in a
+macro's keep-out, that every cluster stands within the search distance of its place, and that every point of the
+standard-cell area lies within 25 um of a cluster. The spares that an ECO has taken are named by ``SPARES_USED``
+(names or patterns): for those the check requires a connected output, and a used spare flop either keeps both
+scan pins tied or, where the ECO puts it into a chain, has both connected. It lists how many spares each cluster has
+used and left. A spare that is connected but not named fails the check.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO changes the routed final revision with its spare cells and new wiring alone, so that the base
+layers of the mask set stay as they are. Every cell keeps its master, place and orientation, the fill is not
+touched, and only connections and wires change. The first such change is the ECO revision
+``midge_pdec_final_eco1``, built by ``make eco1`` into ``build/midge_pdec_final_eco1``.
+
+The change is written as a table, ``eco/final_eco1_spares.tsv``, with one row for each instance whose pins change:
+the instance, its cell, its new connections and their purpose. A connection is ``PIN=NET``. A net that does not
+exist yet is created, and ``@INSTANCE/PIN`` names the net on that pin before any change, which is how a row reads a
+register's output, takes a neighbour's clock leaf or scan enable, or splits a scan link. A spare keeps whatever
+input the table leaves out on its cluster's tie net, so a ``NOR3x1`` with one input left low serves as a
+``NOR2x1``. A cell of the design may only have its ``D`` or ``SI`` pin moved.
+
+The ECO is made in three layout stages, each of which saves its database, so that a rerun starts at the stage
+whose inputs changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - stage
+     - script
+     - what it does
+   * - ``connect``
+     - ``flow/metal_eco.tcl``
+     - Reads the final revision's ``final.odb`` and the table, resolves every ``@`` net, checks each cell and that
+       every clock pin goes to a leaf that reaches its clock port through buffers alone. It then starts the
+       incremental global route, moves the pins, destroys the wires of every net that gained or lost a pin (tie
+       nets, clock leaves and scan enables among them), routes them globally and stops if a cell was added,
+       removed, moved or resized. It writes ``reports/eco_changes.rpt`` and the chain order report, in which a
+       spare flop that joins a chain lengthens it.
+   * - ``route``
+     - ``flow/metal_eco_route.tcl``
+     - Detailed routing of the whole block, which keeps the wires that stand. Where the router stops with
+       DRT-1231 (a pin without an access point, seen on nets that the change did not touch), the wires of the
+       named pins' nets are destroyed and the route runs again. The stage fails on any router violation.
+   * - ``final``
+     - ``flow/metal_eco_finish.tcl``
+     - Writes ``final.odb``, ``final.def``, ``final.v``, ``final.spef`` and ``final.gds`` as the final revision's
+       ``finish.tcl`` does, without its fill step, and reports the worst setup path at SS and hold path at FF
+       through each used spare in ``reports/eco_paths.rpt``.
+
+The next ECO
+~~~~~~~~~~~~
+
+The next metal-only ECO is made in the same way, with a level of its own that starts from the previous level's
+``final.odb``:
+
+1. Write the RTL change as a patch in ``eco/`` that applies after the earlier ones, and give the level its
+   design description, sign-off configuration and synthesis target, as for ``midge_pdec_final_eco1``. The
+   configuration's ``[frozen]`` table starts from the previous level's ``final.def`` and keeps ``base_layers``.
+2. Find the nets that already carry the terms that the change needs, or their complements.
+   ``scripts/match_nets.py NETLIST --target NAME=EXPRESSION`` simulates the netlist's logic from biased random
+   register and port values, lists every net that carries the function or its inverse, and proves each over all
+   values of its cone's inputs. Register outputs are written ``{INSTANCE/QN}``, which carry the register's
+   inverse, and ports by name. A reset is found in the next-state logic of the registers beside the change, so
+   that the new register sees the same one.
+3. Map the new logic onto spares, with as few cells as the terms found allow. An XOR can stand for an OR or an
+   AND NOT where the old data input is fixed whenever the new term is 1, as for the ID bits of the first ECO.
+   Each such equality, and each net taken from the netlist, is written as ``--identity`` in a terms file
+   (``eco/final_eco1_terms.txt``), which ``make eco1-match`` proves on the starting level's netlist.
+4. Choose the cluster nearest to the logic that the spare reads and drives (``make final-check-spares`` lists
+   what each cluster has left). A long new net gets a spare buffer at its driver. A new register takes the clock
+   leaf of a register beside it in its own domain, ungated for the core clock, and the scan enable of that
+   register. It joins the nearest chain of its domain between two registers on the same leaf, with
+   ``SI=@NEXT/SI`` on the new register and ``SI`` of the next register moved to the new register's output, so
+   that the shift path is no shorter in skew than its neighbours'. The two stages of a synchronizer go next to
+   each other in the chain.
+5. Write the table, copy the ECO revision's block of the Makefile for the new level with its table and starting
+   level, and run the layout stages, the level's views and its own checks (``-check-scan``, ``-check-spares``,
+   ``-check-known-netlist``, ``-check-slvt``, ``-check-passthru``, ``-check-pins``, ``-check-clock``,
+   ``-check-views``, ``-check-models``, ``-match`` and ``-masks``), then the sign-off command.
+
+What to check:
+
+- the ``connect`` log names each new register's clock port, and each chain that a spare joins;
+- the ``route`` stage ends with no router violation;
+- ``reports/eco_paths.rpt`` gives the slack of every path through the new logic. A scan link into a register
+  with a later clock, such as one behind a clock gate, can lose most of its hold margin;
+- the masks report (``make eco1-masks``, ``scripts/gds_layers.py``) shows changes on M1 and above only. M1
+  changes where a new V1 via lands on a cell's pin, and the cells' own layers must show none;
+- sign-off's ``frozen`` check with ``base_layers``, and ``equiv`` against the resynthesized RTL;
+- the crossings entry of a new synchronizer names the new register by the output net that the table gives it.

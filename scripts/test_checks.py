@@ -20,6 +20,10 @@ def python(script, *words):
     return [sys.executable, f"{SCRIPTS}/{script}", *words]
 
 
+def spares(case, *words):
+    return python("check_spares.py", f"{CASES}/spares_{case}/layout.def", "--plan", f"{CASES}/spares_plan.tcl", *words)
+
+
 def cases(out):
     timer = shlex.split(os.environ.get("TIMER", ""))
     clock = {"CLOCK_DB": f"{CASES}/clock_skewed.def", "CLOCK_SDC": f"{CASES}/clock_case.sdc",
@@ -33,6 +37,10 @@ def cases(out):
                                      "--out", f"{out}/scan_broken"), {}, 1),
         ("scan stuck enable", python("check_scan_chains.py", f"{CASES}/scan_stuck_enable.v",
                                      "--out", f"{out}/scan_stuck"), {}, 1),
+        ("scan spare chained", python("check_scan_chains.py", f"{CASES}/scan_spare_chained.v",
+                                      "--out", f"{out}/scan_spare_chained"), {}, 0, "1 spare flops off the chains"),
+        ("scan spare astray", python("check_scan_chains.py", f"{CASES}/scan_spare_astray.v",
+                                     "--out", f"{out}/scan_spare_astray"), {}, 1),
         ("scan missing netlist", python("check_scan_chains.py", f"{CASES}/none.v", "--out", f"{out}/scan_none"), {}, 2),
         ("known outputs unreset", python("check_known_outputs.py", "--files", f"{CASES}/known_outputs_unreset.v",
                                          "--macros", "--out", f"{out}/known_unreset"), {}, 1),
@@ -72,7 +80,32 @@ def cases(out):
         ("gds same but for dates", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_redated.gds"), {}, 0,
          "dates of 2 left out"),
         ("gds box moved", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_moved.gds"), {}, 1),
+        ("match nets found", python("match_nets.py", f"{CASES}/match_case.v", "--target", "or_ab={a}|{b}",
+                                    "--identity", "z={z}==~(~({a}&{b})&{c}|{r0/QN})"), {}, 0,
+         "1 of 1 identities hold"),
+        ("match nets wrong identity", python("match_nets.py", f"{CASES}/match_case.v",
+                                             "--identity", "z={z}==~({a}&{b}&{c}|{r0/QN})"), {}, 1),
+        ("match nets no such net", python("match_nets.py", f"{CASES}/match_case.v", "--target", "xor={a}^{b}"), {}, 1),
+        ("match nets missing netlist", python("match_nets.py", f"{CASES}/none.v", "--target", "a={a}"), {}, 2),
+        ("gds layers in metal", python("gds_layers.py", f"{CASES}/gds_layers_first.gds", f"{CASES}/gds_layers_metal.gds",
+                                       "--fixed", "base"), {}, 0, "2 of 3 layers changed (20/0, 30/0)"),
+        ("gds layers in the base", python("gds_layers.py", f"{CASES}/gds_layers_first.gds",
+                                          f"{CASES}/gds_layers_base.gds", "--fixed", "base"), {}, 1, "11/0"),
+        ("gds layers cut short", python("gds_layers.py", f"{CASES}/gds_layers_first.gds", f"{CASES}/gds_cut.gds"),
+         {}, 2, "cannot run"),
         ("gds cut short", python("same_gds.py", f"{CASES}/gds_first.gds", f"{CASES}/gds_cut.gds"), {}, 2),
+        ("spares good", spares("good"), {}, 0, "3 clusters, 18 spare cells, 0 used"),
+        ("spares used and listed", spares("used", "--used", "spare_ctl0_NAND2x1_0"), {}, 0, "1 used"),
+        ("spares used and not listed", spares("used"), {}, 1, "inputs_tied, outputs_open"),
+        ("spares chained", spares("chained", "--used", "spare_ctl0_SDFHx1_0"), {}, 0, "1 used"),
+        ("spares half chained", spares("half_chained", "--used", "spare_ctl0_SDFHx1_0"), {}, 1, "inputs_tied"),
+        ("spares tied across clusters", spares("untied"), {}, 1, "tie_cells, inputs_tied"),
+        ("spares on the clock", spares("clock"), {}, 1, "clock_and_scan"),
+        ("spares on a chain", spares("scan"), {}, 1, "clock_and_scan"),
+        ("spares in a macro keep-out", spares("halo"), {}, 1, "macro_halos, places"),
+        ("spares missing a cell", spares("missing"), {}, 1, "count_and_mix"),
+        ("spares missing a cluster", spares("uncovered"), {}, 1, "coverage"),
+        ("spares missing layout", spares("none"), {}, 2, "cannot run"),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 

@@ -172,13 +172,126 @@ def gds_library(date, x=0, cut=False):
     return data[:-10] if cut else data
 
 
+# boxes on several layers, (layer, datatype, x, y, width, height) each, for the comparison by layer
+def gds_boxes(boxes):
+    stamp = b"".join(value.to_bytes(2, "big") for value in (2026, 12, 1, 10, 0, 0)) * 2
+    data = (gds_record(0x00, 0x02, (600).to_bytes(2, "big")) + gds_record(0x01, 0x02, stamp)
+            + gds_record(0x02, 0x06, b"CASE") + gds_record(0x03, 0x05, bytes.fromhex("3e4189374bc6a7f0 3944b82fa09b5a54"))
+            + gds_record(0x05, 0x02, stamp) + gds_record(0x06, 0x06, b"TOP\0"))
+    for layer, datatype, x, y, width, height in boxes:
+        points = [(x, y), (x + width, y), (x + width, y + height), (x, y + height), (x, y)]
+        data += (gds_record(0x08, 0x00) + gds_record(0x0d, 0x02, layer.to_bytes(2, "big"))
+                 + gds_record(0x0e, 0x02, datatype.to_bytes(2, "big"))
+                 + gds_record(0x10, 0x03, b"".join(v.to_bytes(4, "big", signed=True) for point in points for v in point))
+                 + gds_record(0x11, 0x00))
+    return data + gds_record(0x07, 0x00) + gds_record(0x04, 0x00)
+
+
+# an active box under two M2 wires; a metal change moves one wire and adds one on M3, a base change moves the box
+GDS_ACTIVE = (11, 0, 0, 0, 2000, 1000)
+GDS_WIRES = [(20, 0, 0, 200, 3000, 72), (20, 0, 0, 600, 3000, 72)]
+
+
 def gds_cases():
     return {
         "gds_first.gds": gds_library((2026, 12, 1, 10, 0, 0)),
         "gds_redated.gds": gds_library((2026, 12, 21, 4, 0, 0)),
         "gds_moved.gds": gds_library((2026, 12, 1, 10, 0, 0), x=10),
         "gds_cut.gds": gds_library((2026, 12, 1, 10, 0, 0), cut=True),
+        "gds_layers_first.gds": gds_boxes([GDS_ACTIVE, *GDS_WIRES]),
+        "gds_layers_metal.gds": gds_boxes([GDS_ACTIVE, GDS_WIRES[0], (20, 0, 0, 800, 3000, 72), (30, 0, 500, 0, 72, 1000)]),
+        "gds_layers_base.gds": gds_boxes([(11, 0, 54, 0, 2000, 1000), *GDS_WIRES]),
     }
+
+
+# spare cells: a 35.6 x 55.6 um core with one macro, two registers of a control unit u_ctl on one scan chain, and
+# the clusters of the plan below, which each variant breaks in one way
+SPARE_PLAN = [HEADER, "set spare_flavour L", "set spare_cells {INVx1 1 NAND2x1 1 SDFHx1 1 DFFASRHQNx1 1}",
+              "set spare_tied_high {SETN RESETN}", "set spare_columns 1", "set spare_rows 2",
+              "set spare_control {ctl u_ctl 1}", "set spare_control_radius 4.0", "set spare_cluster_width 2.7",
+              "set spare_search 3.0", "set spare_gap 2.0", "set spare_reach 25.0"]
+SPARE_ROWS = [("INVx1", "NAND2x1", "SDFHx1"), ("DFFASRHQNx1", "TIEHIx1", "TIELOx1")]
+SPARE_WIDTHS = {"INVx1": 162, "NAND2x1": 324, "SDFHx1": 1350, "DFFASRHQNx1": 1404, "TIEHIx1": 162, "TIELOx1": 162}
+SPARE_INPUTS = {"INVx1": ["A"], "NAND2x1": ["A", "B"], "SDFHx1": ["CLK", "D", "SE", "SI"],
+                "DFFASRHQNx1": ["CLK", "D", "SETN", "RESETN"]}
+
+
+def spare_case(variant):
+    core = (2160, 2160, 37800, 57780)
+    registers = [("u_ctl.state_reg_0", 9990, 29970), ("u_ctl.state_reg_1", 11340, 29970)]
+    centre = (11340, 30105)
+    places = {"r0c0": (19980, 16065), "r1c0": (19980, 43875), "ctl0": (centre[0] + 4000, centre[1])}
+    if variant == "halo":
+        places["r1c0"] = (25000, 43875)
+    components = [(name, "SDFHx1_ASAP7_75t_L", x, y, "PLACED", "N") for name, x, y in registers]
+    components.append(("u_ctl.memory", "fakeram7_256x32", 28080, 19980, "FIXED", "N"))
+    nets = {"clk": ["( PIN clk )"] + [f"( {name} CLK )" for name, _, _ in registers],
+            "scan_in\\[0\\]": ["( PIN scan_in[0] )", f"( {registers[0][0]} SI )"],
+            "u_ctl.chain": [f"( {registers[0][0]} QN )", f"( {registers[1][0]} SI )", f"( {registers[1][0]} D )"],
+            "scan_out\\[0\\]": [f"( {registers[1][0]} QN )", "( PIN scan_out[0] )"],
+            "u_ctl.next": [f"( {registers[0][0]} D )"]}
+    for cluster, (centre_x, centre_y) in places.items():
+        if variant == "uncovered" and cluster == "r1c0":
+            continue
+        left = 2160 + round((centre_x - 918 - 2160) / 54) * 54
+        bottom = 2160 + round((centre_y - 270 - 2160) / 270) * 270
+        high = f"spare_{cluster}_tie_hi"
+        low = f"spare_{cluster}_tie_lo"
+        nets.setdefault(high, [])
+        nets.setdefault(low, [])
+        for row, cells in enumerate(SPARE_ROWS):
+            x = left
+            for cell in cells:
+                if variant == "missing" and cluster == "r0c0" and cell == "NAND2x1":
+                    continue
+                name = f"spare_{cluster}_{cell}_0"
+                components.append((name, f"{cell}_ASAP7_75t_L", x, bottom + row * 270, "FIXED", "FS" if row else "N"))
+                x += SPARE_WIDTHS[cell]
+                if cell == "TIEHIx1":
+                    nets[high].append(f"( {name} H )")
+                elif cell == "TIELOx1":
+                    nets[low].append(f"( {name} L )")
+                for pin in SPARE_INPUTS.get(cell, []):
+                    net = high if pin in ("SETN", "RESETN") else low
+                    if variant == "untied" and name == "spare_r0c0_INVx1_0":
+                        net = "spare_r1c0_tie_lo"
+                    elif variant == "clock" and name == "spare_r1c0_SDFHx1_0" and pin == "CLK":
+                        net = "clk"
+                    elif variant == "scan" and name == "spare_r0c0_SDFHx1_0" and pin == "SI":
+                        net = "u_ctl.chain"
+                    elif variant == "used" and name == "spare_ctl0_NAND2x1_0" and pin == "A":
+                        net = "u_ctl.chain"
+                    elif variant in ("chained", "half_chained") and name == "spare_ctl0_SDFHx1_0":
+                        chained = {"CLK": "clk", "D": "u_ctl.next", "SI": "u_ctl.chain", "SE": "scan_en"}
+                        if variant == "chained" or pin != "SE":
+                            net = chained[pin]
+                    nets.setdefault(net, []).append(f"( {name} {pin} )")
+    if variant == "used":
+        nets["u_ctl.next"].append("( spare_ctl0_NAND2x1_0 Y )")
+    # an ECO's register on a spare flop, put into the chain between the two registers
+    if variant in ("chained", "half_chained"):
+        nets["u_ctl.chain"].remove(f"( {registers[1][0]} SI )")
+        nets["u_ctl.spare_chain"] = ["( spare_ctl0_SDFHx1_0 QN )", f"( {registers[1][0]} SI )"]
+    lines = head("spare_case", 40000, 60000)
+    lines.append(f"ROW ROW_0 asap7sc7p5t {core[0]} {core[1]} N DO 660 BY 206 STEP 54 270 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, x, y, status, orientation in components:
+        lines.append(f"    - {name} {master} + {status} ( {x} {y} ) {orientation} ;")
+    lines.append("END COMPONENTS")
+    lines += pin_lines([("clk", "INPUT", "SIGNAL", VERTICAL, 19980, 59750),
+                        ("scan_in[0]", "INPUT", "SIGNAL", VERTICAL, 10044, 250),
+                        ("scan_out[0]", "OUTPUT", "SIGNAL", VERTICAL, 12096, 250)])
+    lines.append(f"NETS {len(nets)} ;")
+    for name, connections in nets.items():
+        lines.append(f"    - {name} {' '.join(connections)} + USE {'CLOCK' if name == 'clk' else 'SIGNAL'} ;")
+    lines.append("END NETS")
+    return lines + ["END DESIGN"]
+
+
+def spare_cases():
+    variants = ["good", "used", "chained", "half_chained", "untied", "clock", "scan", "halo", "missing", "uncovered"]
+    return {"spares_plan.tcl": SPARE_PLAN,
+            **{f"spares_{variant}/layout.def": spare_case(variant) for variant in variants}}
 
 
 def cases():
@@ -197,6 +310,7 @@ def cases():
         "slvt_heavy.def": slvt_case(),
         **model_cases(),
         **gds_cases(),
+        **spare_cases(),
     }
 
 
