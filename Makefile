@@ -32,7 +32,7 @@ endef
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes eco1-mutate-changes-fails
 .PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
 .PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock eco1-check-spares
-.PHONY: eco1-signoff eco1-masks
+.PHONY: eco1-signoff eco1-masks signoff-runs
 
 all: place
 
@@ -462,7 +462,7 @@ model-check:
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
-    check-pins final-check-pins check-spares final-check-spares
+    check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
@@ -483,34 +483,36 @@ ci:
 
 # every level from the sources to GDS, the base first, then the final revision with its ECO round and the metal-only
 # ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. The
-# base's and the final revision's runs go side by side on 7 cores each, which the machine's memory holds (two runs
-# took 21 GB together), and the ECO revision's follows. SIGNOFF_FLAGS passes --record.
+# three sign-off runs go side by side on 5 cores each; two runs took 21 GB together, and the machine has 47.
+# SIGNOFF_FLAGS passes --record.
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
     check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 5
+LEVELS := $(TOP) $(FINAL_TOP) $(ECO1_TOP)
+
+# $(call each_level,OPTIONS,LOG PREFIX): the sign-off command on the three levels side by side
+define each_level
+	@status=0; pids=""; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > build/$(2)-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 1 $(foreach level,$(LEVELS),build/$(2)-$(level).log); \
+	exit $$status
+endef
 
 signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BUILD)/final.odb eco1-views $(ECO1_NETLIST)
-	@status=0; \
-	signoff run $(CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(TOP).log 2>&1 & base=$$!; \
-	signoff run $(FINAL_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(FINAL_TOP).log 2>&1 & final=$$!; \
-	wait $$base || status=1; \
-	wait $$final || status=1; \
-	signoff run $(ECO1_CONFIG) -j 7 $(SIGNOFF_FLAGS) > build/signoff-$(ECO1_TOP).log 2>&1 || status=1; \
-	tail -n 1 build/signoff-$(TOP).log build/signoff-$(FINAL_TOP).log build/signoff-$(ECO1_TOP).log; \
+	@status=0; $(MAKE) --no-print-directory signoff-runs || status=1; \
 	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) \
-	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks || status=1; \
+	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks eco1-mutate-changes eco1-mutate-changes-fails \
+	    || status=1; \
 	exit $$status
 
-# the release bars on both levels, once make signoff has built them
-release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb
-	@status=0; \
-	signoff run $(CONFIG) -j 7 --release --out build/release/$(TOP) > build/release-$(TOP).log 2>&1 & base=$$!; \
-	signoff run $(FINAL_CONFIG) -j 7 --release --out build/release/$(FINAL_TOP) > build/release-$(FINAL_TOP).log 2>&1 & \
-	final=$$!; \
-	wait $$base || status=1; \
-	wait $$final || status=1; \
-	tail -n 1 build/release-$(TOP).log build/release-$(FINAL_TOP).log; \
-	exit $$status
+signoff-runs:
+	$(call each_level,$(SIGNOFF_FLAGS),signoff)
+
+# the release bars on the three levels, once make signoff has built them
+release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb $(ECO1_BUILD)/final.odb
+	$(call each_level,--release --out build/release/$$level,release)
 
 clean:
 	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) build/signoff-bench build/signoff-bench-final build/signoff-bench-eco1 \
