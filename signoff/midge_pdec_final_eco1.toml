@@ -59,8 +59,8 @@ scheme = "qualified"
 from = ["u_apb.config_value*", "u_apb.snapshot_select*", "u_apb.u_core_side.snapshot_value*"]
 reason = "held stable while the request or acknowledge that qualifies them is up, and read only after its synchronizer"
 
-# The spare flop keeps its own name, and the ECO names its output net u_in_buf.holding_n, which carries the
-# register's inverse, so that this entry matches the new register.
+# The ECO script names the spare flop u_in_buf.holding$_SDFF_PP0_ as synthesis names the register, or else names
+# its output net u_in_buf.holding, so that this entry matches the new register.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_in_buf.holding*"]
