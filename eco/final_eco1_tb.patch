@@ -1,6 +1,6 @@
 diff -ruN final/tb/midge_pdec_tb.sv eco1/tb/midge_pdec_tb.sv
---- final/tb/midge_pdec_tb.sv	2026-12-21 06:21:23.568885926 +0000
-+++ eco1/tb/midge_pdec_tb.sv	2026-12-21 06:21:23.572857800 +0000
+--- final/tb/midge_pdec_tb.sv	2026-12-21 07:43:44.670336377 +0000
++++ eco1/tb/midge_pdec_tb.sv	2026-12-21 07:43:44.705044286 +0000
 @@ -45,5 +45,6 @@
    `include "midge_pdec_tb_apb.svh"
    `include "midge_pdec_tb_runs.svh"
@@ -9,8 +9,8 @@ diff -ruN final/tb/midge_pdec_tb.sv eco1/tb/midge_pdec_tb.sv
  
  endmodule
 diff -ruN final/tb/midge_pdec_tb_apb.svh eco1/tb/midge_pdec_tb_apb.svh
---- final/tb/midge_pdec_tb_apb.svh	2026-12-21 06:21:23.569038540 +0000
-+++ eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 06:21:23.572994682 +0000
+--- final/tb/midge_pdec_tb_apb.svh	2026-12-21 07:43:44.643566776 +0000
++++ eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 07:43:44.705488826 +0000
 @@ -3,7 +3,7 @@
  localparam logic [11:0] ADDR_STATUS = 12'h008;
  localparam logic [11:0] ADDR_CNT_DECODED = 12'h010;
@@ -32,8 +32,8 @@ diff -ruN final/tb/midge_pdec_tb_apb.svh eco1/tb/midge_pdec_tb_apb.svh
    if (apb_error !== expected_error)
 diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 --- final/tb/midge_pdec_tb_busy.svh	1970-01-01 00:00:00.000000000 +0000
-+++ eco1/tb/midge_pdec_tb_busy.svh	2026-12-21 06:21:23.573309911 +0000
-@@ -0,0 +1,330 @@
++++ eco1/tb/midge_pdec_tb_busy.svh	2026-12-21 07:50:48.222534131 +0000
+@@ -0,0 +1,423 @@
 +localparam int HISTORY_SIZE = 256;
 +
 +// codewords held by the core, counted at the ports from first beat taken to status word taken, and each time
@@ -364,10 +364,103 @@ diff -ruN final/tb/midge_pdec_tb_busy.svh eco1/tb/midge_pdec_tb_busy.svh
 +  busy_header_error(error_item, stray_item);
 +  finish_traffic();
 +endtask
++
++real apb_rise_time = -1.0;
++
++always @(posedge apb_pclk) apb_rise_time = $realtime;
++
++// The first rising edge of apb_pclk more than low and less than low + 1 clk cycles after the clk edge at
++// edge_time, or -1 if none falls there with a tenth of a clk cycle to spare on each side.
++function automatic real apb_edge_between(real edge_time, int low);
++  real earliest = edge_time + low * period_ns + 0.1 * period_ns;
++  real latest = edge_time + (low + 1) * period_ns - 0.1 * period_ns;
++  real rise = apb_rise_time + $ceil((earliest - apb_rise_time) / apb_period_ns) * apb_period_ns;
++
++  return rise <= latest ? rise : -1.0;
++endfunction
++
++// from a falling edge of clk to the one before the first clk edge that has an apb_pclk edge placed as above
++task automatic wait_for_phase(int low, output real clk_edge, output real apb_edge);
++  apb_edge = -1.0;
++  while (apb_edge < 0.0) begin
++    @(negedge clk);
++    clk_edge = $realtime + period_ns / 2.0;
++    apb_edge = apb_edge_between(clk_edge, low);
++  end
++endtask
++
++// a STATUS read whose setup phase is registered at the given apb_pclk edge, which must show BUSY as expected
++task automatic read_busy_at(string what, real setup_edge, bit expected);
++  while ($realtime < setup_edge - apb_period_ns) @(negedge apb_pclk);
++  apb_setup(1'b0, ADDR_STATUS, 32'h0);
++  apb_complete();
++  if (status_read_setup < setup_edge - 0.001 || status_read_setup > setup_edge + 0.001)
++    fail($sformatf("%s: STATUS read registered at %.3f ns instead of %.3f ns", what, status_read_setup, setup_edge));
++  if (apb_error !== 1'b0 || apb_data[2] !== expected)
++    fail($sformatf("%s: STATUS read registered at %.3f ns shows BUSY %b, expected %0d", what, setup_edge, apb_data[2], expected));
++endtask
++
++task automatic check_change_at(string what, real moment, bit value);
++  int slot = (busy_changes - 1) % HISTORY_SIZE;
++
++  if (busy_changes == 0 || busy_change_value[slot] != value || busy_change_time[slot] < moment - 0.001 ||
++      busy_change_time[slot] > moment + 0.001)
++    fail($sformatf("%s did not happen at the clk edge at %.3f ns", what, moment));
++endtask
++
++// The held register's rise and fall, timed so that an apb_pclk edge A falls between the edge at which the
++// register must change and the next one. A read registered at A + 2 apb_pclk cycles then sees the change, and
++// would miss it if the register changed one clk edge late.
++task automatic busy_edges(int item);
++  int delay = item_delay[item];
++  real first_beat_edge;
++  real status_edge;
++  real apb_edge;
++
++  if (busy_held != 0) fail("a codeword is held before the timed rise and fall of BUSY");
++  wait_apb_cycles(4);
++  out_ready_hold = 1'b1;
++  item_delay[item] = 0;
++
++  // first beat taken 1 to 2 clk cycles before A
++  while (in_ready !== 1'b1) @(negedge clk);
++  wait_for_phase(1, first_beat_edge, apb_edge);
++  fork
++    send_items(item, item);
++    begin
++      @(posedge clk);
++      #(sample_skew_ns);
++      check_change_at("the timed first beat", first_beat_edge, 1'b1);
++      read_busy_at("first beat taken 1 clk before an apb_pclk edge", apb_edge + 2.0 * apb_period_ns, 1'b1);
++    end
++  join
++  item_delay[item] = delay;
++
++  // every word but the status word, then the status word taken 2 to 3 clk cycles before A
++  wait_out_valid();
++  forever begin
++    @(clk_sample);
++    if (out_valid === 1'b1 && out_last === 1'b1) break;
++    @(negedge clk);
++    #(period_ns * 0.1);
++    out_ready = 1'b1;
++    @(posedge clk);
++  end
++  wait_for_phase(2, status_edge, apb_edge);
++  #(period_ns * 0.1);
++  out_ready = 1'b1;
++  @(posedge clk);
++  #(sample_skew_ns);
++  check_change_at("the timed status word", status_edge, 1'b0);
++  read_busy_at("status word taken 2 clk before an apb_pclk edge", apb_edge + 2.0 * apb_period_ns, 1'b0);
++
++  out_ready_hold = 1'b0;
++  finish_traffic();
++endtask
 diff -ruN final/tb/midge_pdec_tb_runs.svh eco1/tb/midge_pdec_tb_runs.svh
---- final/tb/midge_pdec_tb_runs.svh	2026-12-21 06:21:23.569254166 +0000
-+++ eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 06:21:23.573200504 +0000
-@@ -533,17 +533,36 @@
+--- final/tb/midge_pdec_tb_runs.svh	2026-12-21 07:43:44.675041244 +0000
++++ eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 07:44:30.585721439 +0000
+@@ -533,17 +533,37 @@
    case (test_name)
      "workload": run_workload();
      "paced": run_paced();
@@ -386,6 +479,7 @@ diff -ruN final/tb/midge_pdec_tb_runs.svh eco1/tb/midge_pdec_tb_runs.svh
 +    "distinct": begin
 +      run_cases("distinct", 0, 100);
 +      busy_single(0);
++      busy_edges(0);
 +    end
 +    "header_errors": begin
 +      run_header_errors();
