@@ -381,11 +381,11 @@ and ``spare_<cluster>_tie_lo``.
      - the same around the result output's registers (``u_out``)
 
 The grid leaves no point of the core farther than half its diagonal, 22.5 um, from a cluster, against the planned
-25 um. The control logic gets 14 clusters more, since ECOs mostly change control and status. There is room for
-them there (``layout_final.png``): the control units' registers stand among the logic outside the copy network, and
-a ring is drawn from the registers' mean place in the run's own global placement, so that it follows the unit in
-both revisions (the sequencer, for one, is placed west of the middle in the base and east of it in the final
-revision). The 35 clusters hold 560 cells, 1.0% of the placed cells.
+25 um. The control logic gets 14 clusters more, since ECOs mostly change control and status. The layout picture
+at the top of this note shows room for them, since the control units' registers stand among the logic outside the
+copy network. A ring is drawn from the registers' mean place in the run's own global placement, so that it
+follows the unit in both revisions (the sequencer, for one, is placed west of the middle in the base and east of it
+in the final revision). The 35 clusters hold 560 cells, 1.0% of the placed cells.
 
 Each cluster stands at its place, or at the nearest free spot within 10 um of it, on sites and rows, clear of the
 macros, their keep-outs, the tap cells and 2 um from other clusters, and is fixed there before detailed placement.
@@ -401,3 +401,10 @@ macro's keep-out, that every cluster stands within the search distance of its pl
 standard-cell area lies within 25 um of a cluster. The spares that an ECO has taken are named by ``SPARES_USED``
 (names or patterns): for those the check requires a connected output and tied scan pins, and it lists how many
 spares each cluster has used and left. A spare that is connected but not named fails the check.
+
+The spares take 83.2 um², 0.4% of the core, at each level, and leave the netlist utilization as it was. Against
+release 1.1, setup at SS came out 7.6 ps lower at the base (+62.9 ps) and 11.8 ps lower in the final revision
+(+58.8 ps), and hold at FF 0.2 and 1.0 ps higher (+11.7 and +11.0 ps), in the sign-off runs of the run record
+"Spare cells in both revisions". No spare lies on a worst path, but the clusters change the detailed placement
+around them and with it the clock tree's balance. The placed utilization went from 47.8% to 48.3% at the base and
+from 49.6% to 49.8% in the final revision.
