@@ -171,8 +171,26 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,318
      - release_1_1
+   * - spare cells, base, SIGNOFF PASS
+     - sign-off
+     - +62.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,048
+     - spare_cells
+   * - spare cells, final revision, SIGNOFF PASS
+     - sign-off
+     - +58.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 10,345
+     - spare_cells
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
-fourth run of the base and the first of the final revision, written by ``signoff run signoff/midge_pdec.toml
---record`` and ``signoff run signoff/midge_pdec_final.toml --record``; the sign-off command's record check compares
-later runs of each level with its rows.
+sign-off runs of both levels with spare cells, written by ``signoff run signoff/midge_pdec.toml --record`` and
+``signoff run signoff/midge_pdec_final.toml --record``; the sign-off command's record check compares later runs of
+each level with its rows.
