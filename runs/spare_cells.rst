@@ -138,7 +138,7 @@ Not run
 ``make ci`` and ``make signoff`` were not run as wholes. Their parts that the spares touch were run one by one:
 the layouts of both levels, equivalence, the spare, scan, floorplan, pin, SLVT and pass-through checks on the
 placed and the routed levels, the case tests, the early sign-off of both placed levels (``make early final-early``,
-5 checks passed at each), and both sign-off runs. The first early run of the final revision was ended by a
-terminate signal while the machine's memory was full, and passed when run again. The testbench targets of CI
+5 checks passed at each), and both sign-off runs. The first early run of the final revision was stopped to free the
+machine's memory for other runs, and passed when run again. The testbench targets of CI
 (``bench``, ``final-bench``) and the model checks were not run again, since the spares change no RTL or testbench,
 and the sign-off runs ran the benches. The release bars (``make release``) were not run.
