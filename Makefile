@@ -415,10 +415,10 @@ eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
 REPORT_LEVEL ?= $(TOP)
 REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)
 reports: build/$(REPORT_LEVEL)/final.odb
-	$(call run,$(REPORT_LEVEL)-setup,$(REPORT_RUN) REPORT_CORNER=slow $(LAYOUT) flow/report.tcl)
-	$(call run,$(REPORT_LEVEL)-hold,$(REPORT_RUN) REPORT_CORNER=fast $(LAYOUT) flow/report.tcl)
-	$(call run,$(REPORT_LEVEL)-buffers,$(REPORT_RUN) REPORT_CORNER=typical $(LAYOUT) flow/report.tcl)
-	$(call run,$(REPORT_LEVEL)-congestion,$(REPORT_RUN) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl)
+	$(call run,$(REPORT_LEVEL)-setup,$(REPORT_RUN) REPORT_CORNER=slow $(LAYOUT) flow/report.tcl,build/$(REPORT_LEVEL))
+	$(call run,$(REPORT_LEVEL)-hold,$(REPORT_RUN) REPORT_CORNER=fast $(LAYOUT) flow/report.tcl,build/$(REPORT_LEVEL))
+	$(call run,$(REPORT_LEVEL)-buffers,$(REPORT_RUN) REPORT_CORNER=typical $(LAYOUT) flow/report.tcl,build/$(REPORT_LEVEL))
+	$(call run,$(REPORT_LEVEL)-congestion,$(REPORT_RUN) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/congestion.tcl,build/$(REPORT_LEVEL))
 
 PICTURE_STAGE ?= place
 
