@@ -1,17 +1,18 @@
 Midge-PDEC integration notes
 ============================
 
-Midge-PDEC is delivered as a hardened block in two revisions with one outline and one pin placement: the base
-revision, which is the fallback tapeout, and the final revision, which adds the early stop of DCI codewords. The
-modem places two instances. This note gives what the chip's integration needs to place them, connect them and time
+Midge-PDEC is delivered as a hardened block in three levels with one outline and one pin placement: the base
+revision, which is the fallback tapeout, the final revision, which adds the early stop of DCI codewords, and the ECO
+revision, which is the final revision after its first metal-only ECO. The modem places two instances. This note gives what the chip's integration needs to place them, connect them and time
 them. The ports and registers are specified in the interface document, and the figures below come from the whole
 sign-off runs of the run records, whose table lists every run.
 
 Views
 -----
 
-``make final views`` builds the base revision's views in ``build/midge_pdec/views``, and ``make final-final
-final-views`` the final revision's in ``build/midge_pdec_final/views``. Nothing built is committed.
+``make final views`` builds the base revision's views in ``build/midge_pdec/views``, ``make final-final
+final-views`` the final revision's in ``build/midge_pdec_final/views``, and ``make eco1 eco1-views`` the ECO
+revision's in ``build/midge_pdec_final_eco1/views``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ final-views`` the final revision's in ``build/midge_pdec_final/views``. Nothing 
    * - ``views/midge_pdec_func.sdc``, ``views/midge_pdec_shift.sdc``
      - the block's constraints in each mode
 
-``make check-views`` and ``make final-check-views`` read the abstract, both models and the GDS back against the
+``make check-views``, ``make final-check-views`` and ``make eco1-check-views`` read the abstract, both models and the GDS back against the
 routed layout. The abstract's 756 signal pins have the layers and shapes of the routed DEF, its outline is the die
 and its supply pins are the M9 straps. Each model has a setup and a hold arc on every loaded input and a
 clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs only,
@@ -44,13 +45,14 @@ bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, 
 port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models are
 not read by this check.
 
-``make check-models`` and ``make final-check-models`` time every model against the routed netlist and its SPEF in
+``make check-models``, ``make final-check-models`` and ``make eco1-check-models`` time every model against the routed netlist and its SPEF in
 a generated parent, and so check the models' table values where the ports' worst paths use them (section Timing
 models).
 
-Both revisions have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so one
-instance can be swapped for the other by swapping its views. Only the ``CTRL`` bit 1 and the early-stop status code
-differ at the ports and registers.
+The three levels have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so
+an instance of one can be swapped for another by swapping its views. At the ports and registers the final revision
+differs from the base in ``CTRL`` bit 1 and the early-stop status code, and the ECO revision from the final
+revision in ``ID`` and ``STATUS`` bit 2 (section The ECO revision).
 
 Outline and pins
 ----------------
@@ -359,8 +361,10 @@ through every chain of the routed netlist.
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1. The clock gates are then transparent, and ``test_mode`` hands
 both resets to their pins, so a test program holds ``rst_n`` and ``apb_presetn`` high while it shifts. In ``func``
 both are 0, and ``scan_out`` is held at 0 by ``scan_en``. A capture cycle has ``scan_en`` at 0 and ``test_mode`` at
-1. Both revisions have the same chains by port, but different lengths and orders, so each revision needs its own
-patterns.
+1. The levels have the same chains by port, but different lengths and orders, so each level needs its own
+patterns. The ECO revision's new registers lengthen two of the final revision's chains: chain 0 from 51 to 53 flops
+with the two synchronizer stages, and chain 8 from 513 to 514 with the core's register
+(``reports/scan_chains.rpt`` of both levels).
 
 The final revision
 ------------------
@@ -372,9 +376,28 @@ loses every path at a CRC bit gives the status word alone with code 2, ``EARLY_S
 gives the base's result. With ``EARLY_STOP_EN`` at 0 the final revision behaves as the base, result for result. A
 driver written for the final revision therefore runs on the base, where the bit reads 0 and no early stop comes.
 
-To swap revisions, take the other level's GDS, LEF, Liberty, netlist and SPEF. Its pins are the same shapes at the
+To swap levels, take the other level's GDS, LEF, Liberty, netlist and SPEF. Its pins are the same shapes at the
 same places, so the parent's routing stays as it is, but its timing must be checked again with the other level's
 Liberty.
+
+The ECO revision
+----------------
+
+The ECO revision has the final revision's ports, pins, outline and cells. It was made from the final revision's
+routed block with spare cells and new wiring alone, so every cell keeps its master, place and orientation, and only
+connections and wires differ. Two things change at the registers.
+
+* ``ID`` reads 0x5044_4302, against 0x5044_4301 in the base and final revisions.
+* ``STATUS`` bit 2 is ``BUSY``, which shows that the core holds a codeword. It reads 0 in the base and final
+  revisions.
+
+``BUSY`` is a register in the ``clk`` domain passed through two flops on ``apb_pclk``, so a read shows a change
+only some ``clk`` and ``apb_pclk`` cycles after the event that caused it. The lags, and the holds that a read can
+miss, are given in the interface document, section ECO revision. Everything else, the early stop included, is the
+final revision's, result for result.
+
+A driver tells the levels apart by ``ID``. Since ``STATUS`` bit 2 reads 0 in the base and final revisions, a
+``BUSY`` of 0 means that the core is idle only where ``ID`` reads 0x5044_4302.
 
 Known limits
 ------------
