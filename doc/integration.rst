@@ -129,58 +129,97 @@ Port budgets
 The block meets these budgets in ``func``: the input delay is the time from the parent's clock edge to the pin, and
 the output delay the time that the parent needs after the pin. Minimum delays are 0. The margin is the worst slack
 of the interface's paths inside the block at each corner, with the budget applied, the block's parasitics and 5% OCV.
-The smallest is the final revision's hold of ``pt_in_data`` at FF, 9.9 ps.
 
-.. list-table:: Worst slack in ps, inputs (port to register) / outputs (register to port)
+.. list-table:: Budgets
    :header-rows: 1
-   :widths: 12 11 11 16 16 17 17
+   :widths: 20 20 20
 
    * - ports
      - input delay
      - output delay
-     - setup at SS, base
-     - setup at SS, final
-     - hold at FF, base
-     - hold at FF, final
    * - ``in_*``
      - 500 ps
      - 500 ps
-     - 365.8 / 371.9
-     - 345.6 / 338.6
-     - 22.0 / 104.5
-     - 16.6 / 99.4
    * - ``out_*``
      - 625 ps
      - 625 ps
-     - 221.4 / 254.6
-     - 211.3 / 294.3
-     - 21.7 / 42.7
-     - 23.7 / 34.9
    * - ``pt_*``
      - 650 ps
      - 650 ps
-     - 330.0 / 341.4
-     - 341.6 / 300.8
-     - 19.6 / 47.3
-     - 9.9 / 41.3
    * - ``apb_*``
      - 5 ns
      - 5 ns
-     - 4,362.7 / 4,785.0
-     - 4,518.4 / 4,777.9
-     - 14.1 / 47.1
-     - 12.3 / 44.5
    * - ``scan_in``
      - 625 ps
      -
-     - 311.3
-     - 333.7
-     - 22.1
-     - 14.0
 
-The margins come from ``make reports`` on the routed blocks of both levels, with the flow's extraction, one corner a
-session (port section of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0 in ``func``
-and is timed in ``shift`` only, with half the 10 ns period.
+.. list-table:: Worst setup slack at SS in ps, inputs (port to register) / outputs (register to port)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - base
+     - final
+     - ECO
+   * - ``in_*``
+     - 326.6 / 342.0
+     - 359.3 / 140.2
+     - 358.8 / 140.2
+   * - ``out_*``
+     - 161.4 / 222.4
+     - 243.0 / 289.4
+     - 242.9 / 289.4
+   * - ``pt_*``
+     - 309.7 / 328.0
+     - 342.1 / 293.7
+     - 342.0 / 293.7
+   * - ``apb_*``
+     - 4,352.2 / 4,788.2
+     - 4,517.7 / 4,786.2
+     - 4,452.3 / 4,786.0
+   * - ``scan_in``
+     - 306.4
+     - 318.3
+     - 318.3
+
+.. list-table:: Worst hold slack at FF in ps, inputs (port to register) / outputs (register to port)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - base
+     - final
+     - ECO
+   * - ``in_*``
+     - 24.0 / 89.0
+     - 16.3 / 95.6
+     - 16.2 / 95.6
+   * - ``out_*``
+     - 44.9 / 45.8
+     - 24.0 / 34.0
+     - 23.9 / 34.0
+   * - ``pt_*``
+     - 30.1 / 41.8
+     - 10.9 / 37.3
+     - 10.8 / 37.3
+   * - ``apb_*``
+     - 17.5 / 48.0
+     - 11.1 / 45.4
+     - 10.0 / 44.8
+   * - ``scan_in``
+     - 31.8
+     - 18.6
+     - 18.5
+
+The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
+reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
+of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0 in ``func`` and is timed in
+``shift`` only, with half the 10 ns period.
+
+The smallest margin is the ECO revision's hold of ``apb_pwdata`` at FF, 10.0 ps, with its hold of ``pt_in_data``
+next at 10.8 ps. The ECO's new wiring moved the APB inputs most, by 65.4 ps in setup and 1.1 ps in hold, and left
+every other group within 0.6 ps of the final revision. In setup the smallest margin is ``in_ready`` in the final and
+ECO revisions, 140.2 ps, on the path from the core reset synchronizer's second stage.
 
 Each input is timed with a BUFx2 driving it and each output with a 5 fF load (10 fF on ``pt_out_*``). In ``shift``
 every port has half the 10 ns period. The hold margins are those inside the block at a zero input delay. Flat
