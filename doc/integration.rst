@@ -106,8 +106,8 @@ Supply
 VDD and VSS are the block's vertical M9 straps, 1.6 um wide, each rail every 10.8 um with the other 3.2 um beside
 it (9 straps of VDD and 10 of VSS), which the LEF gives as pins.
 The parent connects its own grid to every strap. The block's static IR drop, with the straps as ideal sources, is
-given in the table of figures: 1.61% on VDD. The requirements hold the whole drop to 2% per rail, and the drops of
-the levels add, so the parent's grid down to the straps may take 0.39% of VDD.
+given in the table of figures. The requirements hold the whole drop to 2% per rail, and the drops of the levels
+add, so the parent's grid down to the straps may take what the block leaves of the 2%.
 
 Clocks and resets
 -----------------
@@ -451,40 +451,57 @@ Known limits
   port comparison of the base, pessimistic in setup at SS and optimistic in hold at FF; no group's worst port
   differed by more than 0.6 ps in ``func``.
 * The models hold for propagated clocks only (section Timing models).
+* Every level carries 560 spare cells in 35 clusters, in its netlist, SPEF and GDS and under the LEF's obstructions.
+  Their inputs are tied and their outputs open, so they add no arc to the models and toggle nothing, but a parent
+  that reads the netlist flat, for LVS or power, finds them among the block's cells. The ECO revision uses 15 of
+  them, which carry its new logic.
+* The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
+  setup margin of the APB inputs by 65 ps.
 
 Figures
 -------
 
-.. list-table:: Whole sign-off runs: the base's fourth and the final revision's first, and ``check-clock``
+The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
+no longer hold. The figures of all three levels are those of the release 1.2 run.
+
+.. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - figure
      - base
      - final
+     - ECO
    * - setup WNS at SS, ``func``
-     - +70.5 ps
-     - +70.6 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - hold WNS at SS and FF, ``func`` and ``shift``
-     - +34.8 ps, +11.5 ps
-     - +33.5 ps, +10.0 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - ``clk`` insertion delay at SS, largest (limit 350 ps)
-     - 304.9 ps
-     - 288.1 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - ``clk`` mean arrival at the port registers, SS, TT, FF
-     - 270 ps, 201 ps, 162 ps
-     - 259 ps, 194 ps, 157 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - static IR drop, VDD and VSS (estimate)
-     - 1.61%, 1.43%
-     - 1.61%, 1.43%
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - power on the workload run, TT (estimate)
-     - 57.98 mW
-     - 58.43 mW
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - placed cells, cell area
-     - 53,862, 7,900 um²
-     - 55,946, 8,281 um²
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
 
 The hold WNS at FF is the margin inside the block. A parent that times the block flat should count on it less the 4
-to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in either revision. The block takes
-1.61% of the 2% static drop allowed to each rail, measured with its M9 straps as ideal sources, which leaves the
-parent's grid 0.39% of VDD (2.7 mV) down to the straps.
+to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in any level. The block's static drop is
+measured with its M9 straps as ideal sources, and the parent's grid down to the straps may take the rest of the 2%
+allowed to each rail (1% of VDD is 7 mV).
