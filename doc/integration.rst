@@ -253,138 +253,213 @@ With the clock at 0 at the pin, the arrivals are:
 
 .. list-table:: Clock arrival at the reference register, ps after the clock at the block's pin, early / late
    :header-rows: 1
+   :widths: 16 20 32 32
 
-   * - clock
-     - base, SS
-     - base, FF
-     - final, SS
-     - final, FF
-   * - ``clk``
-     - 239.3 / 276.8
-     - 144.2 / 166.2
-     - 229.0 / 265.7
-     - 140.3 / 160.2
-   * - ``apb_pclk``
+   * - level
+     - clock
+     - SS
+     - FF
+   * - base
+     - ``clk``
+     - 234.5 / 269.1
+     - 142.7 / 163.5
+   * - base
+     - ``apb_pclk``
+     - 50.2 / 57.9
+     - 30.8 / 35.4
+   * - final
+     - ``clk``
+     - 245.0 / 280.9
+     - 147.3 / 171.2
+   * - final
+     - ``apb_pclk``
      - 50.3 / 58.3
-     - 30.9 / 35.5
-     - 50.0 / 57.9
-     - 30.8 / 35.3
+     - 31.0 / 35.6
+   * - ECO
+     - ``clk``
+     - 243.3 / 284.3
+     - 149.2 / 170.5
+   * - ECO
+     - ``apb_pclk``
+     - 50.4 / 58.5
+     - 31.0 / 35.7
 
 Worked example, the base's ``in_first`` at SS. The block closes with the input at its pin up to 500 ps after
-``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 276.8 ps after the pin, so
-the parent may bring ``in_first`` in up to 776.8 ps after the edge at the pin:
+``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 269.1 ps after the pin, so
+the parent may bring ``in_first`` in up to 769.1 ps after the edge at the pin:
 
 .. code-block:: tcl
 
    create_clock -name clk -period 1250 [get_ports clk]   ;# the parent's clock source
    set_propagated_clock [all_clocks]
-   set_input_delay -clock clk -max 776.8 [get_ports in_first]   ;# 500 + 276.8, against the clock at the block's pin
-   set_input_delay -clock clk -min 144.2 [get_ports in_first]   ;# at FF: 0 + 144.2
+   set_input_delay -clock clk -max 769.1 [get_ports in_first]   ;# 500 + 269.1, against the clock at the block's pin
+   set_input_delay -clock clk -min 142.7 [get_ports in_first]   ;# at FF: 0 + 142.7
 
-Driven by a BUFx2, the input then reaches the pin at 782.3 ps. The slow model's setup arc is 75.2 ps and the
-setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 75.2 = 1,144.8 ps. That leaves 362.5 ps of
-slack, where the routed netlist in the same parent has 362.8 ps and the block alone 360.2 ps. For an output,
-``out_valid``: the budget of 625 ps less the early arrival, 239.3 ps, gives an output delay of 385.7 ps against the
-pin. The model's clock-to-output is 586.2 ps with the parent's 5% derate at a load of 5 fF, so the slack is
-1,250 - 30 - 385.7 - 586.2 = 248.2 ps. The netlist gives 248.6 ps. The block alone gives 260.0 ps, since its constraints
+Driven by a BUFx2, the input then reaches the pin at 774.6 ps. The slow model's setup arc is 116.0 ps and the
+setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 116.0 = 1,104.0 ps. That leaves 329.4 ps of
+slack, where the routed netlist in the same parent has 329.7 ps and the block alone 327.0 ps. For an output,
+``out_valid``: the budget of 625 ps less the early arrival, 234.5 ps, gives an output delay of 390.5 ps against the
+pin. The model's clock-to-output is 615.5 ps with the parent's 5% derate at a load of 5 fF, so the slack is
+1,250 - 30 - 390.5 - 615.5 = 214.0 ps. The netlist gives 214.5 ps. The block alone gives 226.2 ps, since its constraints
 credit the clock path that the launching register shares with the reference register, which a parent's output
 delay cannot.
 
 What the block leaves to the parent, in ps against the clock edge at the block's pin, from each model's worst port
-of the group. An input must reach the pin by the first time at SS and may not change before the second at FF. An
-output is valid at the pin at the first time at SS and changes no earlier than the second at FF. The times hold the
+of the group. An input must reach the pin by the time at SS and may not change before the time at FF. An
+output is valid at the pin at the time at SS and changes no earlier than the time at FF. The times hold the
 30 ps and 8 ps of uncertainty, a BUFx2 driving each input, 5 fF on each output (10 fF on ``pt_out_*``) and the
 parent's 5% derate:
 
-.. list-table::
+.. list-table:: At SS
    :header-rows: 1
-   :widths: 11 16 15 12 12 12 12
+   :widths: 10 30 12 16 16 16
 
    * - mode
      - group
      - kind
-     - base, SS
-     - base, FF
-     - final, SS
-     - final, FF
+     - base
+     - final
+     - ECO
    * - func
      - ``in_*``
      - input
-     - 1,144.8
-     - 120.1
-     - 1,119.8
-     - 124.2
+     - 1,104.0
+     - 1,149.8
+     - 1,150.3
    * - func
      - ``in_ready``
      - output
-     - 593.2
-     - 262.3
-     - 620.4
-     - 260.7
+     - 619.9
+     - 836.0
+     - 837.0
    * - func
      - ``out_ready``
      - input
-     - 1,130.2
-     - 120.5
-     - 1,107.8
-     - 115.0
+     - 1,065.7
+     - 1,159.2
+     - 1,160.0
    * - func
      - ``out_valid``, ``out_data``, ``out_last``
      - output
-     - 586.2
-     - 204.0
-     - 539.8
-     - 196.1
+     - 615.5
+     - 562.2
+     - 563.1
    * - func
      - ``pt_in_*``
      - input
-     - 1,267.5
-     - 123.0
-     - 1,273.1
-     - 131.1
+     - 1,242.2
+     - 1,287.6
+     - 1,288.4
    * - func
      - ``pt_out_*``
      - output
-     - 474.2
-     - 208.6
-     - 508.2
-     - 202.6
+     - 484.6
+     - 532.4
+     - 533.3
    * - func
      - ``apb_*`` in
      - input
-     - 9,429.6
-     - 17.3
-     - 9,585.5
-     - 18.8
+     - 9,418.7
+     - 9,584.1
+     - 9,518.8
    * - func
      - ``apb_*`` out
      - output
-     - 238.2
-     - 87.8
-     - 249.9
-     - 86.1
+     - 234.9
+     - 241.8
+     - 242.4
    * - shift
      - ``scan_in``
      - input
-     - 9,993.6
-     - 124.3
-     - 9,990.1
-     - 132.1
+     - 9,988.7
+     - 10,004.1
+     - 10,005.0
    * - shift
      - ``scan_out``
      - output
-     - 583.8
-     - 222.5
-     - 677.7
-     - 220.7
+     - 573.6
+     - 590.2
+     - 591.0
+
+.. list-table:: At FF
+   :header-rows: 1
+   :widths: 10 30 12 16 16 16
+
+   * - mode
+     - group
+     - kind
+     - base
+     - final
+     - ECO
+   * - func
+     - ``in_*``
+     - input
+     - 129.2
+     - 133.6
+     - 134.3
+   * - func
+     - ``in_ready``
+     - output
+     - 254.6
+     - 269.2
+     - 269.8
+   * - func
+     - ``out_ready``
+     - input
+     - 101.3
+     - 125.6
+     - 126.3
+   * - func
+     - ``out_valid``, ``out_data``, ``out_last``
+     - output
+     - 202.7
+     - 204.6
+     - 205.2
+   * - func
+     - ``pt_in_*``
+     - input
+     - 117.4
+     - 140.2
+     - 140.9
+   * - func
+     - ``pt_out_*``
+     - output
+     - 207.6
+     - 208.1
+     - 208.7
+   * - func
+     - ``apb_*`` in
+     - input
+     - 14.1
+     - 19.4
+     - 20.9
+   * - func
+     - ``apb_*`` out
+     - output
+     - 87.6
+     - 87.1
+     - 87.2
+   * - shift
+     - ``scan_in``
+     - input
+     - 115.9
+     - 133.4
+     - 134.0
+   * - shift
+     - ``scan_out``
+     - output
+     - 222.3
+     - 227.8
+     - 228.4
 
 ``make check-models`` times each level three ways in both modes: the block alone with its constraints, the routed
 netlist with its SPEF as the one instance of a generated parent as above, and the model as the same instance. It
 passes when no port group of the model is more than 5 ps optimistic or 25 ps pessimistic against the netlist, setup
-at SS and hold at FF. In the run of the run record Timing models against the routed block, section The check, every
-group of both levels and both modes was within 2.6 ps, the most 2.63 ps pessimistic and 1.93 ps optimistic, both
-on ``scan_in`` in ``shift``; in ``func`` no group differed by more than 0.6 ps. The times above come from that run,
-and the release 1.1 run (run record Release 1.1) gave them line for line.
+at SS and hold at FF. In the runs of ``make check-models``, ``final-check-models`` and ``eco1-check-models`` on the
+routed blocks with the spare cells, every group of the three levels and both modes was within 3.6 ps. The most
+optimistic was the base's ``in_*`` in hold at FF, 3.51 ps, and the most pessimistic the ECO revision's ``scan_in``
+in setup at SS in ``shift``, 2.16 ps. No other group of ``func`` differed by more than 0.9 ps. The arrivals and
+times above come from those runs (``correlate/check.txt`` and the ``_insertion.txt`` files of each level).
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 
@@ -448,8 +523,9 @@ Known limits
 * The static IR drop is the block's own, with its M9 straps as ideal sources.
 * A model's pin is a lumped capacitance, while the netlist has each port net's resistance. On single inputs with
   long port nets (``in_rnti``, ``in_payload``, ``in_log2n``) a model was up to 5.6 ps off the netlist in a port by
-  port comparison of the base, pessimistic in setup at SS and optimistic in hold at FF; no group's worst port
-  differed by more than 0.6 ps in ``func``.
+  port comparison of the base (run record Timing models against the routed block), pessimistic in setup at SS and
+  optimistic in hold at FF. In the model checks of the levels with the spare cells, a group's worst port differed
+  by at most 3.51 ps, in the base's hold of ``in_*`` (section Timing models).
 * The models hold for propagated clocks only (section Timing models).
 * Every level carries 560 spare cells in 35 clusters, in its netlist, SPEF and GDS and under the LEF's obstructions.
   Their inputs are tied and their outputs open, so they add no arc to the models and toggle nothing, but a parent
