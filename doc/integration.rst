@@ -3,9 +3,9 @@ Midge-PDEC integration notes
 
 Midge-PDEC is delivered as a hardened block in three levels with one outline and one pin placement: the base
 revision, which is the fallback tapeout, the final revision, which adds the early stop of DCI codewords, and the ECO
-revision, which is the final revision after its first metal-only ECO. The modem places two instances. This note gives what the chip's integration needs to place them, connect them and time
-them. The ports and registers are specified in the interface document, and the figures below come from the whole
-sign-off runs of the run records, whose table lists every run.
+revision, which is the final revision after its first metal-only ECO. The modem places two instances. This note gives
+what the chip's integration needs to place them, connect them and time them. The ports and registers are specified in
+the interface document, and each figure below names the run that gave it.
 
 Views
 -----
@@ -36,18 +36,18 @@ revision's in ``build/midge_pdec_final_eco1/views``. Nothing built is committed.
    * - ``views/midge_pdec_func.sdc``, ``views/midge_pdec_shift.sdc``
      - the block's constraints in each mode
 
-``make check-views``, ``make final-check-views`` and ``make eco1-check-views`` read the abstract, both models and the GDS back against the
-routed layout. The abstract's 756 signal pins have the layers and shapes of the routed DEF, its outline is the die
-and its supply pins are the M9 straps. Each model has a setup and a hold arc on every loaded input and a
-clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs only,
-``scan_en`` and ``test_mode`` have none, since the models are of ``func``, where both are held at 0, and the unread
-bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, and a label on a pin shape for every
-port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models are
-not read by this check.
+``make check-views``, ``make final-check-views`` and ``make eco1-check-views`` read the abstract, both models and the
+GDS back against the routed layout. The abstract's 756 signal pins have the layers and shapes of the routed DEF, its
+outline is the die and its supply pins are the M9 straps. Each model has a setup and a hold arc on every loaded input
+and a clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs
+only, ``scan_en`` and ``test_mode`` have none, since the models are of ``func``, where both are held at 0, and the
+unread bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, and a label on a pin shape for
+every port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models
+are not read by this check.
 
-``make check-models``, ``make final-check-models`` and ``make eco1-check-models`` time every model against the routed netlist and its SPEF in
-a generated parent, and so check the models' table values where the ports' worst paths use them (section Timing
-models).
+``make check-models``, ``make final-check-models`` and ``make eco1-check-models`` time every model against the routed
+netlist and its SPEF in a generated parent, and so check the models' table values where the ports' worst paths use
+them (section Timing models).
 
 The three levels have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so
 an instance of one can be swapped for another by swapping its views. At the ports and registers the final revision
