@@ -14,7 +14,8 @@ Each run is selected by ``+test=NAME``, reads ``tests/cases/NAME.txt`` where it 
 All ten take about 4.4 s together in the sign-off command's simulator. The final revision runs the same ten, with
 ``EARLY_STOP_EN`` at 0 and bit for bit the base's results, and two more, from the testbench patch in ``eco/`` and the
 case files in ``tests/cases/final/``. The sign-off command allows twelve runs to a bench, so the final revision's
-cases are grouped into two runs.
+cases are grouped into two runs. The ECO revision runs the final revision's twelve with its own testbench patch in
+``eco/``, which adds the checks of ``ID`` and ``BUSY`` (section The ECO revision's bench).
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,50 @@ cases are grouped into two runs.
        order. ``final/resets.txt``: ``rst_n`` alone and ``apb_presetn`` alone while an early stop waits at
        ``out_valid``, with a beat and accesses in the first cycle after each reset
 
+The ECO revision's bench
+------------------------
+
+The ``apb`` run expects ``ID`` to read 0x5044_4302. A monitor follows every ``STATUS`` read on the port, whoever
+makes it. It counts the codewords that the core holds from the ports, from a first beat taken to a status word taken,
+and notes each time the count leaves or reaches zero with the earliest and latest time at which a read may show it,
+by the lags of the interface document, section ECO revision. A read whose ``BUSY`` no such change allows fails the
+run, and so does a 1 read at the third or fourth ``apb_pclk`` edge after an APB reset's release, since the reset
+clears both flops. The other checks of ``STATUS`` leave bit 2 to the monitor. Six runs then poll ``STATUS`` back to
+back after their own traffic, and each step requires a least number of reads that only one value of ``BUSY`` could
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - step
+   * - distinct
+     - one codeword with its beats 8 cycles apart: idle before, held while it loads and decodes, idle after
+   * - reorder
+     - the whole file back to back, held throughout with no idle reading between codewords
+   * - header_errors
+     - stray beats alone, which are not held, then a header error whose status word waits at ``out_valid`` while
+       more stray beats arrive, held until it is taken
+   * - backpressure
+     - a result held at ``out_valid`` for 3,000 cycles after decoding has ended
+   * - passthru
+     - a core reset in mid-decoding, read through the reset until the next codeword's first beat
+   * - mix
+     - an APB reset while a result waits, polled from the first cycle after it, and a result taken during an APB
+       reset
+   * - apb
+     - ``ID`` read as 0x5044_4302
+
+``make eco1-mutate-changes`` (``scripts/mutate_changes.py``) builds the bench on a copy of the ECO revision's sources
+for each mutation of ``tests/cases/mutations/eco1.txt`` and runs it until a run fails. The mutations change the lines
+that the ECO's RTL patch changed: the held state's terms and its reset, the synchronizer's reset, a bypass of its
+stages, ``BUSY`` stuck low or inverted in the read data, and each of the two bits of ``ID`` that the ECO changed, set
+back. The unchanged copy must first pass every run. The sign-off command draws its mutants at random and may miss
+lines this few, so the check passes only when every mutation is caught. ``eco1-mutate-changes-fails`` gives it a
+mutation that changes nothing (``tests/cases/mutations/eco1_noop.txt``), which must be reported as surviving with
+exit 1.
+
 Figures
 -------
 
@@ -109,7 +154,8 @@ The block's own checks
 
 The sign-off command does not trace scan chains or judge the targets below, so short scripts in ``scripts/`` do.
 Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is seen to fail on the bad inputs in
-``tests/cases/checks/`` by ``make check-scripts``.
+``tests/cases/checks/`` by ``make check-scripts`` (``scripts/test_checks.py``). A check of a routed level has a twin
+of the same name for the final and ECO revisions, with the prefix ``final-`` or ``eco1-``.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +183,28 @@ Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is
        port group's worst slack more than 5 ps optimistic or 25 ps pessimistic, setup at SS and hold at FF, in
        ``func`` and ``shift``. ``check-models-fails`` cuts one group's arcs by 20 ps and requires the check to fail
        on that group alone. Both need a routed level, so CI runs only the comparison's written cases
+   * - ``check-spares``
+     - the spare cells of the DEF against the plan: count and mix of every cluster, fixed placement, each input on its
+       own cluster's tie net and each output open, no spare on a clock net or a scan chain or in a macro's keep-out,
+       every cluster within the search distance of its place, and every point of the standard-cell area within
+       25 um of a cluster. The spares named by ``SPARES_USED`` must instead have a connected output, and a used
+       spare flop both scan pins tied or both connected. ``eco1-check-spares`` names every spare of the ECO's table.
+       The cases: a good layout, a used spare listed and not listed, a spare flop chained and half chained, tie nets
+       crossed between clusters, a spare on a clock net, on a chain and in a keep-out, a cluster short of a cell, a
+       cluster missing, and no layout
+   * - ``eco1-match``
+     - every net that the ECO's table takes from the final revision's netlist is equal to the function that the
+       terms file gives it (``eco/final_eco1_terms.txt``), and each XOR that stands for an OR or an AND NOT is
+       equal to it, proved over all values of the cone's inputs after a random search (``scripts/match_nets.py``).
+       The cases: a target found and an identity that holds, an identity that does not, a target that no net
+       carries, and no netlist
+   * - ``eco1-masks``
+     - the shapes that the ECO revision's GDS adds to and removes from the final revision's, layer by layer, with no
+       change allowed on the cells' own layers below M1 (``scripts/gds_layers.py``, ``--fixed base``). The cases:
+       a change in metal alone, a change on a base layer, and a file cut short
+   * - ``eco1-mutate-changes``
+     - the bench against mutations of the lines that the ECO changed (section The ECO revision's bench), every
+       one caught. ``eco1-mutate-changes-fails`` requires a mutation that changes nothing to survive
    * - ``scripts/same_gds.py``, no target
      - two GDS files the same record by record but for the dates of the library and its structures, which the
        writer sets at each write; used to compare a rebuilt layout with a release's
