@@ -121,6 +121,37 @@ in the final revision. One survivor of the final revision's draw, the test-mode 
 synchronizer into the core held off, was then caught by a new step of the resets run. The release run's draws are
 in its record.
 
+The ECO revision's own checks were run on the routed final and ECO revisions built from the sources of commit
+2c4797c, and ``check-scripts`` on its cases, each by its make target. ``eco1-mutate-changes`` was run as its script
+with two mutations side by side and three compile jobs each, where the target has four and three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - check
+     - result
+   * - ``check-scripts``
+     - 53 of 53 cases with their expected exit and verdict
+   * - ``eco1-check-spares``
+     - pass: 35 clusters, 560 spare cells, 15 used (5 in ``r3c1``, 8 in ``apb1``, 1 each in ``apb0`` and ``apb2``),
+       every point of the core within 22.5 um of a cluster
+   * - ``eco1-match``
+     - pass: 9 of 9 identities hold, each for every value of its 2 to 28 inputs
+   * - ``eco1-masks``
+     - pass: 13 of 44 layers changed, M1 to M7 and V1 to V6, none of the 16 fixed layers, and no cell's contents.
+       M1 changed only by the M1 shapes of the 112 V1 vias added and the 92 removed
+   * - ``eco1-mutate-changes``
+     - fail: the unchanged copy passed its twelve runs, and 10 of 11 mutations were caught, 6 by ``mix``, 3 by
+       ``resets`` and 1 by ``header_errors``. ``held_from_loading_only``, which drops the first beat from the
+       held state's next state, survived every run
+   * - ``eco1-mutate-changes-fails``
+     - pass: the no-op mutation survived every run and the script exited 1
+
+For a codeword with a good header, the surviving mutation makes the held state rise one ``clk`` cycle later,
+since ``loading`` follows the first beat by one edge. A read can tell only if it is registered within that cycle
+after the latest lag that the interface document allows, and no read of the bench's steps was.
+
 Mutants that survive
 --------------------
 
