@@ -1,17 +1,18 @@
 Midge-PDEC integration notes
 ============================
 
-Midge-PDEC is delivered as a hardened block in two revisions with one outline and one pin placement: the base
-revision, which is the fallback tapeout, and the final revision, which adds the early stop of DCI codewords. The
-modem places two instances. This note gives what the chip's integration needs to place them, connect them and time
-them. The ports and registers are specified in the interface document, and the figures below come from the whole
-sign-off runs of the run records, whose table lists every run.
+Midge-PDEC is delivered as a hardened block in three levels with one outline and one pin placement: the base
+revision, which is the fallback tapeout, the final revision, which adds the early stop of DCI codewords, and the ECO
+revision, which is the final revision after its first metal-only ECO. The modem places two instances. This note gives
+what the chip's integration needs to place them, connect them and time them. The ports and registers are specified in
+the interface document, and each figure below names the run that gave it.
 
 Views
 -----
 
-``make final views`` builds the base revision's views in ``build/midge_pdec/views``, and ``make final-final
-final-views`` the final revision's in ``build/midge_pdec_final/views``. Nothing built is committed.
+``make final views`` builds the base revision's views in ``build/midge_pdec/views``, ``make final-final
+final-views`` the final revision's in ``build/midge_pdec_final/views``, and ``make eco1 eco1-views`` the ECO
+revision's in ``build/midge_pdec_final_eco1/views``. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
@@ -35,22 +36,23 @@ final-views`` the final revision's in ``build/midge_pdec_final/views``. Nothing 
    * - ``views/midge_pdec_func.sdc``, ``views/midge_pdec_shift.sdc``
      - the block's constraints in each mode
 
-``make check-views`` and ``make final-check-views`` read the abstract, both models and the GDS back against the
-routed layout. The abstract's 756 signal pins have the layers and shapes of the routed DEF, its outline is the die
-and its supply pins are the M9 straps. Each model has a setup and a hold arc on every loaded input and a
-clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs only,
-``scan_en`` and ``test_mode`` have none, since the models are of ``func``, where both are held at 0, and the unread
-bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, and a label on a pin shape for every
-port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models are
-not read by this check.
+``make check-views``, ``make final-check-views`` and ``make eco1-check-views`` read the abstract, both models and the
+GDS back against the routed layout. The abstract's 756 signal pins have the layers and shapes of the routed DEF, its
+outline is the die and its supply pins are the M9 straps. Each model has a setup and a hold arc on every loaded input
+and a clock-to-output arc on every output, against the right clock. ``rst_n`` and ``apb_presetn`` have setup arcs
+only, ``scan_en`` and ``test_mode`` have none, since the models are of ``func``, where both are held at 0, and the
+unread bits of ``apb_pwdata`` have none. The GDS has one top cell, the die as its box, and a label on a pin shape for
+every port. The written SDC files, the abstract's obstructions and the SPEF were not read back, and the shift models
+are not read by this check.
 
-``make check-models`` and ``make final-check-models`` time every model against the routed netlist and its SPEF in
-a generated parent, and so check the models' table values where the ports' worst paths use them (section Timing
-models).
+``make check-models``, ``make final-check-models`` and ``make eco1-check-models`` time every model against the routed
+netlist and its SPEF in a generated parent, and so check the models' table values where the ports' worst paths use
+them (section Timing models).
 
-Both revisions have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so one
-instance can be swapped for the other by swapping its views. Only the ``CTRL`` bit 1 and the early-stop status code
-differ at the ports and registers.
+The three levels have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so
+an instance of one can be swapped for another by swapping its views. At the ports and registers the final revision
+differs from the base in ``CTRL`` bit 1 and the early-stop status code, and the ECO revision from the final
+revision in ``ID`` and ``STATUS`` bit 2 (section The ECO revision).
 
 Outline and pins
 ----------------
@@ -104,8 +106,8 @@ Supply
 VDD and VSS are the block's vertical M9 straps, 1.6 um wide, each rail every 10.8 um with the other 3.2 um beside
 it (9 straps of VDD and 10 of VSS), which the LEF gives as pins.
 The parent connects its own grid to every strap. The block's static IR drop, with the straps as ideal sources, is
-given in the table of figures: 1.61% on VDD. The requirements hold the whole drop to 2% per rail, and the drops of
-the levels add, so the parent's grid down to the straps may take 0.39% of VDD.
+given in the table of figures. The requirements hold the whole drop to 2% per rail, and the drops of the levels
+add, so the parent's grid down to the straps may take what the block leaves of the 2%.
 
 Clocks and resets
 -----------------
@@ -127,58 +129,97 @@ Port budgets
 The block meets these budgets in ``func``: the input delay is the time from the parent's clock edge to the pin, and
 the output delay the time that the parent needs after the pin. Minimum delays are 0. The margin is the worst slack
 of the interface's paths inside the block at each corner, with the budget applied, the block's parasitics and 5% OCV.
-The smallest is the final revision's hold of ``pt_in_data`` at FF, 9.9 ps.
 
-.. list-table:: Worst slack in ps, inputs (port to register) / outputs (register to port)
+.. list-table:: Budgets
    :header-rows: 1
-   :widths: 12 11 11 16 16 17 17
+   :widths: 20 20 20
 
    * - ports
      - input delay
      - output delay
-     - setup at SS, base
-     - setup at SS, final
-     - hold at FF, base
-     - hold at FF, final
    * - ``in_*``
      - 500 ps
      - 500 ps
-     - 365.8 / 371.9
-     - 345.6 / 338.6
-     - 22.0 / 104.5
-     - 16.6 / 99.4
    * - ``out_*``
      - 625 ps
      - 625 ps
-     - 221.4 / 254.6
-     - 211.3 / 294.3
-     - 21.7 / 42.7
-     - 23.7 / 34.9
    * - ``pt_*``
      - 650 ps
      - 650 ps
-     - 330.0 / 341.4
-     - 341.6 / 300.8
-     - 19.6 / 47.3
-     - 9.9 / 41.3
    * - ``apb_*``
      - 5 ns
      - 5 ns
-     - 4,362.7 / 4,785.0
-     - 4,518.4 / 4,777.9
-     - 14.1 / 47.1
-     - 12.3 / 44.5
    * - ``scan_in``
      - 625 ps
      -
-     - 311.3
-     - 333.7
-     - 22.1
-     - 14.0
 
-The margins come from ``make reports`` on the routed blocks of both levels, with the flow's extraction, one corner a
-session (port section of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0 in ``func``
-and is timed in ``shift`` only, with half the 10 ns period.
+.. list-table:: Worst setup slack at SS in ps, inputs (port to register) / outputs (register to port)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - base
+     - final
+     - ECO
+   * - ``in_*``
+     - 326.6 / 342.0
+     - 359.3 / 140.2
+     - 358.8 / 140.2
+   * - ``out_*``
+     - 161.4 / 222.4
+     - 243.0 / 289.4
+     - 242.9 / 289.4
+   * - ``pt_*``
+     - 309.7 / 328.0
+     - 342.1 / 293.7
+     - 342.0 / 293.7
+   * - ``apb_*``
+     - 4,352.2 / 4,788.2
+     - 4,517.7 / 4,786.2
+     - 4,452.3 / 4,786.0
+   * - ``scan_in``
+     - 306.4
+     - 318.3
+     - 318.3
+
+.. list-table:: Worst hold slack at FF in ps, inputs (port to register) / outputs (register to port)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - base
+     - final
+     - ECO
+   * - ``in_*``
+     - 24.0 / 89.0
+     - 16.3 / 95.6
+     - 16.2 / 95.6
+   * - ``out_*``
+     - 44.9 / 45.8
+     - 24.0 / 34.0
+     - 23.9 / 34.0
+   * - ``pt_*``
+     - 30.1 / 41.8
+     - 10.9 / 37.3
+     - 10.8 / 37.3
+   * - ``apb_*``
+     - 17.5 / 48.0
+     - 11.1 / 45.4
+     - 10.0 / 44.8
+   * - ``scan_in``
+     - 31.8
+     - 18.6
+     - 18.5
+
+The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
+reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
+of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0 in ``func`` and is timed in
+``shift`` only, with half the 10 ns period.
+
+The smallest margin is the ECO revision's hold of ``apb_pwdata`` at FF, 10.0 ps, with its hold of ``pt_in_data``
+next at 10.8 ps. The ECO's new wiring moved the APB inputs most, by 65.4 ps in setup and 1.1 ps in hold, and left
+every other group within 0.6 ps of the final revision. In setup the smallest margin is ``in_ready`` in the final and
+ECO revisions, 140.2 ps, on the path from the core reset synchronizer's second stage.
 
 Each input is timed with a BUFx2 driving it and each output with a 5 fF load (10 fF on ``pt_out_*``). In ``shift``
 every port has half the 10 ns period. The hold margins are those inside the block at a zero input delay. Flat
@@ -212,138 +253,213 @@ With the clock at 0 at the pin, the arrivals are:
 
 .. list-table:: Clock arrival at the reference register, ps after the clock at the block's pin, early / late
    :header-rows: 1
+   :widths: 16 20 32 32
 
-   * - clock
-     - base, SS
-     - base, FF
-     - final, SS
-     - final, FF
-   * - ``clk``
-     - 239.3 / 276.8
-     - 144.2 / 166.2
-     - 229.0 / 265.7
-     - 140.3 / 160.2
-   * - ``apb_pclk``
+   * - level
+     - clock
+     - SS
+     - FF
+   * - base
+     - ``clk``
+     - 234.5 / 269.1
+     - 142.7 / 163.5
+   * - base
+     - ``apb_pclk``
+     - 50.2 / 57.9
+     - 30.8 / 35.4
+   * - final
+     - ``clk``
+     - 245.0 / 280.9
+     - 147.3 / 171.2
+   * - final
+     - ``apb_pclk``
      - 50.3 / 58.3
-     - 30.9 / 35.5
-     - 50.0 / 57.9
-     - 30.8 / 35.3
+     - 31.0 / 35.6
+   * - ECO
+     - ``clk``
+     - 243.3 / 284.3
+     - 149.2 / 170.5
+   * - ECO
+     - ``apb_pclk``
+     - 50.4 / 58.5
+     - 31.0 / 35.7
 
 Worked example, the base's ``in_first`` at SS. The block closes with the input at its pin up to 500 ps after
-``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 276.8 ps after the pin, so
-the parent may bring ``in_first`` in up to 776.8 ps after the edge at the pin:
+``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 269.1 ps after the pin, so
+the parent may bring ``in_first`` in up to 769.1 ps after the edge at the pin:
 
 .. code-block:: tcl
 
    create_clock -name clk -period 1250 [get_ports clk]   ;# the parent's clock source
    set_propagated_clock [all_clocks]
-   set_input_delay -clock clk -max 776.8 [get_ports in_first]   ;# 500 + 276.8, against the clock at the block's pin
-   set_input_delay -clock clk -min 144.2 [get_ports in_first]   ;# at FF: 0 + 144.2
+   set_input_delay -clock clk -max 769.1 [get_ports in_first]   ;# 500 + 269.1, against the clock at the block's pin
+   set_input_delay -clock clk -min 142.7 [get_ports in_first]   ;# at FF: 0 + 142.7
 
-Driven by a BUFx2, the input then reaches the pin at 782.3 ps. The slow model's setup arc is 75.2 ps and the
-setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 75.2 = 1,144.8 ps. That leaves 362.5 ps of
-slack, where the routed netlist in the same parent has 362.8 ps and the block alone 360.2 ps. For an output,
-``out_valid``: the budget of 625 ps less the early arrival, 239.3 ps, gives an output delay of 385.7 ps against the
-pin. The model's clock-to-output is 586.2 ps with the parent's 5% derate at a load of 5 fF, so the slack is
-1,250 - 30 - 385.7 - 586.2 = 248.2 ps. The netlist gives 248.6 ps. The block alone gives 260.0 ps, since its constraints
+Driven by a BUFx2, the input then reaches the pin at 774.6 ps. The slow model's setup arc is 116.0 ps and the
+setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 116.0 = 1,104.0 ps. That leaves 329.4 ps of
+slack, where the routed netlist in the same parent has 329.7 ps and the block alone 327.0 ps. For an output,
+``out_valid``: the budget of 625 ps less the early arrival, 234.5 ps, gives an output delay of 390.5 ps against the
+pin. The model's clock-to-output is 615.5 ps with the parent's 5% derate at a load of 5 fF, so the slack is
+1,250 - 30 - 390.5 - 615.5 = 214.0 ps. The netlist gives 214.5 ps. The block alone gives 226.2 ps, since its constraints
 credit the clock path that the launching register shares with the reference register, which a parent's output
 delay cannot.
 
 What the block leaves to the parent, in ps against the clock edge at the block's pin, from each model's worst port
-of the group. An input must reach the pin by the first time at SS and may not change before the second at FF. An
-output is valid at the pin at the first time at SS and changes no earlier than the second at FF. The times hold the
+of the group. An input must reach the pin by the time at SS and may not change before the time at FF. An
+output is valid at the pin at the time at SS and changes no earlier than the time at FF. The times hold the
 30 ps and 8 ps of uncertainty, a BUFx2 driving each input, 5 fF on each output (10 fF on ``pt_out_*``) and the
 parent's 5% derate:
 
-.. list-table::
+.. list-table:: At SS
    :header-rows: 1
-   :widths: 11 16 15 12 12 12 12
+   :widths: 10 30 12 16 16 16
 
    * - mode
      - group
      - kind
-     - base, SS
-     - base, FF
-     - final, SS
-     - final, FF
+     - base
+     - final
+     - ECO
    * - func
      - ``in_*``
      - input
-     - 1,144.8
-     - 120.1
-     - 1,119.8
-     - 124.2
+     - 1,104.0
+     - 1,149.8
+     - 1,150.3
    * - func
      - ``in_ready``
      - output
-     - 593.2
-     - 262.3
-     - 620.4
-     - 260.7
+     - 619.9
+     - 836.0
+     - 837.0
    * - func
      - ``out_ready``
      - input
-     - 1,130.2
-     - 120.5
-     - 1,107.8
-     - 115.0
+     - 1,065.7
+     - 1,159.2
+     - 1,160.0
    * - func
      - ``out_valid``, ``out_data``, ``out_last``
      - output
-     - 586.2
-     - 204.0
-     - 539.8
-     - 196.1
+     - 615.5
+     - 562.2
+     - 563.1
    * - func
      - ``pt_in_*``
      - input
-     - 1,267.5
-     - 123.0
-     - 1,273.1
-     - 131.1
+     - 1,242.2
+     - 1,287.6
+     - 1,288.4
    * - func
      - ``pt_out_*``
      - output
-     - 474.2
-     - 208.6
-     - 508.2
-     - 202.6
+     - 484.6
+     - 532.4
+     - 533.3
    * - func
      - ``apb_*`` in
      - input
-     - 9,429.6
-     - 17.3
-     - 9,585.5
-     - 18.8
+     - 9,418.7
+     - 9,584.1
+     - 9,518.8
    * - func
      - ``apb_*`` out
      - output
-     - 238.2
-     - 87.8
-     - 249.9
-     - 86.1
+     - 234.9
+     - 241.8
+     - 242.4
    * - shift
      - ``scan_in``
      - input
-     - 9,993.6
-     - 124.3
-     - 9,990.1
-     - 132.1
+     - 9,988.7
+     - 10,004.1
+     - 10,005.0
    * - shift
      - ``scan_out``
      - output
-     - 583.8
-     - 222.5
-     - 677.7
-     - 220.7
+     - 573.6
+     - 590.2
+     - 591.0
+
+.. list-table:: At FF
+   :header-rows: 1
+   :widths: 10 30 12 16 16 16
+
+   * - mode
+     - group
+     - kind
+     - base
+     - final
+     - ECO
+   * - func
+     - ``in_*``
+     - input
+     - 129.2
+     - 133.6
+     - 134.3
+   * - func
+     - ``in_ready``
+     - output
+     - 254.6
+     - 269.2
+     - 269.8
+   * - func
+     - ``out_ready``
+     - input
+     - 101.3
+     - 125.6
+     - 126.3
+   * - func
+     - ``out_valid``, ``out_data``, ``out_last``
+     - output
+     - 202.7
+     - 204.6
+     - 205.2
+   * - func
+     - ``pt_in_*``
+     - input
+     - 117.4
+     - 140.2
+     - 140.9
+   * - func
+     - ``pt_out_*``
+     - output
+     - 207.6
+     - 208.1
+     - 208.7
+   * - func
+     - ``apb_*`` in
+     - input
+     - 14.1
+     - 19.4
+     - 20.9
+   * - func
+     - ``apb_*`` out
+     - output
+     - 87.6
+     - 87.1
+     - 87.2
+   * - shift
+     - ``scan_in``
+     - input
+     - 115.9
+     - 133.4
+     - 134.0
+   * - shift
+     - ``scan_out``
+     - output
+     - 222.3
+     - 227.8
+     - 228.4
 
 ``make check-models`` times each level three ways in both modes: the block alone with its constraints, the routed
 netlist with its SPEF as the one instance of a generated parent as above, and the model as the same instance. It
 passes when no port group of the model is more than 5 ps optimistic or 25 ps pessimistic against the netlist, setup
-at SS and hold at FF. In the run of the run record Timing models against the routed block, section The check, every
-group of both levels and both modes was within 2.6 ps, the most 2.63 ps pessimistic and 1.93 ps optimistic, both
-on ``scan_in`` in ``shift``; in ``func`` no group differed by more than 0.6 ps. The times above come from that run,
-and the release 1.1 run (run record Release 1.1) gave them line for line.
+at SS and hold at FF. In the runs of ``make check-models``, ``final-check-models`` and ``eco1-check-models`` on the
+routed blocks with the spare cells, every group of the three levels and both modes was within 3.6 ps. The most
+optimistic was the base's ``in_*`` in hold at FF, 3.51 ps, and the most pessimistic the ECO revision's ``scan_in``
+in setup at SS in ``shift``, 2.16 ps. No other group of ``func`` differed by more than 0.9 ps. The arrivals and
+times above come from those runs (``correlate/check.txt`` and the ``_insertion.txt`` files of each level).
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 
@@ -359,8 +475,10 @@ through every chain of the routed netlist.
 In ``shift`` both ``scan_en`` and ``test_mode`` are 1. The clock gates are then transparent, and ``test_mode`` hands
 both resets to their pins, so a test program holds ``rst_n`` and ``apb_presetn`` high while it shifts. In ``func``
 both are 0, and ``scan_out`` is held at 0 by ``scan_en``. A capture cycle has ``scan_en`` at 0 and ``test_mode`` at
-1. Both revisions have the same chains by port, but different lengths and orders, so each revision needs its own
-patterns.
+1. The levels have the same chains by port, but different lengths and orders, so each level needs its own
+patterns. The ECO revision's new registers lengthen two of the final revision's chains: chain 0 from 51 to 53 flops
+with the two synchronizer stages, and chain 8 from 513 to 514 with the core's register
+(``reports/scan_chains.rpt`` of both levels).
 
 The final revision
 ------------------
@@ -372,9 +490,28 @@ loses every path at a CRC bit gives the status word alone with code 2, ``EARLY_S
 gives the base's result. With ``EARLY_STOP_EN`` at 0 the final revision behaves as the base, result for result. A
 driver written for the final revision therefore runs on the base, where the bit reads 0 and no early stop comes.
 
-To swap revisions, take the other level's GDS, LEF, Liberty, netlist and SPEF. Its pins are the same shapes at the
+To swap levels, take the other level's GDS, LEF, Liberty, netlist and SPEF. Its pins are the same shapes at the
 same places, so the parent's routing stays as it is, but its timing must be checked again with the other level's
 Liberty.
+
+The ECO revision
+----------------
+
+The ECO revision has the final revision's ports, pins, outline and cells. It was made from the final revision's
+routed block with spare cells and new wiring alone, so every cell keeps its master, place and orientation, and only
+connections and wires differ. Two things change at the registers.
+
+* ``ID`` reads 0x5044_4302, against 0x5044_4301 in the base and final revisions.
+* ``STATUS`` bit 2 is ``BUSY``, which shows that the core holds a codeword. It reads 0 in the base and final
+  revisions.
+
+``BUSY`` is a register in the ``clk`` domain passed through two flops on ``apb_pclk``, so a read shows a change
+only some ``clk`` and ``apb_pclk`` cycles after the event that caused it. The lags, and the holds that a read can
+miss, are given in the interface document, section ECO revision. Everything else, the early stop included, is the
+final revision's, result for result.
+
+A driver tells the levels apart by ``ID``. Since ``STATUS`` bit 2 reads 0 in the base and final revisions, a
+``BUSY`` of 0 means that the core is idle only where ``ID`` reads 0x5044_4302.
 
 Known limits
 ------------
@@ -386,43 +523,61 @@ Known limits
 * The static IR drop is the block's own, with its M9 straps as ideal sources.
 * A model's pin is a lumped capacitance, while the netlist has each port net's resistance. On single inputs with
   long port nets (``in_rnti``, ``in_payload``, ``in_log2n``) a model was up to 5.6 ps off the netlist in a port by
-  port comparison of the base, pessimistic in setup at SS and optimistic in hold at FF; no group's worst port
-  differed by more than 0.6 ps in ``func``.
+  port comparison of the base (run record Timing models against the routed block), pessimistic in setup at SS and
+  optimistic in hold at FF. In the model checks of the levels with the spare cells, a group's worst port differed
+  by at most 3.51 ps, in the base's hold of ``in_*`` (section Timing models).
 * The models hold for propagated clocks only (section Timing models).
+* Every level carries 560 spare cells in 35 clusters, in its netlist, SPEF and GDS and under the LEF's obstructions.
+  Their inputs are tied and their outputs open, so they add no arc to the models and toggle nothing, but a parent
+  that reads the netlist flat, for LVS or power, finds them among the block's cells. The ECO revision uses 15 of
+  them, which carry its new logic.
+* The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
+  setup margin of the APB inputs by 65 ps.
 
 Figures
 -------
 
-.. list-table:: Whole sign-off runs: the base's fourth and the final revision's first, and ``check-clock``
+The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
+no longer hold. The figures of all three levels are those of the release 1.2 run.
+
+.. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 34 22 22 22
 
    * - figure
      - base
      - final
+     - ECO
    * - setup WNS at SS, ``func``
-     - +70.5 ps
-     - +70.6 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - hold WNS at SS and FF, ``func`` and ``shift``
-     - +34.8 ps, +11.5 ps
-     - +33.5 ps, +10.0 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - ``clk`` insertion delay at SS, largest (limit 350 ps)
-     - 304.9 ps
-     - 288.1 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - ``clk`` mean arrival at the port registers, SS, TT, FF
-     - 270 ps, 201 ps, 162 ps
-     - 259 ps, 194 ps, 157 ps
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - static IR drop, VDD and VSS (estimate)
-     - 1.61%, 1.43%
-     - 1.61%, 1.43%
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - power on the workload run, TT (estimate)
-     - 57.98 mW
-     - 58.43 mW
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
    * - placed cells, cell area
-     - 53,862, 7,900 um²
-     - 55,946, 8,281 um²
+     - see run record Release 1.2
+     - see run record Release 1.2
+     - see run record Release 1.2
 
 The hold WNS at FF is the margin inside the block. A parent that times the block flat should count on it less the 4
-to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in either revision. The block takes
-1.61% of the 2% static drop allowed to each rail, measured with its M9 straps as ideal sources, which leaves the
-parent's grid 0.39% of VDD (2.7 mV) down to the straps.
+to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in any level. The block's static drop is
+measured with its M9 straps as ideal sources, and the parent's grid down to the straps may take the rest of the 2%
+allowed to each rail (1% of VDD is 7 mV).
