@@ -2,12 +2,10 @@
 # register outputs for every value of its inputs (scripts/match_nets.py). A register's QN is its inverse.
 
 # core side
---identity=first_beat={_008890_}==~{u_in_buf.taken$_SDFF_PP0_/QN}&~{u_in_buf.taken_first$_DFF_P_/QN}
---identity=loading={_008841_}==~{u_in_buf.loading$_SDFF_PP0_/QN}
---identity=core_reset={net2959}==~{u_core_reset_sync.u_bypass/Y}
+--identity=first_beat_n={_008889_}=={u_in_buf.taken$_SDFF_PP0_/QN}|{u_in_buf.taken_first$_DFF_P_/QN}
+--identity=core_released={net4716}=={u_core_reset_sync.u_bypass/Y}
 
 # APB side: decode is setup | unanswered, select_status paddr 0x008, select_id paddr 0x000
---identity=apb_reset={_016928_}==~{u_apb_reset_sync.u_bypass/Y}
 --identity=apb_released={net2047}=={u_apb_reset_sync.u_bypass/Y}
 --identity=read={_011966_}==({apb_psel}&~{apb_penable}|{apb_psel}&{apb_penable}&{u_apb.apb_pready$_SDFFE_PP0P_/QN}&{u_apb.reading$_SDFFE_PP0P_/QN})&~{apb_pwrite}
 --identity=select_status={_025480_}==~({apb_paddr[11]}|{apb_paddr[10]}|{apb_paddr[9]}|{apb_paddr[8]}|{apb_paddr[7]}|{apb_paddr[6]}|{apb_paddr[5]}|{apb_paddr[4]}|{apb_paddr[2]}|{apb_paddr[1]}|{apb_paddr[0]})&{apb_paddr[3]}
