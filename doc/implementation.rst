@@ -465,7 +465,11 @@ The next metal-only ECO is made in the same way, with a level of its own that st
 3. Map the new logic onto spares, with as few cells as the terms found allow. An XOR can stand for an OR or an
    AND NOT where the old data input is fixed whenever the new term is 1, as for the ID bits of the first ECO.
    Each such equality, and each net taken from the netlist, is written as ``--identity`` in a terms file
-   (``eco/final_eco1_terms.txt``), which ``make eco1-match`` proves on the starting level's netlist.
+   (``eco/final_eco1_terms.txt``), which ``make eco1-match`` proves on the starting level's netlist. A spare scan
+   flop has QN alone, so a new register takes the inverse of its next state at D, and its QN net, which then
+   carries the register's value, is given the RTL register's name. Sign-off's comparison with the RTL takes that
+   net for the register, since the spare's instance name differs, and a net that bears the name but carries the
+   inverse fails it.
 4. Choose the cluster nearest to the logic that the spare reads and drives (``make final-check-spares`` lists
    what each cluster has left). A long new net gets a spare buffer at its driver. A new register takes the clock
    leaf of a register beside it in its own domain, ungated for the core clock, and the scan enable of that
