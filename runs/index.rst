@@ -171,6 +171,24 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,318
      - release_1_1
+   * - ECO revision, first table of spares, SIGNOFF FAIL on rtl (inverted register names) and record
+     - metal-only ECO, sign-off
+     - +58.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 10,345
+     - eco1
+   * - ECO revision, final table, the logic checks of sign-off passed (flow's figures)
+     - metal-only ECO
+     - +42.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 10,345
+     - eco1
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 fourth run of the base and the first of the final revision, written by ``signoff run signoff/midge_pdec.toml
