@@ -85,7 +85,10 @@ pass.
    * - run
      - step
    * - distinct
-     - one codeword with its beats 8 cycles apart: idle before, held while it loads and decodes, idle after
+     - one codeword with its beats 8 cycles apart: idle before, held while it loads and decodes, idle after. Then
+       the held state's edges: a first beat timed so that an ``apb_pclk`` edge falls between the first and second
+       ``clk`` edge after it, and a status word so that one falls between the second and third, each with a read
+       registered exactly two ``apb_pclk`` cycles after that edge
    * - reorder
      - the whole file back to back, held throughout with no idle reading between codewords
    * - header_errors
@@ -122,8 +125,9 @@ synchronizer into the core held off, was then caught by a new step of the resets
 in its record.
 
 The ECO revision's own checks were run on the routed final and ECO revisions built from the sources of commit
-2c4797c, and ``check-scripts`` on its cases, each by its make target. ``eco1-mutate-changes`` was run as its script
-with two mutations side by side and three compile jobs each, where the target has four and three.
+2c4797c, and ``check-scripts`` on its cases, each by its make target, and again in the release run (run record
+"Release 1.2"). The mutation check's figures are the release run's, with the bench's exact-edge step of the
+``distinct`` run.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +146,22 @@ with two mutations side by side and three compile jobs each, where the target ha
      - pass: 13 of 44 layers changed, M1 to M7 and V1 to V6, none of the 16 fixed layers, and no cell's contents.
        M1 changed only by the M1 shapes of the 112 V1 vias added and the 92 removed
    * - ``eco1-mutate-changes``
-     - fail: the unchanged copy passed its twelve runs, and 10 of 11 mutations were caught, 6 by ``mix``, 3 by
-       ``resets`` and 1 by ``header_errors``. ``held_from_loading_only``, which drops the first beat from the
-       held state's next state, survived every run
+     - pass: the unchanged copy passed its twelve runs, and 11 of 11 mutations were caught, 6 by ``mix``, 3 by
+       ``resets``, 1 by ``header_errors`` and 1 by ``distinct``
    * - ``eco1-mutate-changes-fails``
      - pass: the no-op mutation survived every run and the script exited 1
 
-For a codeword with a good header, the surviving mutation makes the held state rise one ``clk`` cycle later,
-since ``loading`` follows the first beat by one edge. A read can tell only if it is registered within that cycle
-after the latest lag that the interface document allows, and no read of the bench's steps was.
+``held_from_loading_only``, which drops the first beat from the held state's next state, makes the held state rise
+one ``clk`` cycle later for a codeword with a good header, since ``loading`` follows the first beat by one edge. It
+survived the bench until the ``distinct`` run gained a step that takes a first beat so that an ``apb_pclk`` edge
+falls between the first and the second ``clk`` edge after it, and registers a ``STATUS`` read exactly two
+``apb_pclk`` cycles after that edge, which must show ``BUSY`` at 1. The step does the same for the fall, with the
+status word taken so that the edge falls between the second and the third ``clk`` edge after it, and a read that
+must show 0. On the final revision's RTL, in a scratch copy of the bench with the step moved ahead of the run's
+other checks, the step fails with ``first beat taken 1 clk before an apb_pclk edge:
+STATUS read registered at 3295.370 ns shows BUSY 0, expected 1``, and with a held state forced to fall one edge late
+it fails in the same way at the fall. No mutation of the list makes the fall late, so that half of the step rests
+on the forced run alone.
 
 Mutants that survive
 --------------------
