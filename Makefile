@@ -482,20 +482,23 @@ ci:
 	test $$failed -eq 0
 
 # every level from the sources to GDS, the base first, then the final revision with its ECO round and the metal-only
-# ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. The
-# three sign-off runs go side by side on 5 cores each; two runs took 21 GB together, and the machine has 47.
-# SIGNOFF_FLAGS passes --record.
+# ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. Two
+# sign-off runs go side by side on 6 cores each, and the third starts when one of them ends: three side by side on 5
+# cores each took more than the machine's 47 GB, and the kernel stopped one of them, while two on 5 cores each took
+# 35 GB at most. SIGNOFF_FLAGS passes --record.
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
     check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 6
+SIGNOFF_PARALLEL ?= 2
 LEVELS := $(TOP) $(FINAL_TOP) $(ECO1_TOP)
 
-# $(call each_level,OPTIONS,LOG PREFIX): the sign-off command on the three levels side by side
+# $(call each_level,OPTIONS,LOG PREFIX): the sign-off command on the three levels, SIGNOFF_PARALLEL at a time, in the
+# order of LEVELS. OPTIONS may name the level as $$level. xargs exits non-zero when any run does.
 define each_level
-	@status=0; pids=""; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > build/$(2)-$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	@status=0; printf '%s\n' $(LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I{} sh -c \
+	    'level=$$1; signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(1) > build/$(2)-$$level.log 2>&1' sh {} \
+	    || status=1; \
 	tail -n 1 $(foreach level,$(LEVELS),build/$(2)-$(level).log); \
 	exit $$status
 endef
