@@ -549,33 +549,33 @@ no longer hold. The figures of all three levels are those of the release 1.2 run
      - final
      - ECO
    * - setup WNS at SS, ``func``
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - +62.9 ps
+     - +58.8 ps
+     - +58.8 ps
    * - hold WNS at SS and FF, ``func`` and ``shift``
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - +32.9 ps, +11.7 ps
+     - +33.3 ps, +11.0 ps
+     - +33.3 ps, +9.7 ps
    * - ``clk`` insertion delay at SS, largest (limit 350 ps)
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - 295.5 ps
+     - 305.1 ps
+     - 306.1 ps
    * - ``clk`` mean arrival at the port registers, SS, TT, FF
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - 263 ps, 197 ps, 159 ps
+     - 274 ps, 205 ps, 165 ps
+     - 275 ps, 206 ps, 166 ps
    * - static IR drop, VDD and VSS (estimate)
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - 1.61%, 1.43%
+     - 1.61%, 1.43%
+     - 1.61%, 1.43%
    * - power on the workload run, TT (estimate)
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - 58.02 mW
+     - 58.26 mW
+     - 58.27 mW
    * - placed cells, cell area
-     - see run record Release 1.2
-     - see run record Release 1.2
-     - see run record Release 1.2
+     - 54,588, 8,011.8 um²
+     - 56,316, 8,308.7 um²
+     - 56,316, 8,308.7 um²
 
 The hold WNS at FF is the margin inside the block. A parent that times the block flat should count on it less the 4
 to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in any level. The block's static drop is

@@ -207,8 +207,36 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,345
      - eco1
+   * - release 1.2, base with spare cells, from a clean clone, SIGNOFF PASS and with the release bars
+     - sign-off and release bars
+     - +62.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,048
+     - release_1_2
+   * - release 1.2, final revision with spare cells, SIGNOFF PASS and with the release bars
+     - sign-off and release bars
+     - +58.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 10,345
+     - release_1_2
+   * - release 1.2, ECO revision, SIGNOFF PASS and with the release bars
+     - metal-only ECO, sign-off and release bars
+     - +58.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 10,345
+     - release_1_2
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
-sign-off runs of both levels with spare cells, written by ``signoff run signoff/midge_pdec.toml --record`` and
-``signoff run signoff/midge_pdec_final.toml --record``; the sign-off command's record check compares later runs of
-each level with its rows.
+sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
+revision's by the runs with spare cells, and the ECO revision's by the first attempt at release 1.2 (run record
+"Release 1.2", section Memory). The sign-off command's record check compares later runs of each level with its
+rows; in the release 1.2 run it passed at all three levels, with and without the release bars.
