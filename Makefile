@@ -32,6 +32,10 @@ endef
 .PHONY: eco1-src eco1-synth eco1-bench eco1-check-known-rtl eco1-mutate-changes eco1-mutate-changes-fails
 .PHONY: eco1 eco1-match eco1-views eco1-check-views eco1-check-models eco1-check-models-fails eco1-check-scan
 .PHONY: eco1-check-known-netlist eco1-check-slvt eco1-check-passthru eco1-check-pins eco1-check-clock eco1-check-spares
+.PHONY: l8-src l8-synth l8-floorplan l8-place l8-cts l8-route l8-final l8-views l8-check-views l8-check-models
+.PHONY: l8-check-models-fails l8-early l8-equiv l8-bench l8-signoff l8-signoff-run l8-release l8-check-floorplan
+.PHONY: l8-check-scan l8-check-known-rtl l8-check-known-netlist l8-check-slvt l8-check-passthru l8-check-pins
+.PHONY: l8-check-spares l8-check-clock
 .PHONY: eco1-signoff eco1-masks signoff-runs
 
 all: place
@@ -112,6 +116,31 @@ $(ECO1_NETLIST): $(ECO1_BUILD)/synth.stamp
 
 eco1-synth: $(ECO1_NETLIST)
 
+# derivative at list size 8: the ECO revision's copy with its own patches applied after the ECO revision's, placed
+# and routed in an outline of its own with the settings of flow/setup_l8.tcl on top of the block's
+L8_TOP := midge_pdec_l8
+L8_BUILD := build/$(L8_TOP)
+L8_SRC := $(L8_BUILD)/src
+L8_NETLIST := $(L8_BUILD)/synth/$(TOP).v
+L8_CONFIG := signoff/$(L8_TOP).toml
+L8_PATCHES := $(ECO1_PATCHES) eco/l8_rtl.patch eco/l8_tb.patch
+SETTINGS.$(L8_TOP) := flow/setup_l8.tcl flow/spare_plan_l8.tcl
+
+$(L8_BUILD)/src.stamp: FORCE
+	@scripts/stamp $@ $(L8_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
+
+$(L8_SRC)/rtl/files.f: SOURCE_PATCHES := $(L8_PATCHES)
+
+l8-src: $(L8_SRC)/rtl/files.f
+
+$(L8_BUILD)/synth.stamp: $(L8_SRC)/rtl/files.f FORCE
+	@scripts/stamp $@ $< $$(grep -v '^\s*\(#\|//\|$$\)' $< | sed 's|^|$(L8_SRC)/|') $(SDC) flow/setup.tcl tools/synth.tcl
+
+$(L8_NETLIST): $(L8_BUILD)/synth.stamp
+	$(call run,synth,$(SYNTHESIZE) $(L8_SRC)/rtl/files.f $(SDC) $(L8_BUILD)/synth,$(L8_BUILD))
+
+l8-synth: $(L8_NETLIST)
+
 # run-time views of the macros
 $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
 	tclsh flow/macro_views.tcl
@@ -121,7 +150,7 @@ $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
 # script, more inputs, what must exist before it runs, and the layout command with the level's environment.
 define stage
 $(1)/$(2).stamp: $(1)/$(3).stamp FORCE
-	@scripts/stamp $$@ $(1)/$(3).stamp flow/$(4).tcl $(FLOW_COMMON) $(5)
+	@scripts/stamp $$@ $(1)/$(3).stamp flow/$(4).tcl $(FLOW_COMMON) $(5) $(SETTINGS.$(notdir $(1)))
 
 $(1)/$(2).odb: $(1)/$(2).stamp | $(6)
 	$$(call run,$(2),$(7) flow/$(4).tcl,$(1))
@@ -156,6 +185,19 @@ $(FINAL_BUILD)/floorplan.odb: $(FINAL_BUILD)/floorplan.stamp | $(FINAL_NETLIST) 
 
 $(eval $(call back_end,$(FINAL_BUILD),$(FINAL_LAYOUT)))
 
+# The derivative sizes its own outline from its netlist, with the block's floorplan scripts.
+L8_LAYOUT := FLOW_OUT=$(L8_BUILD) FLOW_NETLIST=$(L8_NETLIST) FLOW_SETTINGS=flow/setup_l8.tcl $(LAYOUT)
+
+$(eval $(call stage,$(L8_BUILD),floorplan,synth,floorplan,flow/pins.tcl flow/macros.tcl flow/grid.tcl flow/macro_views.tcl,\
+    $(L8_NETLIST) $(VIEWS)/fakeregfile_128x64.lef,$(L8_LAYOUT)))
+$(eval $(call back_end,$(L8_BUILD),$(L8_LAYOUT)))
+
+l8-floorplan: $(L8_BUILD)/floorplan.odb
+l8-place: $(L8_BUILD)/place.odb
+l8-cts: $(L8_BUILD)/cts.odb
+l8-route: $(L8_BUILD)/route.odb
+l8-final: $(L8_BUILD)/final.odb
+
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
@@ -188,6 +230,16 @@ views: $(BUILD)/final.odb
 
 final-views: $(FINAL_BUILD)/final.odb
 	$(call views,$(FINAL_BUILD),$(FINAL_LAYOUT))
+
+# The derivative's hand-off carries a cell name of its own, so that one library can hold both list sizes: its GDS,
+# netlist, abstract, models and constraints in $(L8_BUILD)/handoff are copies of its files and views with the top
+# cell, module, macro, library and cell renamed. The checks read the views under the block's own name.
+L8_HANDOFF := $(L8_BUILD)/handoff
+
+l8-views: $(L8_BUILD)/final.odb
+	$(call views,$(L8_BUILD),$(L8_LAYOUT))
+	@rm -rf $(L8_HANDOFF) && mkdir -p $(L8_HANDOFF)
+	$(PYTHON_EXE) scripts/rename_cell.py --cell $(TOP) --name $(L8_TOP) --from $(L8_BUILD) --to $(L8_HANDOFF)
 
 # the views read back against the routed layout: the abstract's pins and straps, each model's arcs and the GDS's labels
 check-views:
@@ -292,10 +344,12 @@ check-cases:
 # may fill 48% of the base's outline, and its pins must equal the base's.
 CHECKED ?= place
 SPARES_USED ?=
+SPARES_OPTIONS ?=
+CHECK_ENV ?=
 
 define checks
 $(1)check-floorplan: $(2)/place.odb
-	tclsh scripts/check_floorplan.tcl -def $(2)/place.def -netlist $(3) $(6)
+	$$(CHECK_ENV) tclsh scripts/check_floorplan.tcl -def $(2)/place.def -netlist $(3) $(6)
 
 $(1)check-scan: $(2)/$(or $(9),$(CHECKED)).odb
 	python3 scripts/check_scan_chains.py $(2)/$(or $(9),$(CHECKED)).v --order $(2)/reports/scan_chains.rpt \
@@ -318,7 +372,7 @@ $(1)check-pins: $(2)/$(or $(9),$(CHECKED)).odb $(7)
 	python3 scripts/check_pins.py $(2)/$(or $(9),$(CHECKED)).def $(8)
 
 $(1)check-spares: $(2)/$(or $(9),$(CHECKED)).odb
-	python3 scripts/check_spares.py $(2)/$(or $(9),$(CHECKED)).def --used $$(SPARES_USED)
+	python3 scripts/check_spares.py $(2)/$(or $(9),$(CHECKED)).def $$(SPARES_OPTIONS) --used $$(SPARES_USED)
 
 # clock skew and insertion delay of clk at SS, the limits of the specification's clock section
 $(1)check-clock: $(2)/final.odb
@@ -329,6 +383,28 @@ endef
 $(eval $(call checks,,$(BUILD),$(NETLIST),.,build/checks,,,))
 $(eval $(call checks,final-,$(FINAL_BUILD),$(FINAL_NETLIST),$(FINAL_SRC),build/checks/final,-utilization-max 0.48,\
     $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
+
+# The derivative's netlist may fill 48% of its own outline after its freeze. Its pins keep the block's edges and bus
+# order, and sign-off's frozen check compares their order with the base revision's.
+$(eval $(call checks,l8-,$(L8_BUILD),$(L8_NETLIST),$(L8_SRC),build/checks/l8,-utilization-max 0.48,,))
+l8-check-floorplan: CHECK_ENV = FLOW_SETTINGS=flow/setup_l8.tcl
+l8-check-spares: SPARES_OPTIONS = --plan flow/spare_plan_l8.tcl
+
+l8-check-views:
+	FLOW_OUT=$(L8_BUILD) $(TIMER) flow/read_views.tcl
+
+l8-check-models:
+	$(call check_models,$(L8_BUILD))
+
+l8-check-models-fails: l8-check-models
+	$(call check_models_fails,$(L8_BUILD))
+
+l8-early: $(L8_BUILD)/place.odb
+	signoff run $(L8_CONFIG) --early $(L8_BUILD)/place.def $(EARLY_CORES)
+
+l8-equiv: $(L8_BUILD)/place.odb
+	$(call run,equiv-place,$(EQUIVALENCE) $(L8_BUILD)/equiv/place $(L8_BUILD)/place.v $(L8_BUILD)/synth/stages \
+	    $(L8_SRC)/rtl/files.f,$(L8_BUILD))
 
 # ECO revision's layout: the final revision's routed database, changed in metal by the spares' table. The connect
 # stage connects the spares and routes the changed nets globally, route routes them in detail, and final writes the
@@ -398,6 +474,9 @@ final-bench: $(VIEWS)/fakeregfile_128x64.lef $(FINAL_SRC)/rtl/files.f
 eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(ECO1_SRC)/rtl/files.f
 	signoff run $(ECO1_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-eco1 $(BENCH_CORES)
 
+l8-bench: $(VIEWS)/fakeregfile_128x64.lef $(L8_SRC)/rtl/files.f
+	signoff run $(L8_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-l8 $(BENCH_CORES)
+
 # the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
 eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(ECO1_SRC) --design designs/$(ECO1_TOP).json \
@@ -441,6 +520,15 @@ doc/congestion_final.png: $(FINAL_BUILD)/final.odb
 	$(MAKE) --no-print-directory reports REPORT_LEVEL=$(FINAL_TOP)
 	cp $(FINAL_BUILD)/reports/final.congestion.png $@
 
+# the routed derivative, at the same scale as the block's pictures
+doc/layout_l8.png: $(L8_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L8_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/picture.tcl > $(L8_BUILD)/logs/layout-picture.log 2>&1
+
+doc/congestion_l8.png: $(L8_BUILD)/final.odb
+	$(MAKE) --no-print-directory reports REPORT_LEVEL=$(L8_TOP)
+	cp $(L8_BUILD)/reports/final.congestion.png $@
+
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(BUILD))/$(PICTURE_STAGE).png \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -453,6 +541,7 @@ final-picture: $(FINAL_BUILD)/final.odb
 model-check:
 	python3 model/pdec_model.py check
 	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --check --list-size 8 --out tests/cases/l8
 
 # what every landing runs, side by side: the two benches and the layouts of both levels start at once, and the checks
 # follow their layouts. Each layout takes its own 8 threads, a bench 4 cores and an early run 6, one for each of its
@@ -508,6 +597,7 @@ signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BU
 	$(MAKE) -k --no-print-directory CHECKED=final $(SIGNOFF_CHECKS) $(addprefix final-,$(SIGNOFF_CHECKS)) \
 	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks eco1-mutate-changes eco1-mutate-changes-fails \
 	    || status=1; \
+	$(MAKE) --no-print-directory l8-signoff || status=1; \
 	exit $$status
 
 signoff-runs:
@@ -517,8 +607,35 @@ signoff-runs:
 release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb $(ECO1_BUILD)/final.odb
 	$(call each_level,--release --out build/release/$$level,release)
 
+# The derivative's sign-off run goes alone, on at most 8 cores: its size leaves no room for another level's run on the
+# machine's 47 GB. The memory in use is read every 30 s into build/LOG-memory.txt, and its peak printed at the end.
+# $(call l8_run,OPTIONS,LOG)
+L8_SIGNOFF_CORES ?= 8
+
+define l8_run
+	@rm -f build/$(2)-memory.txt; \
+	( while true; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ { print $$3 }')" >> build/$(2)-memory.txt; sleep 30; done ) & \
+	sampler=$$!; status=0; \
+	signoff run $(L8_CONFIG) -j $(L8_SIGNOFF_CORES) $(1) > build/$(2)-$(L8_TOP).log 2>&1 || status=1; \
+	kill $$sampler; tail -n 1 build/$(2)-$(L8_TOP).log; \
+	echo "memory in use at most $$(sort -n -k 2 build/$(2)-memory.txt | tail -n 1 | cut -d ' ' -f 2) MB"; \
+	exit $$status
+endef
+
+# the derivative from its sources to GDS, its sign-off run and the block's own checks on its routed layout
+l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST)
+	@status=0; $(MAKE) --no-print-directory l8-signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix l8-,$(SIGNOFF_CHECKS)) || status=1; \
+	exit $$status
+
+l8-signoff-run:
+	$(call l8_run,$(SIGNOFF_FLAGS),signoff)
+
+l8-release: $(L8_BUILD)/final.odb
+	$(call l8_run,--release --out build/release/$(L8_TOP),release)
+
 clean:
-	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) build/signoff-bench build/signoff-bench-final build/signoff-bench-eco1 \
-	    $(CI_MARKS)
+	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) build/signoff-bench build/signoff-bench-final \
+	    build/signoff-bench-eco1 build/signoff-bench-l8 $(CI_MARKS)
 
 FORCE:

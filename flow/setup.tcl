@@ -97,6 +97,9 @@ set scan_swap {
 }
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# spare cells, by cell and cluster grid
+set spare_plan flow/spare_plan.tcl
+
 # clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
 
@@ -115,6 +118,11 @@ set routing_adjustments {M2 0.5 M3 0.4 M4-M7 0.2}
 # finish
 # each threshold flavour has its own implant, so the gaps beside its cells take its own fillers
 set filler_cells [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
+
+# a level's own settings on top of the block's
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # the layout tool's own options to OpenROAD's commands
 source tools/layout.tcl

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/lib.tcl
-source flow/spare_plan.tcl
+source $spare_plan
 
 flow::load_stage stitch
 set block [ord::get_db_block]

@@ -1,0 +1,98 @@
+# Midge-PDEC, derivative at list size 8 with ten macros: the specification's limits.
+kind = "block"
+kit = "asap7"
+
+# planned size: twice the derivative's estimate of 80,000 placed cells, as a ceiling
+cells = 160000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power assumed for static IR drop
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_256x32 = 1.5
+
+# core clock, 0.8 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.030]
+
+# APB clock, 100 MHz, asynchronous to clk
+[[timing.clock]]
+name = ["apb_pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift, 100 MHz on both clocks
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# LLR input; the rate dematcher is adjacent
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# result output
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# pass-through; the demapper and the LDPC decoder are far away
+[[timing.port]]
+name = ["pt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# scan shift: half the shift period at every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["pt_out_*"]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# decoding latency: N = 512, K = 164, from the last input beat to the status word
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 2300
+
+# sustained throughput: cycles between status words, back-to-back N = 512, K = 164
+[[goal]]
+figure = "bench_interval_cycles"
+max = 2300
+
+# the derivative keeps the block's ports, and their edges and order, in an outline of its own; start is a released level's routed layout
+[frozen]
+keep = ["ports", "pin_order"]
+reason = "the derivative at list size 8 must plug into the same parent wiring as the list size 6 levels: the same ports, on the same edges, in the same order"
