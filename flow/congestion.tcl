@@ -5,7 +5,12 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-read_def $flow::out/final.def
+# the routed block, or with REPORT_STAGE the database of another stage, such as the first global route
+set stage final
+if {[info exists ::env(REPORT_STAGE)]} {
+    set stage $::env(REPORT_STAGE)
+}
+read_def $flow::out/$stage.def
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 file mkdir $flow::out/reports
@@ -54,8 +59,8 @@ set grid_y [$grid getGridY]
 # usage per layer and per tile of about 10 um
 set tile_size 10.0
 set tiles [dict create]
-set channel [open $flow::out/reports/final.congestion.rpt w]
-puts $channel "Global route of $flow::out/final.def on $min_signal_layer to $max_signal_layer, in gcells of\
+set channel [open $flow::out/reports/$stage.congestion.rpt w]
+puts $channel "Global route of $flow::out/$stage.def on $min_signal_layer to $max_signal_layer, in gcells of\
     [format %.2f [flow::um [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]]] um; capacity is the tracks left\
     after adjustments, straps and macros"
 puts $channel ""
@@ -146,7 +151,7 @@ foreach item [lrange $ranked 0 9] {
         [expr {[llength $names] ? [join $names {, }] : "no registers"}]]
 }
 close $channel
-puts "congestion: $flow::out/reports/final.congestion.rpt"
+puts "congestion: $flow::out/reports/$stage.congestion.rpt"
 
 # map
 # The router's own heat map, which counts blocked tracks as used, over the cells and macros alone.
@@ -154,5 +159,5 @@ set options [list -display_option [list "Heat Maps/Routing Congestion" true]]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.25 {*}$options [file normalize $flow::out/reports/final.congestion.png]
-puts "congestion: $flow::out/reports/final.congestion.png"
+save_image -resolution 0.25 {*}$options [file normalize $flow::out/reports/$stage.congestion.png]
+puts "congestion: $flow::out/reports/$stage.congestion.png"

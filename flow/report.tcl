@@ -7,9 +7,27 @@ if {$corner ni {slow fast typical}} {
     error "report.tcl: REPORT_CORNER is '$corner', not slow, fast or typical"
 }
 set typical_libs [corner_libs TT]
-set ::clock_tree_built 1
-flow::load_corners final $corner
-read_spef $flow::out/final.spef
+
+# the routed block with its parasitics, or with REPORT_STAGE=place the placed one, on ideal clocks and wires estimated
+# from placement
+set stage final
+if {[info exists ::env(REPORT_STAGE)]} {
+    set stage $::env(REPORT_STAGE)
+}
+if {$stage ni {final place}} {
+    error "report.tcl: REPORT_STAGE is '$stage', not final or place"
+}
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+}
+flow::load_corners $stage $corner
+if {$stage eq "final"} {
+    read_spef $flow::out/final.spef
+    set parasitics "parasitics of $flow::out/final.spef"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate of the wires, ideal clocks"
+}
 set block [ord::get_db_block]
 file mkdir $flow::out/reports
 
@@ -125,9 +143,9 @@ proc report_paths {check} {
         error "report.tcl: only [llength $paths] $check paths found"
     }
 
-    set file $flow::out/reports/final.${check}_paths.rpt
+    set file $flow::out/reports/$::stage.${check}_paths.rpt
     set channel [open $file w]
-    puts $channel "Worst $check paths, func mode, $::corner corner, parasitics of $flow::out/final.spef (times in ps)"
+    puts $channel "Worst $check paths, func mode, $::corner corner, $::parasitics (times in ps)"
     set rank 0
     foreach item $paths {
         lassign $item slack path
@@ -135,7 +153,7 @@ proc report_paths {check} {
         set end [get_property $path endpoint]
         set launch [clock_arrival $start $launch_edge]
         set capture [clock_arrival $end $capture_edge]
-        set skew [expr {$launch ne "" && $capture ne "" ? [format %.1f [expr {$capture - $launch}]] : "-"}]
+        set skew [expr {$launch ne "" && $capture ne "" && $::stage eq "final" ? [format %.1f [expr {$capture - $launch}]] : "-"}]
         puts $channel ""
         puts $channel [format "%d. %s, slack %.1f, clock skew %s (capture less launch)" [incr rank] \
             [path_class $path] $slack $skew]
@@ -171,6 +189,16 @@ proc report_paths {check} {
     puts $channel ""
     puts $channel "Worst path in full"
     puts $channel $text
+
+    if {[dict exists $worst prune]} {
+        lassign [dict get $worst prune] slack start end
+        with_output_to_variable text {
+            report_checks -path_delay $delay -from $start -to $end -fields {slew capacitance fanout} -digits 1
+        }
+        puts $channel ""
+        puts $channel "Worst prune path in full"
+        puts $channel $text
+    }
     close $channel
     puts "report: $file"
 }
@@ -281,10 +309,9 @@ proc report_port_margins {check} {
         dict lappend members "$group [string tolower [$bterm getIoType]]" [$bterm getName]
     }
 
-    set file $flow::out/reports/final.port_${check}.rpt
+    set file $flow::out/reports/$::stage.port_${check}.rpt
     set channel [open $file w]
-    puts $channel "Worst $check slack of the port paths, func mode, $::corner corner, parasitics of $flow::out/final.spef\
-        (times in ps)"
+    puts $channel "Worst $check slack of the port paths, func mode, $::corner corner, $::parasitics (times in ps)"
     puts $channel ""
     set row "%-8s %-7s %6s %8s  %s"
     puts $channel [format $row group paths ports slack "worst port"]
