@@ -622,8 +622,9 @@ define l8_run
 	exit $$status
 endef
 
-# the derivative from its sources to GDS, its sign-off run and the block's own checks on its routed layout
-l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST)
+# the derivative from its sources to GDS, its sign-off run and the block's own checks on its routed layout. The
+# frozen check compares its ports and pin order with the base revision's routed layout.
+l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST) $(BUILD)/final.odb
 	@status=0; $(MAKE) --no-print-directory l8-signoff-run || status=1; \
 	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix l8-,$(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
@@ -631,7 +632,7 @@ l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST)
 l8-signoff-run:
 	$(call l8_run,$(SIGNOFF_FLAGS),signoff)
 
-l8-release: $(L8_BUILD)/final.odb
+l8-release: $(L8_BUILD)/final.odb $(BUILD)/final.odb
 	$(call l8_run,--release --out build/release/$(L8_TOP),release)
 
 clean:

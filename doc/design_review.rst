@@ -203,3 +203,72 @@ in the leaf cycle) and the area (about 2,000 cells, 45.1 to 45.6% of the frozen 
      - low
      - Corrected.
      - none needed
+
+Derivative at list size 8
+-------------------------
+
+The derivative at list size 8 changes the list size, the floorplan and the load of a sign-off run, so it was reviewed
+in the same way, against the requirements, the specification with its section on the derivative, and the released
+block's run records and scripts. The review recomputed the derivative's size
+(66,549 synthesized cells at L = 8, 43% more logic than at L = 6, about 80,000 placed cells), its outline (about
+13,200 um² of netlist cells and macros, a core of about 121 x 247 um), the prune path at 16 candidates, the spare
+grid's reach and the memory and time of the sign-off runs. The flow makes the die exactly twice as tall as wide,
+about 125.8 x 251.5 um at the estimate, so the die is taken from the floorplan stage's report rather than from the
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - A sign-off run of the derivative needs about 26 GB, scaled from about 18 GB for a released level's run at
+       56,316 placed cells. Started beside another level's run, as ``make signoff`` starts the released levels, the
+       two come to 44 to 46 GB of the machine's 47 GB, where the kernel has already stopped a run. One level at a
+       time, ``make signoff`` and ``make release`` of four levels take about 350 minutes.
+     - high
+     - The derivative's run goes alone, on at most 8 cores, with the memory in use read every 30 s
+       (``make l8-signoff``, ``make l8-release``). ``make signoff`` runs it after the three released levels. The
+       derivative is released on its own, in release 1.3, with a rebuild of the three released levels that must
+       give release 1.2's netlists, DEF and SPEF, so that their sign-off stands.
+     - the derivative's first sign-off run with its peak memory (runs record "Derivative at list size 8, first
+       pass"), and the rebuild's SHA-256 comparison in the derivative's release run
+   * - D2
+     - At L = 8 the ranking of 16 candidates (a 15-input count against an 11-input one), the select of 8 slots and
+       the 8:1 copy add about 100 ps to the prune path, which kept +95.1 ps at L = 6 with the flow's extraction. A
+       second prune cycle would close the path but take the latency at N = 512, K = 164 to 2,212 cycles, so the
+       latency would depend on the list size, which the requirements rule out.
+     - high
+     - No second prune cycle. SLVT goes onto the count, the select tree and the copy multiplexer, the select drivers
+       are duplicated for each slice of the copy array, and any restructuring of the RTL goes into
+       ``eco/l8_rtl.patch``. The path is timed on the first placed database, before the outline is fixed.
+     - placed timing at SS with the worst prune path in full, routed and sign-off slack (runs record "Derivative at
+       list size 8, first pass"), and the derivative's ``workload`` run at 2,048 cycles of latency and 2,043 of
+       interval
+   * - D3
+     - ``make ci`` took 17 minutes with 27 targets at release 1.2 on 6 job slots. A fourth bench with coverage and
+       mutants, and a third placed level about 1.45 times the base's, would take it past 20 minutes.
+     - medium
+     - The derivative's bench joins CI. Its layout joins only if the measured time allows.
+     - ``make ci`` timed from a clean clone with an empty HOME
+   * - D4
+     - A parameter branch for L = 8 in ``rtl/`` would move the context of the final and ECO revisions' patches, which
+       edit the modules that use ``LIST_SIZE`` and the line of the ID. The released levels' sources would then no
+       longer build, and the base's synthesis would run again.
+     - medium
+     - The derivative has patches of its own, ``eco/l8_rtl.patch`` and ``eco/l8_tb.patch``, which make applies after
+       the ECO revision's to a copy, and case files of its own in ``tests/cases/l8/``. ``rtl/``, ``tb/``, the case
+       files at list size 6 and the released patches are unchanged.
+     - rebuild of the three released levels, netlists, DEF and SPEF compared with release 1.2's by SHA-256
+   * - D5
+     - The released spare grid of 3 x 7 clusters on a core of about 121 x 247 um leaves the corners about 26.9 um
+       from a cluster, so the spare check's 25 um fails, and the 560 spare cells are 0.7% of 80,000 placed cells.
+     - low
+     - The derivative's grid is computed from its core, 4 x 8 points (``flow/spare_plan_l8.tcl``), which reach
+       every point within about 21.7 um and give 736 spare cells, about 0.9%. The released levels keep their
+       clusters.
+     - ``l8-check-spares`` on the placed and the routed derivative

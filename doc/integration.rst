@@ -1,11 +1,13 @@
 Midge-PDEC integration notes
 ============================
 
-Midge-PDEC is delivered as a hardened block in three levels with one outline and one pin placement: the base
-revision, which is the fallback tapeout, the final revision, which adds the early stop of DCI codewords, and the ECO
-revision, which is the final revision after its first metal-only ECO. The modem places two instances. This note gives
-what the chip's integration needs to place them, connect them and time them. The ports and registers are specified in
-the interface document, and each figure below names the run that gave it.
+Midge-PDEC is delivered as a hardened block in three levels at list size 6 with one outline and one pin placement:
+the base revision, which is the fallback tapeout, the final revision, which adds the early stop of DCI codewords, and
+the ECO revision, which is the final revision after its first metal-only ECO. A fourth level, the derivative at list
+size 8 (``midge_pdec_l8``), has the ECO revision's function with a list of eight paths, in a larger outline of its
+own with the same pins on the same edges (section The derivative at list size 8). The modem places two instances.
+This note gives what the chip's integration needs to place them, connect them and time them. The ports and
+registers are specified in the interface document, and each figure below names the run that gave it.
 
 Views
 -----
@@ -49,10 +51,37 @@ are not read by this check.
 netlist and its SPEF in a generated parent, and so check the models' table values where the ports' worst paths use
 them (section Timing models).
 
-The three levels have the same module name, ``midge_pdec``, and the same ports, pins, pin order and outline, so
-an instance of one can be swapped for another by swapping its views. At the ports and registers the final revision
-differs from the base in ``CTRL`` bit 1 and the early-stop status code, and the ECO revision from the final
-revision in ``ID`` and ``STATUS`` bit 2 (section The ECO revision).
+``make l8-final l8-views`` builds the derivative's views in ``build/midge_pdec_l8/views`` under the block's name, and
+copies them with its GDS, netlist and SPEF into ``build/midge_pdec_l8/handoff`` with the cell, the module and the
+libraries renamed ``midge_pdec_l8`` (``scripts/rename_cell.py``), so that one library can hold both list sizes.
+The hand-off copies are the ones to deliver. ``make l8-check-views`` and ``make l8-check-models`` read the views
+under the block's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file in ``build/midge_pdec_l8/handoff``
+     - contents
+   * - ``midge_pdec_l8.gds``
+     - the merged layout, its top cell renamed
+   * - ``midge_pdec_l8.lef``
+     - the abstract, as macro ``midge_pdec_l8``
+   * - ``midge_pdec_l8_slow.lib``, ``midge_pdec_l8_fast.lib``, ``midge_pdec_l8_shift_slow.lib``,
+       ``midge_pdec_l8_shift_fast.lib``
+     - the timing models, with the library and cell renamed
+   * - ``midge_pdec_l8.v``
+     - the routed netlist, as module ``midge_pdec_l8``
+   * - ``midge_pdec_l8.spef``
+     - the parasitics, with the design renamed
+   * - ``midge_pdec_l8_func.sdc``, ``midge_pdec_l8_shift.sdc``
+     - the constraints, with the current design renamed
+
+The three levels at list size 6 have the same module name, ``midge_pdec``, and the same ports, pins, pin order and
+outline, so an instance of one can be swapped for another by swapping its views. The derivative has the same ports and
+pin order, but a larger outline and its own name, so it takes a place of its own in the parent's floorplan. At the
+ports and registers the final revision differs from the base in ``CTRL`` bit 1 and the early-stop status code, and the
+ECO revision from the final revision in ``ID`` and ``STATUS`` bit 2 (section The ECO revision).
 
 Outline and pins
 ----------------
@@ -100,11 +129,20 @@ The pass-through pins of both edges lie at the same heights, so two instances ab
 routed straight across, line up bit for bit. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry
 its supply straps over the whole core, so a parent routes no signal over the block.
 
+The derivative's outline is also twice as tall as wide, and is sized at 44% netlist utilization of its own netlist
+at its RTL freeze, with at most 48% after any later change. Its first floorplan gave a die of 125.334 x 250.668 um
+and a core of 121.014 x 246.510 um, as the floorplan stage's report gives them. These can still move until the
+derivative's RTL freeze, which fixes them. Its pins have the same shapes and layers, on the same edges in the same
+order, and each group is centred on the same share of its edge as in the table above, so the north and south groups
+move with the wider edges. The pass-through pins stay in the south band, the lowest 45 um of the core. The sign-off
+command's ``frozen`` check keeps the derivative's ports and pin order equal to the base revision's routed layout.
+
 Supply
 ------
 
 VDD and VSS are the block's vertical M9 straps, 1.6 um wide, each rail every 10.8 um with the other 3.2 um beside
-it (9 straps of VDD and 10 of VSS), which the LEF gives as pins.
+it (9 straps of VDD and 10 of VSS in the levels at list size 6), which the LEF gives as pins. The derivative's wider
+die holds more straps at the same pitch, and its LEF gives them.
 The parent connects its own grid to every strap. The block's static IR drop, with the straps as ideal sources, is
 given in the table of figures. The requirements hold the whole drop to 2% per rail, and the drops of the levels
 add, so the parent's grid down to the straps may take what the block leaves of the 2%.
@@ -210,6 +248,9 @@ of the interface's paths inside the block at each corner, with the budget applie
      - 31.8
      - 18.6
      - 18.5
+
+The derivative meets the same budgets. Its margins will be given with its first sign-off run, in the runs record
+"Derivative at list size 8, first pass".
 
 The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
 reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
@@ -463,6 +504,10 @@ times above come from those runs (``correlate/check.txt`` and the ``_insertion.t
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 
+The derivative has models of its own, written and checked in the same way (``make l8-check-models``). Its clock
+arrivals, its times at the pins and the check's result will be in the runs record "Derivative at list size 8,
+first pass".
+
 Scan
 ----
 
@@ -478,7 +523,9 @@ both are 0, and ``scan_out`` is held at 0 by ``scan_en``. A capture cycle has ``
 1. The levels have the same chains by port, but different lengths and orders, so each level needs its own
 patterns. The ECO revision's new registers lengthen two of the final revision's chains: chain 0 from 51 to 53 flops
 with the two synchronizer stages, and chain 8 from 513 to 514 with the core's register
-(``reports/scan_chains.rpt`` of both levels).
+(``reports/scan_chains.rpt`` of both levels). The derivative has the same 16 chains on the same ports, chain 0 in
+the ``apb_pclk`` domain. Its chains are longer, about 600 flops by the estimate, and its own report gives their
+lengths.
 
 The final revision
 ------------------
@@ -511,7 +558,30 @@ miss, are given in the interface document, section ECO revision. Everything else
 final revision's, result for result.
 
 A driver tells the levels apart by ``ID``. Since ``STATUS`` bit 2 reads 0 in the base and final revisions, a
-``BUSY`` of 0 means that the core is idle only where ``ID`` reads 0x5044_4302.
+``BUSY`` of 0 means that the core is idle only where ``ID`` reads 0x5044_4302 or 0x5044_4382.
+
+The derivative at list size 8
+-----------------------------
+
+The derivative ``midge_pdec_l8`` is the ECO revision's function with a list of eight paths: the base decoder, the
+early stop under ``EARLY_STOP_EN`` and ``STATUS.BUSY``. ``ID`` reads 0x5044_4382, whose bits 7:4 give the list size
+(0 in the levels at list size 6, where it stands for 6). A driver written for the ECO revision runs on it unchanged
+once it accepts the new ``ID``.
+For the same codeword its results can differ from those of the levels at list size 6, since a longer list keeps
+more paths. The latency bound and the interval are the same.
+
+It is placed and routed as a level of its own, with ten macros: eight LLR banks (fakeregfile_64x64), the channel
+buffer (fakeregfile_128x64) and the traceback memory (fakeram7_256x32). The banks stand four to a column along the
+west and east core edges, the channel buffer in the north band and the traceback memory in the south band, as in the
+other levels (Midge-PDEC specification, section Derivative at list size 8). Its ports, pin shapes, edges and pin order
+are the other levels', its outline is larger (section Outline and pins), and its views carry the name
+``midge_pdec_l8`` (section Views). A parent that holds both list sizes instantiates ``midge_pdec`` and
+``midge_pdec_l8`` from one library. Moving an instance from one list size to the other changes its place in the
+parent's floorplan and its timing, which must be checked with the derivative's own models.
+
+The derivative carries spare cells on a grid of its own, 4 x 8 clusters over its core and, as in the released levels,
+14 clusters around the control units, so 46 clusters of 16 cells in all. Like the released levels' spares they are
+tied off and toggle nothing, but a parent that reads the netlist flat finds them among the block's cells.
 
 Known limits
 ------------
@@ -533,12 +603,16 @@ Known limits
   them, which carry its new logic.
 * The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
   setup margin of the APB inputs by 65 ps.
+* The derivative at list size 8 is not signed off yet. Its sign-off verdict, placed and routed slack, memory of the
+  sign-off run and congestion will be in the runs record "Derivative at list size 8, first pass", and its block
+  error rate and false-alarm rate against list size 6 in the runs record "Error rate at list size 6 and 8".
 
 Figures
 -------
 
 The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
-no longer hold. The figures of all three levels are those of the release 1.2 run.
+no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's will be in the
+runs record "Derivative at list size 8, first pass".
 
 .. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
    :header-rows: 1

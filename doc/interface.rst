@@ -11,9 +11,10 @@ the selected slot bit for bit, is given in the specification (Midge-PDEC specifi
 Ports
 -----
 
-The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8, default 6) and ``METRIC_WIDTH`` (default
-10). Every output comes straight from a flop, except ``in_ready`` and ``out_valid``, which are flops gated by the
-core reset.
+The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8) and ``METRIC_WIDTH`` (default 10). The
+default of ``LIST_SIZE`` is 6 in the three released levels and 8 in the derivative at list size 8, whose hand-off
+views name the module ``midge_pdec_l8`` (section Derivative at list size 8). Every output comes straight from a flop,
+except ``in_ready`` and ``out_valid``, which are flops gated by the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +326,10 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every acc
    * - 0x000
      - ``ID``
      - RO
-     - 0x5044_4301 in the base and final revisions, 0x5044_4302 in the ECO revision
+     - 0x5044_4301 in the base and final revisions, 0x5044_4302 in the ECO revision, 0x5044_4382 in the derivative
+       at list size 8. Bits 7:4 give the list size, with 0 standing for 6, so they read 0 in the three levels at
+       list size 6 and 8 in the derivative. Bits 3:0 give the revision of the function, 1 in the base and final
+       revisions and 2 in the ECO revision and the derivative
    * - 0x004
      - ``CTRL``
      - RW
@@ -522,3 +526,21 @@ likewise read as one.
 An APB reset clears both flops and leaves the core's register as it is. Reads registered at the third and fourth
 rising ``apb_pclk`` edges after ``apb_presetn`` rises, the first two at which an access can complete, return
 ``BUSY`` 0. From the fifth edge on, ``BUSY`` follows the register as above.
+
+Derivative at list size 8
+-------------------------
+
+The derivative ``midge_pdec_l8`` has the ECO revision's ports, registers, result formats and timing at the ports,
+with a list of eight paths. It differs from the ECO revision in these places.
+
+* ``ID`` reads 0x5044_4382.
+* The decoding of the specification runs with L = 8, so 16 candidates are ranked at each information bit and the
+  selected slot in status word bits [10:8] is 0 to 7. For the same codeword the payload, the selected slot and the
+  status code can therefore differ from those of the levels at list size 6.
+* Its hand-off views name the cell, the module and the libraries ``midge_pdec_l8`` in place of ``midge_pdec``. The
+  ports keep their names.
+
+The latency and the interval do not depend on the list size. For N = 512 and K = 164 the status word is offered
+within the same 2,300 cycles of the last beat, and back-to-back codewords follow each other at the same decoding
+time as in the levels at list size 6. ``CTRL.EARLY_STOP_EN``, ``STATUS.BUSY`` and their timing are the ECO
+revision's. A driver reads the list size from ``ID`` bits 7:4, where 0 means 6.

@@ -6,10 +6,12 @@ ASAP7 at 0.8 GHz. It decodes code lengths N = 32 to 512 with up to K = 164 infor
 CRC bits) and keeps a list of ``LIST_SIZE`` paths, planned at 8 and accepted from 6 to 8. The decoder follows the
 semi-parallel SC decoder of *Polar Code Decoder Hardware Design for 5G Implemented on FPGA/ASIC* (Sections 2.3 and
 3.2 to 3.6), with P = 4 sign-magnitude min-sum processing elements (PEs) a path, and runs all paths through one
-schedule in lockstep. The block is implemented flat in two revisions that share one outline and one pin placement.
-The base revision checks the CRC after the last bit, and the final revision adds per-path checks of the distributed
-CRC bits with early termination. The ECO revision is the final revision after its first metal-only ECO, which adds a
-busy flag to the status register.
+schedule in lockstep. The block is implemented flat. Three released levels at ``LIST_SIZE`` = 6 share one outline and
+one pin placement. The base revision checks the CRC after the last bit, and the final revision adds per-path checks
+of the distributed CRC bits with early termination. The ECO revision is the final revision after its first
+metal-only ECO, which adds a busy flag to the status register. A fourth level, the derivative at list size 8, has
+the ECO revision's function at ``LIST_SIZE`` = 8 in an outline of its own, with the same pins on the same edges
+(section Derivative at list size 8).
 
 What is seen at the ports and registers is specified in the interface document (Midge-PDEC interface).
 
@@ -22,7 +24,10 @@ What is seen at the ports and registers is specified in the interface document (
    * - top module
      - ``midge_pdec``
    * - sign-off levels
-     - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision), ``midge_pdec_final_eco1`` (ECO revision)
+     - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision), ``midge_pdec_final_eco1`` (ECO revision),
+       ``midge_pdec_l8`` (derivative at list size 8)
+   * - cell name in the hand-off views
+     - ``midge_pdec``, and ``midge_pdec_l8`` for the derivative
    * - clocks
      - ``clk`` (core), ``apb_pclk`` (APB)
    * - resets
@@ -30,7 +35,8 @@ What is seen at the ports and registers is specified in the interface document (
    * - modes
      - ``func``, ``shift``
    * - parameters
-     - ``LIST_SIZE`` (6 to 8, default 6), ``METRIC_WIDTH`` (default 10)
+     - ``LIST_SIZE`` (6 to 8, default 6 in the three released levels and 8 in the derivative), ``METRIC_WIDTH``
+       (default 10)
 
 Decoding
 --------
@@ -391,7 +397,8 @@ Floorplan
 
 The outline is a rectangle twice as tall (north to south) as it is wide. The pass-through then crosses the short
 side, the decode flow runs down the long side from the input on the north edge to the results on the south, and the
-tall macros stack in columns.
+tall macros stack in columns. This section gives the floorplan of the three levels at ``LIST_SIZE`` = 6. The
+derivative has the same floorplan at L = 8 in its own outline (section Derivative at list size 8).
 
 The outline follows from the netlist. The plan's estimate at L = 8 was about 9,600 um² of cells and macros, for a
 core of about 104 x 208 um at 44%. At ``LIST_SIZE`` = 6 the synthesized netlist of the frozen RTL, with its flops counted as the
@@ -521,8 +528,9 @@ The bank count follows it.
 
 The first synthesis of the whole RTL gave 46,507 cells at ``LIST_SIZE`` = 6, 54,535 at 7 and 66,549 at 8, before
 scan and layout (runs, list size record). The partial sums and their copy take about 9.5 cells a bit rather than 7.
-``LIST_SIZE`` is therefore 6, with six LLR banks, and the placed count comes to about 52,000 to 55,000 cells once the
-clock tree, hold and repair buffers are in.
+``LIST_SIZE`` is therefore 6 in the three released levels, with six LLR banks, and the placed count comes to about
+52,000 to 55,000 cells once the clock tree, hold and repair buffers are in. The derivative sets it to 8, with eight
+banks, in a larger outline of its own (section Derivative at list size 8).
 
 Utilization is the cell area of the netlist (registers kept, scan flops in, before placement) plus the macro area,
 over the core area. The outline is fixed at 44% of the base netlist at RTL freeze, and the final netlist must stay at
@@ -646,6 +654,192 @@ beside the acknowledge synchronizers of ``pdec_apb``.
 The change costs three flops and a few gates: a 5-input OR for the next state, one more term in the read data
 multiplexer, and the changed ``ID`` bits 0 and 1.
 
+Derivative at list size 8
+-------------------------
+
+The derivative ``midge_pdec_l8`` is the ECO revision at ``LIST_SIZE`` = 8, for a grade that needs the error rate of
+the larger list. Its function is the ECO revision's: the base decoder, the final revision's early stop under
+``CTRL.EARLY_STOP_EN``, and ``STATUS.BUSY``, here with eight paths and eight LLR banks. ``METRIC_WIDTH`` stays 10.
+``ID`` reads 0x5044_4382. Its bits 7:4 give the list size, 8, and read 0 in the three levels at list size 6, and bits
+3:0 give the function's revision, 2 as in the ECO revision (Midge-PDEC interface, section Derivative at list size
+8). The derivative is a sign-off level of its own, placed and routed in its own outline with the block's ports on
+the same edges and in the same order.
+
+The schedule does not depend on L, so the derivative must give the cycle counts of the levels at list size 6:
+a worst latency of 2,048 cycles and an interval of 2,043 cycles at N = 512, K = 164. The prune and the leaf loop
+stay one cycle each. A second prune cycle would take the latency to 2,212 cycles and make it depend on the list
+size.
+
+Sources
+~~~~~~~
+
+The derivative's RTL and testbench are the ECO revision's with two patches of their own. ``make l8-src`` applies
+``eco/final_rtl.patch``, ``eco/final_tb.patch``, ``eco/final_eco1_rtl.patch`` and ``eco/final_eco1_tb.patch``, and
+then ``eco/l8_rtl.patch`` and ``eco/l8_tb.patch``, to a copy in ``build/midge_pdec_l8/src``. The RTL patch sets the
+default of ``LIST_SIZE`` to 8, because the testbench overrides no parameter, and sets the ID. Any change that timing
+at L = 8 needs goes into the same patch. The testbench patch points the testbench at the case files in
+``tests/cases/l8/``, which the model writes at L = 8, and expects the new ID. ``rtl/``, ``tb/``, the case files at
+L = 6 and the released patches are not changed, so the released levels rebuild from the same sources.
+
+Memories and size
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 36
+
+   * - instance
+     - macro
+     - count
+     - area (um²)
+   * - ``u_llr_bank[0..7]``
+     - fakeregfile_64x64, 1R1W
+     - 8
+     - 8 x 234.1 = 1,872.6
+   * - ``u_chan_buf``
+     - fakeregfile_128x64, 1R1W
+     - 1
+     - 280.9
+   * - ``u_tb_mem``
+     - fakeram7_256x32, single port
+     - 1
+     - 351.1
+   * - total
+     -
+     - 10
+     - 2,504.7
+
+The first synthesis of the base RTL at L = 8 gave 66,549 cells with the macros and 9,274 registers, 43% more than at
+L = 6 (run record "List size from the first synthesis"). Scaled by the base revision's ratio of placed to synthesized
+cells (54,588 to 46,507) and by about 3% for the final revision's drop, that comes to about 80,000 placed cells, the
+derivative's estimate. Its sign-off limits allow twice that, 160,000.
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle of its own, sized as in section Floorplan but from the derivative's own netlist. Its
+netlist utilization, as defined in section Size (netlist cells with scan flops, plus the macros, over the core), is
+44% at the derivative's RTL freeze and must stay at or below 48% after any later change. The estimate of about 13,200
+um² of cells and macros gives a core of about 121 x 247 um. The floorplan stage reads the derivative's settings from
+``flow/setup_l8.tcl`` on top of ``flow/setup.tcl``, and until the freeze it sizes the core from the netlist with the
+block's margins. The floorplan stage's report (``reports/outline.rpt``) of the first floorplan gave these figures.
+They can still move until the RTL freeze, which fixes them.
+
+.. list-table:: First floorplan of the derivative
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - netlist cells, flops counted as scan flops
+     - 10,609.9 um²
+   * - macros
+     - 2,504.7 um²
+   * - core
+     - 121.014 x 246.510 um
+   * - die
+     - 125.334 x 250.668 um
+   * - netlist utilization
+     - 43.96%
+
+The pins are the block's, with the same shapes and layers, on the same edges and in the same order on each edge.
+Their positions follow the longer edges: each group on the north and south edges is centred on the same share of the
+width as in the block, and the pass-through pins stay in the south band. The sign-off command's ``frozen`` check
+keeps the ports and the pin order equal to those of the base revision's routed layout.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the block's at L = 8. ``flow/macros.tcl`` puts the first half of the banks, in the order found, in
+the west column from the top down, and the second half in the east column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - band
+     - contents
+   * - north
+     - channel buffer upright against the north core edge, its pin edge facing the input buffer beside it, APB
+       registers in the north-east corner
+   * - middle
+     - LLR banks 0 to 3 in a column flush with the west core edge (mirrored, pins facing east), bank 0 at the top,
+       and banks 4 to 7 flush with the east edge (pins facing west), bank 4 at the top. Each column holds four banks
+       at a pitch of 28.08 um, 112.3 um in all, centred on the core. Between them are the PE array and crossbar next
+       to the banks, the copy array in the center and the sorter at its middle.
+   * - south, 45 um
+     - traceback memory upright at the center, its pin edge facing the traceback and result logic, the pass-through
+       stages near the west and east edges, and the pass-through pins below the bank columns
+
+The bank columns leave 121.0 - 2 x 8.36 = 104.3 um of width for the logic between them. The bit-sliced copy array now
+holds an 8:1 copy of every bit for eight paths. It is the congestion risk that the requirements name, and its wiring
+grows faster than its cells. Congestion is judged at the first global route against the released levels' busiest
+tiles in the copy network, 61.4% in the base and 62.2% in the final revision (Midge-PDEC implementation note,
+section Utilization and congestion). The pass-through crosses the south band and the traceback memory on M6, as in
+the block. The power grid has the block's layers and pitches. The macros draw 8 x 2 + 3 + 1.5 = 20.5 mW by the
+requirements' assumption, against 16.5 mW at L = 6, and the logic is about 43% larger, on a die about 40% larger.
+The static drop is checked against the 2% limit on the placed design, before routing.
+
+Timing
+~~~~~~
+
+Clocks, modes, port budgets and corners are the block's. At L = 8 the ranking grows from 12 to 16 candidates (66 to
+120 comparisons, and an 11-input to a 15-input count), the copy select from 6 to 8 slots and the crossbar from 6:1 to
+8:1. This costs the prune path about 100 ps, against the +95.1 ps that it kept at L = 6 with the flow's extraction
+(run record "First build and sign-off of the final revision"). The prune stays one cycle. It closes with SLVT on the
+count, the select tree and the copy multiplexer, within the 35% limit, of which the released levels use at most 2.7%,
+with the select drivers duplicated for each slice of the copy array, and with any restructuring of the RTL in
+``eco/l8_rtl.patch``. It is timed on the first placed database, before the outline is fixed.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The scan ports are the block's, so the derivative has the same 16 chains, chain 0 in the ``apb_pclk`` domain and
+chains 1 to 15 in the ``clk`` domain, stitched by placement. They are longer, about 600 flops by the estimate.
+
+The spare cells follow the block's plan on a grid computed from the derivative's core. ``flow/spare_plan_l8.tcl``
+sets 4 x 8 grid points on top of ``flow/spare_plan.tcl``, so each grid cell is about 30.3 x 30.8 um and every point
+of the core lies within about 21.7 um of a cluster, against the limit of 25 um. The released grid of 3 x 7 would
+leave the corners 26.9 um away. With the 14 clusters around the control units this gives 46 clusters of 16 cells,
+736 spare cells, about 0.9% of the estimated placed cells. The released levels' clusters are not changed.
+
+Hand-off and sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's LEF, Liberty of each mode and corner and SDC of each mode, with its GDS, netlist and SPEF, are
+copied into ``build/midge_pdec_l8/handoff`` with the cell, module and library renamed ``midge_pdec_l8``, so that one
+library can hold both list sizes (Midge-PDEC integration notes, section Views). The checks read the views under the
+block's name.
+
+A sign-off run of the derivative is expected to need about 26 GB, more than the machine can give it beside another
+level's run, so it runs alone on at most 8 cores with the memory in use read every 30 s. ``make signoff`` runs the
+three released levels two at a time and then the derivative alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - what it does
+   * - ``make l8-src``, ``l8-synth``
+     - the derivative's sources and its synthesized netlist
+   * - ``make l8-place``, ``l8-final``
+     - the placed and the routed derivative in ``build/midge_pdec_l8``
+   * - ``make l8-views``
+     - its views, and the hand-off copies under the name ``midge_pdec_l8``
+   * - ``make l8-bench``
+     - its testbench with coverage and mutants
+   * - ``make l8-signoff``
+     - the sign-off command on the derivative alone, then the block's own checks on its routed layout
+   * - ``make l8-release``
+     - the sign-off command with the release bars on the derivative alone
+
+The figures of the derivative's first pass (sign-off verdict, placed and routed slack, peak memory of the sign-off
+run, congestion, static drop and the bench's figures) will be in the runs record "Derivative at list size 8, first
+pass". The model's block error rate and false-alarm rate at L = 6 and L = 8 on the same channel points (DCI at
+N = 512, A = 140, and PBCH at N = 512, A = 32), with their sample counts, give the reason for the derivative and will
+be in the runs record "Error rate at list size 6 and 8".
+
 Reference model
 ---------------
 
@@ -675,7 +869,8 @@ The final revision's checks and early stop are modelled under their own switch (
    * - ``python3 model/pdec_model.py fer``
      - measures the frame error rate behind the choice of metric width
    * - ``python3 model/gen_cases.py``
-     - writes the testbench's case files in ``tests/cases/`` (``--check`` compares them instead)
+     - writes the testbench's case files in ``tests/cases/`` (``--check`` compares them instead). With
+       ``--list-size 8 --out tests/cases/l8`` it writes the derivative's
 
 Code construction and channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,7 +15,8 @@ All ten take about 4.4 s together in the sign-off command's simulator. The final
 ``EARLY_STOP_EN`` at 0 and bit for bit the base's results, and two more, from the testbench patch in ``eco/`` and the
 case files in ``tests/cases/final/``. The sign-off command allows twelve runs to a bench, so the final revision's
 cases are grouped into two runs. The ECO revision runs the final revision's twelve with its own testbench patch in
-``eco/``, which adds the checks of ``ID`` and ``BUSY`` (section The ECO revision's bench).
+``eco/``, which adds the checks of ``ID`` and ``BUSY`` (section The ECO revision's bench). The derivative at list
+size 8 runs the ECO revision's twelve on case files of its own (section The derivative's bench).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +114,26 @@ lines this few, so the check passes only when every mutation is caught. ``eco1-m
 mutation that changes nothing (``tests/cases/mutations/eco1_noop.txt``), which must be reported as surviving with
 exit 1.
 
+The derivative's bench
+----------------------
+
+The derivative ``midge_pdec_l8`` runs the ECO revision's bench, its twelve runs with the checks of ``ID`` and
+``BUSY`` and the ``STATUS`` monitor, on its own RTL at ``LIST_SIZE`` 8. Its testbench patch ``eco/l8_tb.patch``,
+applied after the ECO revision's, makes two changes: the runs read the case files of ``tests/cases/l8/``, which the
+reference model writes at list size 8 (``make model-check`` checks them), and the ``apb`` run expects ``ID`` to read
+0x5044_4382. The bench overrides no parameter, so the list size is the RTL patch's default of 8.
+``make l8-bench`` runs it with coverage and mutants, as ``make eco1-bench`` does for the ECO revision.
+
+The latency does not depend on the list size, so the ``workload`` run must give the levels' figures at list size 6
+exactly: a worst latency of 2,048 cycles and an interval of 2,043 cycles at N = 512, K = 164. The derivative's bench
+figures (latency, interval, coverage and mutants caught) will be recorded with its first sign-off run, in the runs
+record "Derivative at list size 8, first pass". The mutation check of the lines that the ECO changed
+(``eco1-mutate-changes``) is not run on the derivative.
+
+``make ci`` does not run the derivative yet. Its bench joins CI, and its layout too if the time allows, once
+``make ci`` has been timed with it from a clean clone with an empty HOME against the 20 minutes (design review,
+case D3).
+
 Figures
 -------
 
@@ -122,7 +143,7 @@ lines and 99.8% of branches in both. The mutant draw was caught 27 of 30 times o
 control logic in the base (bars 26 and 14), and 27 of 30 (one more set aside by the sign-off command) and 18 of 20
 in the final revision. One survivor of the final revision's draw, the test-mode bypass of the APB reset's
 synchronizer into the core held off, was then caught by a new step of the resets run. The release run's draws are
-in its record.
+in its record. The derivative has no figures yet (section The derivative's bench).
 
 The ECO revision's own checks were run on the routed final and ECO revisions built from the sources of commit
 2c4797c, and ``check-scripts`` on its cases, each by its make target, and again in the release run (run record
@@ -197,7 +218,12 @@ The block's own checks
 The sign-off command does not trace scan chains or judge the targets below, so short scripts in ``scripts/`` do.
 Each prints one verdict line, exits 1 on a miss and 2 when it cannot run, and is seen to fail on the bad inputs in
 ``tests/cases/checks/`` by ``make check-scripts`` (``scripts/test_checks.py``). A check of a routed level has a twin
-of the same name for the final and ECO revisions, with the prefix ``final-`` or ``eco1-``.
+of the same name for the final and ECO revisions and for the derivative at list size 8, with the prefix ``final-``,
+``eco1-`` or ``l8-``. The derivative's twins read its own settings. ``l8-check-floorplan`` holds its netlist to 48%
+of its own core, ``l8-check-spares`` takes the cluster grid of ``flow/spare_plan_l8.tcl``, and ``l8-check-pins``
+checks the edges and bus order alone, since its outline differs from the base's. The sign-off command's ``frozen``
+check then compares its ports and pin order with the base revision's routed layout. ``make l8-signoff`` runs the
+twins of the routed checks after the derivative's sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -142,9 +142,12 @@ new and removed V1 vias.
 Timing
 ------
 
-The table compares the final revision with spares, as its own whole sign-off run gave it, with the ECO revision. The flow's figures come from ``make reports`` on each level (one corner a session, the flow's
-extraction). The sign-off figures of the ECO revision come from its first whole run, on the first table, whose
-routing differs from the final table's in the core register's and the synchronizer's data nets alone.
+The table compares the final revision with spares, as its own whole sign-off run gave it, with the ECO revision. The
+flow's figures come from ``make reports`` on each level (one corner a session, the flow's extraction). The sign-off
+figures of the first table come from the ECO revision's first whole run, whose routing differs from the final
+table's in the core register's and the synchronizer's data nets alone. Those of the final table come from the
+release run of release 1.2 (commit a105e74), whose ``make signoff`` and ``make release`` gave the same figures
+(run record "Release 1.2").
 
 .. list-table::
    :header-rows: 1
@@ -157,11 +160,11 @@ routing differs from the final table's in the core register's and the synchroniz
    * - setup at SS, sign-off
      - +58.8
      - +58.8
-     - not run (see below)
+     - +58.8
    * - hold at FF, sign-off
      - +11.0
      - +10.5
-     - not run
+     - +9.7
    * - setup at SS, flow
      - +42.3
      - +42.3
@@ -206,7 +209,9 @@ synchronizer stage +1043.7 ps against its 1.25 ns bound.
 
 The worst hold path through the new logic is the synchronizer's first stage into its second, +16.3 ps at FF. The
 worst hold path of the block, ``apb_pwdata[1]`` into ``u_apb.early_stop``, lost 1.1 ps to 10.0 ps with the flow's
-extraction, because the APB clock leaf that it shares with the new stages was routed again.
+extraction, because the APB clock leaf that it shares with the new stages was routed again. Sign-off gives the same
+path +9.7 ps at FF in the release run, against +11.3 ps in the final revision, and it is the level's worst hold
+path there too. Setup at SS is the final revision's +58.8 ps.
 
 Sign-off
 --------
@@ -236,11 +241,45 @@ structure`` on the same database (its ``final.def`` is byte for byte the one bui
    PASS  rtl          6 of 6 items passed
    SIGNOFF PARTIAL midge_pdec_final_eco1 (not signed off): 5 passed
 
-The whole sign-off run of the final table is the release run's, which was not finished when this record was
-written, so the ECO revision is not signed off here. The first whole run also failed ``record``, since
-``signoff.csv`` had no row for the level, which a run with ``--record`` writes. The first run's other 28 checks
-passed, ``frozen`` with ``base_layers``, ``slack``, ``drc``, ``lvs``, ``routing``, ``gatesim``, ``bench`` and
-``mutants`` among them.
+The first whole run also failed ``record``, since ``signoff.csv`` had no row for the level, which a run with
+``--record`` writes. The first run's other 28 checks passed, ``frozen`` with ``base_layers``, ``slack``, ``drc``,
+``lvs``, ``routing``, ``gatesim``, ``bench`` and ``mutants`` among them.
+
+The whole sign-off run of the final table is the release run of release 1.2 (commit a105e74), built from a clean
+clone. ``make signoff`` and then ``make release``, with the release bars, both passed every check of the level, and
+the figures of the two runs are the same (run record "Release 1.2"):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS midge_pdec_final_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: ECO revision, final table, release run of release 1.2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - setup WNS at SS, ``func``
+     - +58.8 ps
+   * - hold WNS at SS and FF
+     - +33.3 ps, +9.7 ps
+   * - latency and interval, N = 512, K = 164
+     - 2,048, 2,043 cycles
+   * - coverage, lines and branches
+     - 100%, 99.8%
+   * - mutants caught, all and control
+     - 28 of 30, 18 of 20
+   * - placed cells, cells added, moved, removed and resized against the final revision
+     - 56,316, 0, 0, 0, 0
+   * - DRC and router violations
+     - 0, 0
+   * - static IR drop (estimate)
+     - 1.61%
+   * - power on the workload run, TT (estimate)
+     - 58.27 mW
 
 The block's own checks passed on the final table: ``eco1-check-scan``, ``-known-netlist``, ``-slvt``,
 ``-passthru``, ``-pins``, ``-spares`` (15 used), ``-clock`` (clk skew 28.8 ps, insertion 277.3 to 306.1 ps),
