@@ -4,3 +4,6 @@ source flow/spare_plan.tcl
 # point lies within about 21.7 um of a grid point. 3 x 7 would leave the corners 26.9 um away.
 set spare_columns 4
 set spare_rows 8
+
+# Repair warns at every later stage about a tie cell shared by a NOR, XOR or flop input, so each input gets its own.
+set spare_tie_loads 1

@@ -28,11 +28,34 @@ foreach blockage [$block getBlockages] {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# tie cells of a cluster
+set tie_cells {TIEHIx1 1 TIELOx1 1}
+if {$spare_tie_loads ne ""} {
+    if {![string is integer -strict $spare_tie_loads] || $spare_tie_loads < 1} {
+        error "spares.tcl: spare_tie_loads is $spare_tie_loads, not a count of loads"
+    }
+    set tied_inputs {TIEHIx1 0 TIELOx1 0}
+    foreach {cell count} $spare_cells {
+        set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$spare_flavour]
+        if {$master eq "NULL"} {
+            error "spares.tcl: no cell ${cell}_ASAP7_75t_$spare_flavour"
+        }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] in {INPUT INOUT} && [$mterm getSigType] ni {POWER GROUND}} {
+                dict incr tied_inputs [expr {[$mterm getName] in $spare_tied_high ? "TIEHIx1" : "TIELOx1"}] $count
+            }
+        }
+    }
+    set tie_cells [dict map {cell inputs} $tied_inputs {
+        expr {max(1, ($inputs + $spare_tie_loads - 1) / $spare_tie_loads)}
+    }]
+}
+
 # cluster layout: the cells in the order of the settings, then the tie cells, left to right in rows
 set row_limit [flow::dbu $spare_cluster_width]
 set layout {}
 set widths {0}
-foreach {cell count} [concat $spare_cells {TIEHIx1 1 TIELOx1 1}] {
+foreach {cell count} [concat $spare_cells $tie_cells] {
     set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$spare_flavour]
     if {$master eq "NULL"} {
         error "spares.tcl: no cell ${cell}_ASAP7_75t_$spare_flavour"
@@ -162,8 +185,13 @@ set channel [open $flow::out/reports/spares.rpt w]
 set created 0
 foreach {cluster x y} $targets {
     lassign [find_spot $x $y] left bottom
-    set high [odb::dbNet_create $block spare_${cluster}_tie_hi]
-    set low [odb::dbNet_create $block spare_${cluster}_tie_lo]
+    set tie_nets {}
+    foreach {cell suffix} {TIEHIx1 tie_hi TIELOx1 tie_lo} {
+        for {set index 0} {$index < [dict get $tie_cells $cell]} {incr index} {
+            set name spare_${cluster}_$suffix[expr {$index ? "_$index" : ""}]
+            dict lappend tie_nets $cell [odb::dbNet_create $block $name]
+        }
+    }
     set cells {}
     foreach item $layout {
         lassign $item master suffix row offset
@@ -184,23 +212,30 @@ foreach {cluster x y} $targets {
     lappend obstacles [list [expr {$left - $gap}] [expr {$bottom - $gap}] [expr {$left + $cluster_width + $gap}] \
         [expr {$bottom + $cluster_height + $gap}]]
 
+    # tie cell n drives net n, and the inputs fill the nets in order
+    set drivers {TIEHIx1 0 TIELOx1 0}
+    set loads {TIEHIx1 0 TIELOx1 0}
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        if {[string match TIEHI* $master]} {
-            [flow::signal_output $inst] connect $high
-        } elseif {[string match TIELO* $master]} {
-            [flow::signal_output $inst] connect $low
+        set cell [lindex [split $master _] 0]
+        if {[dict exists $tie_cells $cell]} {
+            [flow::signal_output $inst] connect [lindex [dict get $tie_nets $cell] [dict get $drivers $cell]]
+            dict incr drivers $cell
         } else {
             foreach iterm [flow::signal_inputs $inst] {
-                $iterm connect [expr {[[$iterm getMTerm] getName] in $spare_tied_high ? $high : $low}]
+                set tie [expr {[[$iterm getMTerm] getName] in $spare_tied_high ? "TIEHIx1" : "TIELOx1"}]
+                set index [expr {$spare_tie_loads eq "" ? 0 : [dict get $loads $tie] / $spare_tie_loads}]
+                $iterm connect [lindex [dict get $tie_nets $tie] $index]
+                dict incr loads $tie
             }
         }
         if {![[$inst getMaster] isSequential]} {
             $inst setDoNotTouch 1
         }
     }
-    $high setDoNotTouch 1
-    $low setDoNotTouch 1
+    foreach net [concat {*}[dict values $tie_nets]] {
+        $net setDoNotTouch 1
+    }
     puts $channel [format "%s %.3f %.3f %.3f %.3f %d" $cluster [flow::um $x] [flow::um $y] \
         [flow::um [expr {$left + $cluster_width / 2}]] [flow::um [expr {$bottom + $cluster_height / 2}]] [llength $cells]]
 }

@@ -14,13 +14,14 @@ import netlist as nl
 NAME = "spare cells"
 SPARE = re.compile(r"^spare_([a-z0-9]+)_([A-Za-z0-9]+)_(\d+)$")
 TIES = {"TIEHIx1": "tie_hi", "TIELOx1": "tie_lo"}
+TIE_NET = re.compile(r"^spare_([a-z0-9]+)_tie_(hi|lo)(_\d+)?$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?)$", re.M)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 ROW = re.compile(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                  re.M)
-PLAN = ("spare_flavour", "spare_cells", "spare_tied_high", "spare_columns", "spare_rows", "spare_control",
-        "spare_control_radius", "spare_cluster_width", "spare_search", "spare_reach")
+PLAN = ("spare_flavour", "spare_cells", "spare_tied_high", "spare_tie_loads", "spare_columns", "spare_rows",
+        "spare_control", "spare_control_radius", "spare_cluster_width", "spare_search", "spare_reach")
 SETTINGS = ("macro_halo", "macro_pin_halo", "row_height", "scan_clocks")
 SAMPLE = 1.0
 
@@ -51,10 +52,14 @@ def read_plan(settings, plan):
     missing = [name for name in names if name not in values]
     if missing:
         raise nl.CheckError(f"the plan does not set {', '.join(missing)}")
+    tie_loads = values["spare_tie_loads"]
+    if tie_loads and (len(tie_loads) != 1 or not tie_loads[0].isdigit() or int(tie_loads[0]) < 1):
+        raise nl.CheckError(f"spare_tie_loads is {' '.join(tie_loads)}, not a count of loads")
     plan_values = {
         "flavour": values["spare_flavour"][0],
         "cells": dict(zip(values["spare_cells"][0::2], map(int, values["spare_cells"][1::2]))),
         "tied_high": set(values["spare_tied_high"]),
+        "tie_loads": int(tie_loads[0]) if tie_loads else None,
         "columns": int(values["spare_columns"][0]),
         "rows": int(values["spare_rows"][0]),
         "control": [(label, prefix, int(count)) for label, prefix, count in
@@ -68,9 +73,27 @@ def read_plan(settings, plan):
         "row_height": float(values["row_height"][0]),
         "clocks": set(values["scan_clocks"]),
     }
-    for cell in TIES:
-        plan_values["cells"][cell] = 1
     return plan_values
+
+
+# one tie cell of each kind, or as many as the tied inputs need at the plan's loads each
+def add_tie_cells(plan, masters):
+    tied = dict.fromkeys(TIES, 0)
+    for cell, count in plan["cells"].items():
+        master = f"{cell}_ASAP7_75t_{plan['flavour']}"
+        if master not in masters:
+            raise nl.CheckError(f"no LEF view of {master}")
+        for pin, view in masters[master]["pins"].items():
+            if view["direction"] in ("INPUT", "INOUT") and view["use"] not in ("POWER", "GROUND"):
+                tied["TIEHIx1" if pin in plan["tied_high"] else "TIELOx1"] += count
+    for cell, inputs in tied.items():
+        limit = plan["tie_loads"]
+        plan["cells"][cell] = 1 if limit is None else max(1, -(-inputs // limit))
+
+
+def tie_nets(plan, cluster, cell):
+    base = f"spare_{cluster}_{TIES[cell]}"
+    return [base] + [f"{base}_{index}" for index in range(1, plan["cells"][cell])]
 
 
 def section(text, name, path):
@@ -151,6 +174,7 @@ def main():
     options = arguments()
     plan = read_plan(options.settings, options.plan)
     masters = nl.read_lefs(nl.platform_lefs())
+    add_tie_cells(plan, masters)
     rows, components, nets, uses = read_layout(options.def_file)
     for name, component in components.items():
         if component["master"] not in masters:
@@ -223,18 +247,31 @@ def main():
 
     # tie cells and their nets
     faults = []
+    load_faults = []
+    most = 0
     for cluster in names:
-        for cell, suffix in TIES.items():
-            net = f"spare_{cluster}_{suffix}"
-            tie = f"spare_{cluster}_{cell}_0"
+        for cell in TIES:
             output = "H" if cell == "TIEHIx1" else "L"
-            if pins.get(tie, {}).get(output) != net:
-                faults.append(f"{tie} does not drive {net}")
-            for load, pin in nets.get(net, []):
-                if load == "PIN" or owner.get(load) != cluster:
-                    faults.append(f"{net} reaches {load}/{pin}, outside its cluster")
-    result("tie_cells", faults, f"every cluster has its own TIEHIx1 and TIELOx1 on spare_<cluster>_tie_hi and "
-                                f"_tie_lo, which reach its own spares alone")
+            for index, net in enumerate(tie_nets(plan, cluster, cell)):
+                tie = f"spare_{cluster}_{cell}_{index}"
+                if pins.get(tie, {}).get(output) != net:
+                    faults.append(f"{tie} does not drive {net}")
+                for load, pin in nets.get(net, []):
+                    if load == "PIN" or owner.get(load) != cluster:
+                        faults.append(f"{net} reaches {load}/{pin}, outside its cluster")
+                loads = len([pair for pair in nets.get(net, []) if pair != (tie, output)])
+                most = max(most, loads)
+                if plan["tie_loads"] is not None and loads > plan["tie_loads"]:
+                    load_faults.append(f"{net} holds {loads} loads")
+    if plan["tie_loads"] is None:
+        result("tie_cells", faults, f"every cluster has its own TIEHIx1 and TIELOx1 on spare_<cluster>_tie_hi and "
+                                    f"_tie_lo, which reach its own spares alone")
+    else:
+        result("tie_cells", faults, f"every cluster has its own {plan['cells']['TIEHIx1']} TIEHIx1 and "
+                                    f"{plan['cells']['TIELOx1']} TIELOx1, each on a net of its own "
+                                    f"(spare_<cluster>_tie_lo, _tie_lo_1 and on), which reach its own spares alone")
+        result("tie_loads", load_faults, f"no tie net holds more than {plan['tie_loads']} of the spares' inputs "
+                                         f"(largest {most})")
 
     # inputs and outputs
     clock_nets = {net for net, use in uses.items() if use == "CLOCK"}
@@ -261,7 +298,8 @@ def main():
             continue
         connected = pins.get(name, {})
         # a used spare flop either stays off the chains, SI and SE tied, or joins one with both connected
-        tied_scan = [pin for pin in ("SI", "SE") if pin in connected and connected[pin] == f"spare_{cluster}_tie_lo"]
+        low_nets = tie_nets(plan, cluster, "TIELOx1")
+        tied_scan = [pin for pin in ("SI", "SE") if pin in connected and connected[pin] in low_nets]
         chained = name in used and "SI" in connected and not tied_scan
         for pin, view in masters[spare["master"]]["pins"].items():
             if view["use"] in ("POWER", "GROUND"):
@@ -273,23 +311,25 @@ def main():
             if net in clock_nets and not (name in used and pin == "CLK"):
                 net_faults.append(f"{name}/{pin} is on the clock net {net}")
             if view["direction"] == "INPUT":
-                tied = f"spare_{cluster}_{'tie_hi' if pin in plan['tied_high'] else 'tie_lo'}"
+                tied = tie_nets(plan, cluster, "TIEHIx1" if pin in plan["tied_high"] else "TIELOx1")
                 if name in used:
-                    if net and net.startswith("spare_") and net.endswith(("_tie_hi", "_tie_lo")) and \
-                            not net.startswith(f"spare_{cluster}_"):
+                    tie_net = TIE_NET.match(net or "")
+                    if tie_net and tie_net.group(1) != cluster:
                         input_faults.append(f"{name}/{pin} is on {net} of another cluster")
                     if pin in ("SI", "SE") and len(tied_scan) == 1:
                         input_faults.append(f"{name} has {tied_scan[0]} tied and the other scan pin connected")
-                elif net != tied:
-                    input_faults.append(f"{name}/{pin} is on {net or 'no net'}, not {tied}"
+                elif net not in tied:
+                    wanted = tied[0] if len(tied) == 1 else f"one of {tied[0]} and {tied[0]}_1 to _{len(tied) - 1}"
+                    input_faults.append(f"{name}/{pin} is on {net or 'no net'}, not {wanted}"
                                         + ("" if name in used else " (not listed as used)"))
             elif view["direction"] == "OUTPUT":
                 if name in used and net is None:
                     output_faults.append(f"{name} is listed as used and its {pin} is open")
                 elif name not in used and net is not None:
                     output_faults.append(f"{name}/{pin} drives {net} (not listed as used)")
-    result("inputs_tied", input_faults, "every input of an unused spare is on its own cluster's tie net, SETN and "
-                                        "RESETN high, the rest low")
+    result("inputs_tied", input_faults, f"every input of an unused spare is on its own cluster's tie "
+                                        f"{'net' if plan['tie_loads'] is None else 'nets'}, SETN and RESETN high, "
+                                        f"the rest low")
     result("outputs_open", output_faults, f"every unused spare's output is open, every used one's connected")
     result("clock_and_scan", net_faults, f"no spare pin on a clock net or a scan chain ({len(clock_nets)} clock "
                                          f"nets, {len(scan_nets)} scan nets)")

@@ -20,8 +20,8 @@ def python(script, *words):
     return [sys.executable, f"{SCRIPTS}/{script}", *words]
 
 
-def spares(case, *words):
-    return python("check_spares.py", f"{CASES}/spares_{case}/layout.def", "--plan", f"{CASES}/spares_plan.tcl", *words)
+def spares(case, *words, plan="spares_plan.tcl"):
+    return python("check_spares.py", f"{CASES}/spares_{case}/layout.def", "--plan", f"{CASES}/{plan}", *words)
 
 
 def cases(out):
@@ -106,6 +106,10 @@ def cases(out):
         ("spares missing a cell", spares("missing"), {}, 1, "count_and_mix"),
         ("spares missing a cluster", spares("uncovered"), {}, 1, "coverage"),
         ("spares missing layout", spares("none"), {}, 2, "cannot run"),
+        ("spares tie nets split", spares("tie_split", plan="spares_plan_tie_loads.tcl"), {}, 0,
+         "3 clusters, 24 spare cells, 0 used"),
+        ("spares tie net overloaded", spares("tie_overloaded", plan="spares_plan_tie_loads.tcl"), {}, 1, "tie_loads"),
+        ("spares tie nets split without a limit", spares("tie_split"), {}, 1, "count_and_mix"),
         ("case files current", [sys.executable, f"{CASES}/make_cases.py", "--check"], {}, 0),
     ]
 

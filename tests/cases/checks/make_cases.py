@@ -207,13 +207,17 @@ def gds_cases():
 # spare cells: a 35.6 x 55.6 um core with one macro, two registers of a control unit u_ctl on one scan chain, and
 # the clusters of the plan below, which each variant breaks in one way
 SPARE_PLAN = [HEADER, "set spare_flavour L", "set spare_cells {INVx1 1 NAND2x1 1 SDFHx1 1 DFFASRHQNx1 1}",
-              "set spare_tied_high {SETN RESETN}", "set spare_columns 1", "set spare_rows 2",
-              "set spare_control {ctl u_ctl 1}", "set spare_control_radius 4.0", "set spare_cluster_width 2.7",
-              "set spare_search 3.0", "set spare_gap 2.0", "set spare_reach 25.0"]
+              "set spare_tied_high {SETN RESETN}", 'set spare_tie_loads ""', "set spare_columns 1",
+              "set spare_rows 2", "set spare_control {ctl u_ctl 1}", "set spare_control_radius 4.0",
+              "set spare_cluster_width 2.7", "set spare_search 3.0", "set spare_gap 2.0", "set spare_reach 25.0"]
 SPARE_ROWS = [("INVx1", "NAND2x1", "SDFHx1"), ("DFFASRHQNx1", "TIEHIx1", "TIELOx1")]
 SPARE_WIDTHS = {"INVx1": 162, "NAND2x1": 324, "SDFHx1": 1350, "DFFASRHQNx1": 1404, "TIEHIx1": 162, "TIELOx1": 162}
 SPARE_INPUTS = {"INVx1": ["A"], "NAND2x1": ["A", "B"], "SDFHx1": ["CLK", "D", "SE", "SI"],
                 "DFFASRHQNx1": ["CLK", "D", "SETN", "RESETN"]}
+
+# the same plan at 4 loads a tie cell, so the 9 inputs tied low take three TIELOx1 on nets of 4, 4 and 1
+SPARE_TIE_LOADS = 4
+SPARE_TIE_PLAN = [HEADER, "source tests/cases/checks/spares_plan.tcl", f"set spare_tie_loads {SPARE_TIE_LOADS}"]
 
 
 def spare_case(variant):
@@ -236,23 +240,39 @@ def spare_case(variant):
         left = 2160 + round((centre_x - 918 - 2160) / 54) * 54
         bottom = 2160 + round((centre_y - 270 - 2160) / 270) * 270
         high = f"spare_{cluster}_tie_hi"
-        low = f"spare_{cluster}_tie_lo"
+        lows = [f"spare_{cluster}_tie_lo"]
+        rows = SPARE_ROWS
+        if variant.startswith("tie_"):
+            lows += [f"{lows[0]}_{index}" for index in (1, 2)]
+            rows = [SPARE_ROWS[0], SPARE_ROWS[1] + ("TIELOx1", "TIELOx1")]
         nets.setdefault(high, [])
-        nets.setdefault(low, [])
-        for row, cells in enumerate(SPARE_ROWS):
+        for low in lows:
+            nets.setdefault(low, [])
+        indices = {}
+        loads = 0
+        for row, cells in enumerate(rows):
             x = left
             for cell in cells:
                 if variant == "missing" and cluster == "r0c0" and cell == "NAND2x1":
                     continue
-                name = f"spare_{cluster}_{cell}_0"
+                index = indices.get(cell, 0)
+                indices[cell] = index + 1
+                name = f"spare_{cluster}_{cell}_{index}"
                 components.append((name, f"{cell}_ASAP7_75t_L", x, bottom + row * 270, "FIXED", "FS" if row else "N"))
                 x += SPARE_WIDTHS[cell]
                 if cell == "TIEHIx1":
                     nets[high].append(f"( {name} H )")
                 elif cell == "TIELOx1":
-                    nets[low].append(f"( {name} L )")
+                    nets[lows[index]].append(f"( {name} L )")
                 for pin in SPARE_INPUTS.get(cell, []):
-                    net = high if pin in ("SETN", "RESETN") else low
+                    if pin in ("SETN", "RESETN"):
+                        net = high
+                    else:
+                        net = lows[loads // SPARE_TIE_LOADS if len(lows) > 1 else 0]
+                        loads += 1
+                    # one load too many on the first tie net
+                    if variant == "tie_overloaded" and cluster == "r0c0" and cell == "SDFHx1" and pin == "D":
+                        net = lows[0]
                     if variant == "untied" and name == "spare_r0c0_INVx1_0":
                         net = "spare_r1c0_tie_lo"
                     elif variant == "clock" and name == "spare_r1c0_SDFHx1_0" and pin == "CLK":
@@ -289,8 +309,9 @@ def spare_case(variant):
 
 
 def spare_cases():
-    variants = ["good", "used", "chained", "half_chained", "untied", "clock", "scan", "halo", "missing", "uncovered"]
-    return {"spares_plan.tcl": SPARE_PLAN,
+    variants = ["good", "used", "chained", "half_chained", "untied", "clock", "scan", "halo", "missing", "uncovered",
+                "tie_split", "tie_overloaded"]
+    return {"spares_plan.tcl": SPARE_PLAN, "spares_plan_tie_loads.tcl": SPARE_TIE_PLAN,
             **{f"spares_{variant}/layout.def": spare_case(variant) for variant in variants}}
 
 

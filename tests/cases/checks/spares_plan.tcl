@@ -2,6 +2,7 @@
 set spare_flavour L
 set spare_cells {INVx1 1 NAND2x1 1 SDFHx1 1 DFFASRHQNx1 1}
 set spare_tied_high {SETN RESETN}
+set spare_tie_loads ""
 set spare_columns 1
 set spare_rows 2
 set spare_control {ctl u_ctl 1}
