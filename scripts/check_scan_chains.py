@@ -14,7 +14,7 @@ NAME = "scan chains"
 BUFFERS = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 MARGIN = 96
-TIE_NET = re.compile(r"^spare_.*_tie_(lo|hi)$|^1'b[01]$")
+TIE_NET = re.compile(r"^spare_.*_tie_(lo|hi)(_\d+)?$|^1'b[01]$")
 
 
 def arguments():
