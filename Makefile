@@ -35,7 +35,7 @@ endef
 .PHONY: l8-src l8-synth l8-floorplan l8-place l8-cts l8-route l8-final l8-views l8-check-views l8-check-models
 .PHONY: l8-check-models-fails l8-early l8-equiv l8-bench l8-signoff l8-signoff-run l8-release l8-check-floorplan
 .PHONY: l8-check-scan l8-check-known-rtl l8-check-known-netlist l8-check-slvt l8-check-passthru l8-check-pins
-.PHONY: l8-check-spares l8-check-clock
+.PHONY: l8-check-spares l8-check-clock l8-ir-place
 .PHONY: eco1-signoff eco1-masks signoff-runs
 
 all: place
@@ -267,9 +267,9 @@ define check_models
 	@rm -rf $(1)/correlate && mkdir -p $(1)/correlate $(1)/logs
 	python3 scripts/parent.py $(1)/final.v $(1)/final.spef --top $(TOP) --out-netlist $(1)/correlate/parent.v \
 	    --out-spef $(1)/correlate/parent.spef
-	$(call correlate,$(1),block,block,,$(CORRELATE_CASES))
-	$(call correlate,$(1),netlist,netlist,,$(CORRELATE_CASES))
-	$(call correlate,$(1),model,model,,$(CORRELATE_CASES))
+	$(call correlate,$(1),block,block,$(2),$(CORRELATE_CASES))
+	$(call correlate,$(1),netlist,netlist,$(2),$(CORRELATE_CASES))
+	$(call correlate,$(1),model,model,$(2),$(CORRELATE_CASES))
 	@python3 scripts/check_models.py $(1)/correlate > $(1)/correlate/check.txt; \
 	status=$$?; cat $(1)/correlate/check.txt; exit $$status
 endef
@@ -279,7 +279,7 @@ define check_models_fails
 	@mkdir -p $(1)/correlate/cut
 	$(foreach corner,slow fast,python3 scripts/cut_arcs.py $(1)/views/$(TOP)_$(corner).lib \
 	    $(1)/correlate/cut/$(TOP)_$(corner).lib --pins 'pt_in_*' --by 20 &&) true
-	$(call correlate,$(1),model,cut,CORRELATE_LABEL=cut CORRELATE_MODEL=$(1)/correlate/cut/$(TOP)_$${case#*_}.lib,\
+	$(call correlate,$(1),model,cut,$(2) CORRELATE_LABEL=cut CORRELATE_MODEL=$(1)/correlate/cut/$(TOP)_$${case#*_}.lib,\
 	    func_slow func_fast)
 	@python3 scripts/check_models.py $(1)/correlate --modes func --model cut > $(1)/correlate/cut/check.txt; \
 	status=$$?; cat $(1)/correlate/cut/check.txt; \
@@ -391,13 +391,17 @@ l8-check-floorplan: CHECK_ENV = FLOW_SETTINGS=flow/setup_l8.tcl
 l8-check-spares: SPARES_OPTIONS = --plan flow/spare_plan_l8.tcl
 
 l8-check-views:
-	FLOW_OUT=$(L8_BUILD) $(TIMER) flow/read_views.tcl
+	FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_views.tcl
 
 l8-check-models:
-	$(call check_models,$(L8_BUILD))
+	$(call check_models,$(L8_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
 
 l8-check-models-fails: l8-check-models
-	$(call check_models_fails,$(L8_BUILD))
+	$(call check_models_fails,$(L8_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
+
+# static IR drop of the placed grid, the block's own estimate ahead of routing (flow/ir_place.tcl)
+l8-ir-place: $(L8_BUILD)/place.odb
+	$(call run,ir-place,$(L8_LAYOUT) flow/ir_place.tcl,$(L8_BUILD))
 
 l8-early: $(L8_BUILD)/place.odb
 	signoff run $(L8_CONFIG) --early $(L8_BUILD)/place.def $(EARLY_CORES)
@@ -525,9 +529,11 @@ doc/layout_l8.png: $(L8_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L8_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
 	    openroad -exit -no_init flow/picture.tcl > $(L8_BUILD)/logs/layout-picture.log 2>&1
 
-doc/congestion_l8.png: $(L8_BUILD)/final.odb
-	$(MAKE) --no-print-directory reports REPORT_LEVEL=$(L8_TOP)
-	cp $(L8_BUILD)/reports/final.congestion.png $@
+# the derivative's congestion at its first global route, which starts from the clock tree's database
+doc/congestion_l8.png: $(L8_BUILD)/cts.odb
+	FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl REPORT_STAGE=cts QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/congestion.tcl > $(L8_BUILD)/logs/congestion-cts.log 2>&1
+	cp $(L8_BUILD)/reports/cts.congestion.png $@
 
 picture: $(BUILD)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$(abspath $(BUILD))/$(PICTURE_STAGE).png \
@@ -551,7 +557,8 @@ model-check:
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
-    check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl
+    check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
+    l8-bench l8-check-known-rtl
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 

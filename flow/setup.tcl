@@ -65,6 +65,10 @@ set max_layer M7
 set min_signal_layer M2
 set max_signal_layer M7
 
+# power grid
+# the first M7 strap pair's offset from the core's west edge, in um; the pairs repeat every 10.8 um
+set m7_strap_offset 1.2
+
 # macros
 # pin sides get the wider halo, for the hold buffers on the macro inputs.
 set macro_halo 2.0
