@@ -77,8 +77,9 @@ proc path_class {path} {
     if {[get_property $end lib_pin_name] eq "SI"} {
         return scan
     }
+    # the prune's own metric update, and its copy into the partial sums, stage pointers and LLR stages
     if {[matches [$start_inst getName] $::prune_starts]} {
-        return prune
+        return [expr {[string match u_engine.u_sorter.* [$end_inst getName]] ? "prune" : "prune copy"}]
     }
     if {[matches [$end_inst getName] $::leaf_ends]} {
         return leaf
@@ -190,13 +191,14 @@ proc report_paths {check} {
     puts $channel "Worst path in full"
     puts $channel $text
 
-    if {[dict exists $worst prune]} {
-        lassign [dict get $worst prune] slack start end
+    foreach class {prune "prune copy"} {
+        if {![dict exists $worst $class]} continue
+        lassign [dict get $worst $class] slack start end
         with_output_to_variable text {
             report_checks -path_delay $delay -from $start -to $end -fields {slew capacitance fanout} -digits 1
         }
         puts $channel ""
-        puts $channel "Worst prune path in full"
+        puts $channel "Worst $class path in full"
         puts $channel $text
     }
     close $channel
