@@ -235,8 +235,9 @@ estimate.
        (``make l8-signoff``, ``make l8-release``). ``make signoff`` runs it after the three released levels. The
        derivative is released on its own, in release 1.3, with a rebuild of the three released levels that must
        give release 1.2's netlists, DEF and SPEF, so that their sign-off stands.
-     - the derivative's first sign-off run with its peak memory (runs record "Derivative at list size 8, first
-       pass"), and the rebuild's SHA-256 comparison in the derivative's release run
+     - the derivative's first sign-off run with its peak memory: 28.0 GB, and 30.5 GB in the second, alone on 8
+       cores (runs record "Derivative at list size 8, first pass"); the rebuild's SHA-256 comparison, equal to
+       release 1.2 (same record)
    * - D2
      - At L = 8 the ranking of 16 candidates (a 15-input count against an 11-input one), the select of 8 slots and
        the 8:1 copy add about 100 ps to the prune path, which kept +95.1 ps at L = 6 with the flow's extraction. A
@@ -246,9 +247,9 @@ estimate.
      - No second prune cycle. SLVT goes onto the count, the select tree and the copy multiplexer, the select drivers
        are duplicated for each slice of the copy array, and any restructuring of the RTL goes into
        ``eco/l8_rtl.patch``. The path is timed on the first placed database, before the outline is fixed.
-     - placed timing at SS with the worst prune path in full, routed and sign-off slack (runs record "Derivative at
-       list size 8, first pass"), and the derivative's ``workload`` run at 2,048 cycles of latency and 2,043 of
-       interval
+     - placed timing at SS with the worst prune path in full: +103.4 ps for the metric update and +138.2 ps for
+       the copy, with no restructuring; sign-off setup +55.6 ps (runs record "Derivative at list size 8, first
+       pass"); the derivative's ``workload`` run at 2,048 cycles of latency and 2,043 of interval
    * - D3
      - ``make ci`` took 17 minutes with 27 targets at release 1.2 on 6 job slots. A fourth bench with coverage and
        mutants, and a third placed level about 1.45 times the base's, would take it past 20 minutes.
@@ -263,12 +264,15 @@ estimate.
      - The derivative has patches of its own, ``eco/l8_rtl.patch`` and ``eco/l8_tb.patch``, which make applies after
        the ECO revision's to a copy, and case files of its own in ``tests/cases/l8/``. ``rtl/``, ``tb/``, the case
        files at list size 6 and the released patches are unchanged.
-     - rebuild of the three released levels, netlists, DEF and SPEF compared with release 1.2's by SHA-256
+     - rebuild of the three released levels, netlists, DEF and SPEF compared with release 1.2's by SHA-256: all
+       equal (runs record "Derivative at list size 8, first pass")
    * - D5
      - The released spare grid of 3 x 7 clusters on a core of about 121 x 247 um leaves the corners about 26.9 um
        from a cluster, so the spare check's 25 um fails, and the 560 spare cells are 0.7% of 80,000 placed cells.
      - low
      - The derivative's grid is computed from its core, 4 x 8 points (``flow/spare_plan_l8.tcl``), which reach
-       every point within about 21.7 um and give 736 spare cells, about 0.9%. The released levels keep their
-       clusters.
-     - ``l8-check-spares`` on the placed and the routed derivative
+       every point within about 21.7 um. With the rings of the control units that gives 46 clusters of the block's
+       14 spares, 644 in all, 0.8% of the placed cells. Each tied input has a tie cell of its own, so the repair
+       leaves the tie nets without a warning. The released levels keep their clusters.
+     - ``l8-check-spares`` on the placed and the routed derivative: every point within 21.6 um (run record
+       "Derivative at list size 8, first pass")

@@ -130,9 +130,8 @@ routed straight across, line up bit for bit. Signals are routed on M1 to M7 insi
 its supply straps over the whole core, so a parent routes no signal over the block.
 
 The derivative's outline is also twice as tall as wide, and is sized at 44% netlist utilization of its own netlist
-at its RTL freeze, with at most 48% after any later change. Its first floorplan gave a die of 125.334 x 250.668 um
-and a core of 121.014 x 246.510 um, as the floorplan stage's report gives them. These can still move until the
-derivative's RTL freeze, which fixes them. Its pins have the same shapes and layers, on the same edges in the same
+at its RTL freeze, with at most 48% after any later change. It was fixed at that freeze at a die of 125.334 x
+250.668 um and a core of 121.014 x 246.510 um. Its pins have the same shapes and layers, on the same edges in the same
 order, and each group is centred on the same share of its edge as in the table above, so the north and south groups
 move with the wider edges. The pass-through pins stay in the south band, the lowest 45 um of the core. The sign-off
 command's ``frozen`` check keeps the derivative's ports and pin order equal to the base revision's routed layout.
@@ -504,9 +503,10 @@ times above come from those runs (``correlate/check.txt`` and the ``_insertion.t
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 
-The derivative has models of its own, written and checked in the same way (``make l8-check-models``). Its clock
-arrivals, its times at the pins and the check's result will be in the runs record "Derivative at list size 8,
-first pass".
+The derivative has models of its own, written and checked in the same way (``make l8-check-models``). On its routed
+layout of the second sign-off run every port group's model was within 1.36 ps of the netlist, and the cut model
+failed on ``pt_in`` alone (runs record "Derivative at list size 8, first pass"). Its clock arrivals and times at the
+pins are in ``build/midge_pdec_l8/correlate/check.txt`` of that build.
 
 Scan
 ----
@@ -580,8 +580,9 @@ are the other levels', its outline is larger (section Outline and pins), and its
 parent's floorplan and its timing, which must be checked with the derivative's own models.
 
 The derivative carries spare cells on a grid of its own, 4 x 8 clusters over its core and, as in the released levels,
-14 clusters around the control units, so 46 clusters of 16 cells in all. Like the released levels' spares they are
-tied off and toggle nothing, but a parent that reads the netlist flat finds them among the block's cells.
+14 clusters around the control units, so 46 clusters. Each holds the block's 14 spares, and every tied input has a
+tie cell of its own: 644 spares and 1,564 tie cells. Like the released levels' spares they are tied off and toggle
+nothing, but a parent that reads the netlist flat finds them among the block's cells.
 
 Known limits
 ------------
@@ -603,16 +604,19 @@ Known limits
   them, which carry its new logic.
 * The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
   setup margin of the APB inputs by 65 ps.
-* The derivative at list size 8 is not signed off yet. Its sign-off verdict, placed and routed slack, memory of the
-  sign-off run and congestion will be in the runs record "Derivative at list size 8, first pass", and its block
-  error rate and false-alarm rate against list size 6 in the runs record "Error rate at list size 6 and 8".
+* The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run, and its release run with the
+  release bars is still to come. Its figures are in the runs record "Derivative at list size 8, first pass", and
+  its block error rate and false-alarm rate against list size 6 in the runs record "Error rate at list size 6 and
+  8". Its static drop on VSS passes with 0.07 points to spare.
+* At every level, a DCI codeword for an RNTI that differs from the receiver's in bits 2:0 alone can be reported
+  ``DECODED`` at high Eb/N0, more often at list size 8 (runs record "Error rate at list size 6 and 8").
 
 Figures
 -------
 
 The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
-no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's will be in the
-runs record "Derivative at list size 8, first pass".
+no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's are in the runs record
+"Derivative at list size 8, first pass", from its second whole sign-off run.
 
 .. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
    :header-rows: 1

@@ -722,10 +722,10 @@ netlist utilization, as defined in section Size (netlist cells with scan flops, 
 44% at the derivative's RTL freeze and must stay at or below 48% after any later change. The estimate of about 13,200
 um² of cells and macros gives a core of about 121 x 247 um. The floorplan stage reads the derivative's settings from
 ``flow/setup_l8.tcl`` on top of ``flow/setup.tcl``, and until the freeze it sizes the core from the netlist with the
-block's margins. The floorplan stage's report (``reports/outline.rpt``) of the first floorplan gave these figures.
-They can still move until the RTL freeze, which fixes them.
+block's margins. The outline was fixed at the derivative's RTL freeze from the floorplan stage's report
+(``reports/outline.rpt``), and ``flow/setup_l8.tcl`` now gives the core's size.
 
-.. list-table:: First floorplan of the derivative
+.. list-table:: Outline of the derivative, fixed at its RTL freeze
    :header-rows: 1
    :widths: 60 40
 
@@ -778,7 +778,10 @@ tiles in the copy network, 61.4% in the base and 62.2% in the final revision (Mi
 section Utilization and congestion). The pass-through crosses the south band and the traceback memory on M6, as in
 the block. The power grid has the block's layers and pitches. The macros draw 8 x 2 + 3 + 1.5 = 20.5 mW by the
 requirements' assumption, against 16.5 mW at L = 6, and the logic is about 43% larger, on a die about 40% larger.
-The static drop is checked against the 2% limit on the placed design, before routing.
+Each bank column has a VDD and a VSS strap pair on M7 over it, which takes an M7 offset of 5.7 um from the core's
+west edge (1.2 um in the block, where the last VDD strap would fall beyond the east edge of this core). Sign-off
+judges the static drop on the routed layout, and ``make l8-ir-place`` gives an estimate of the placed grid before
+routing (run record "Derivative at list size 8, first pass").
 
 Timing
 ~~~~~~
@@ -786,10 +789,12 @@ Timing
 Clocks, modes, port budgets and corners are the block's. At L = 8 the ranking grows from 12 to 16 candidates (66 to
 120 comparisons, and an 11-input to a 15-input count), the copy select from 6 to 8 slots and the crossbar from 6:1 to
 8:1. This costs the prune path about 100 ps, against the +95.1 ps that it kept at L = 6 with the flow's extraction
-(run record "First build and sign-off of the final revision"). The prune stays one cycle. It closes with SLVT on the
-count, the select tree and the copy multiplexer, within the 35% limit, of which the released levels use at most 2.7%,
-with the select drivers duplicated for each slice of the copy array, and with any restructuring of the RTL in
-``eco/l8_rtl.patch``. It is timed on the first placed database, before the outline is fixed.
+(run record "First build and sign-off of the final revision"). The prune stays one cycle. The plan was to close it
+with SLVT on the count, the select tree and the copy multiplexer, duplicated select drivers for each slice of the
+copy array and any restructuring of the RTL in ``eco/l8_rtl.patch``. The first placed database needed none of these:
+the 120 comparisons are registered in the leaf cycle, synthesis put the count's adders and the select's drivers in
+SLVT, and at SS the prune's copy into the partial sums kept +138.2 ps and its metric update +103.4 ps, against +53.9
+ps for the worst path of the block (run record "Derivative at list size 8, first pass").
 
 Scan and spares
 ~~~~~~~~~~~~~~~
@@ -800,8 +805,10 @@ chains 1 to 15 in the ``clk`` domain, stitched by placement. They are longer, ab
 The spare cells follow the block's plan on a grid computed from the derivative's core. ``flow/spare_plan_l8.tcl``
 sets 4 x 8 grid points on top of ``flow/spare_plan.tcl``, so each grid cell is about 30.3 x 30.8 um and every point
 of the core lies within about 21.7 um of a cluster, against the limit of 25 um. The released grid of 3 x 7 would
-leave the corners 26.9 um away. With the 14 clusters around the control units this gives 46 clusters of 16 cells,
-736 spare cells, about 0.9% of the estimated placed cells. The released levels' clusters are not changed.
+leave the corners 26.9 um away. With the 14 clusters around the control units this gives 46 clusters. Each holds
+the block's 14 spares, and every tied input has a tie cell of its own (``spare_tie_loads`` 1), since the layout
+tool's repair flags a tie cell that an input shares with others whose constant does not fix their output. That
+makes 644 spares, 0.8% of the placed cells, and 1,564 tie cells. The released levels' clusters are not changed.
 
 Hand-off and sign-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -834,11 +841,12 @@ three released levels two at a time and then the derivative alone.
    * - ``make l8-release``
      - the sign-off command with the release bars on the derivative alone
 
-The figures of the derivative's first pass (sign-off verdict, placed and routed slack, peak memory of the sign-off
-run, congestion, static drop and the bench's figures) will be in the runs record "Derivative at list size 8, first
+The figures of the derivative's first pass (sign-off verdicts, placed and routed slack, peak memory of the sign-off
+runs, congestion, static drop and the bench's figures) are in the runs record "Derivative at list size 8, first
 pass". The model's block error rate and false-alarm rate at L = 6 and L = 8 on the same channel points (DCI at
-N = 512, A = 140, and PBCH at N = 512, A = 32), with their sample counts, give the reason for the derivative and will
-be in the runs record "Error rate at list size 6 and 8".
+N = 512, A = 140, and PBCH at N = 512, A = 32), with their sample counts, give the reason for the derivative, and
+are in the runs record "Error rate at list size 6 and 8". L = 8 gains about 0.07 to 0.10 dB at a block error rate
+of 0.1 to 0.01 at both sizes, and has more false alarms.
 
 Reference model
 ---------------
@@ -856,7 +864,9 @@ The final revision's checks and early stop are modelled under their own switch (
      - function
    * - ``python3 model/pdec_model.py check``
      - checks that the interleaver table is a permutation of 0 to 163 (and rejects a broken copy), that every
-       noiseless codeword of each size decodes with its payload, and that a codeword for another RNTI fails its CRC.
+       noiseless codeword of each size decodes with its payload, and that a codeword for RNTI 0x2222 fails its CRC at
+       a receiver of 0x1111. It does not hold for every other RNTI: at high Eb/N0 a codeword for an RNTI that
+       differs in bits 2:0 alone is often reported decoded (run record "Error rate at list size 6 and 8").
        For the final revision it checks that every CRC bit comes after the payload bits its parity depends on, for
        every K (and rejects a broken table), and that on 200 DCI and PBCH codewords the checked results equal the
        base's except that every CRC failure of a DCI codeword becomes an early stop

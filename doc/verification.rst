@@ -119,20 +119,26 @@ The derivative's bench
 
 The derivative ``midge_pdec_l8`` runs the ECO revision's bench, its twelve runs with the checks of ``ID`` and
 ``BUSY`` and the ``STATUS`` monitor, on its own RTL at ``LIST_SIZE`` 8. Its testbench patch ``eco/l8_tb.patch``,
-applied after the ECO revision's, makes two changes: the runs read the case files of ``tests/cases/l8/``, which the
-reference model writes at list size 8 (``make model-check`` checks them), and the ``apb`` run expects ``ID`` to read
-0x5044_4382. The bench overrides no parameter, so the list size is the RTL patch's default of 8.
-``make l8-bench`` runs it with coverage and mutants, as ``make eco1-bench`` does for the ECO revision.
+applied after the ECO revision's, makes three changes. The runs read the case files of ``tests/cases/l8/``, which
+the reference model writes at list size 8 (``make model-check`` checks them), and the ``apb`` run expects ``ID`` to
+read 0x5044_4382. The ``mix`` and ``distinct`` runs also decode their case files a second time with
+``EARLY_STOP_EN`` set, where a DCI codeword that decodes must give the same result and one that fails its CRC must
+stop early. The bench overrides no parameter, so the list size is the RTL patch's default of 8. ``make l8-bench``
+runs it with coverage and mutants, as ``make eco1-bench`` does for the ECO revision.
 
 The latency does not depend on the list size, so the ``workload`` run must give the levels' figures at list size 6
-exactly: a worst latency of 2,048 cycles and an interval of 2,043 cycles at N = 512, K = 164. The derivative's bench
-figures (latency, interval, coverage and mutants caught) will be recorded with its first sign-off run, in the runs
-record "Derivative at list size 8, first pass". The mutation check of the lines that the ECO changed
-(``eco1-mutate-changes``) is not run on the derivative.
+exactly, and it does: a worst latency of 2,048 cycles and an interval of 2,043 cycles at N = 512, K = 164. The twelve
+runs reach 100% of the lines and 99.8% of the branches (the sorter's saturation arm is the one left). The mutant
+draw is caught 28 of 30 times over all modules and 18 of 20 times in control logic. Its survivors are four of the
+ECO revision's, listed below. A fifth, new at L = 8, stuck the parity clock gate of path 6, which exists only at
+L = 8, open outside a prune; the second decoding of ``distinct`` with ``EARLY_STOP_EN`` set catches it, since that
+file's first record decodes from slot 6. The same mutation on path 7 is not caught, since no case file at L = 8
+decodes through slot 7 before a later CRC bit. It is outside the draw, so the bars are not affected. The mutation
+check of the lines that the ECO changed (``eco1-mutate-changes``) is not run on the derivative. The figures are
+those of the derivative's sign-off runs (runs record "Derivative at list size 8, first pass").
 
-``make ci`` does not run the derivative yet. Its bench joins CI, and its layout too if the time allows, once
-``make ci`` has been timed with it from a clean clone with an empty HOME against the 20 minutes (design review,
-case D3).
+``make ci`` runs the derivative's bench with coverage and mutants and its known-output check on the RTL, and not its
+layout (design review, case D3).
 
 Figures
 -------
@@ -143,7 +149,7 @@ lines and 99.8% of branches in both. The mutant draw was caught 27 of 30 times o
 control logic in the base (bars 26 and 14), and 27 of 30 (one more set aside by the sign-off command) and 18 of 20
 in the final revision. One survivor of the final revision's draw, the test-mode bypass of the APB reset's
 synchronizer into the core held off, was then caught by a new step of the resets run. The release run's draws are
-in its record. The derivative has no figures yet (section The derivative's bench).
+in its record. The derivative's figures are in section The derivative's bench.
 
 The ECO revision's own checks were run on the routed final and ECO revisions built from the sources of commit
 2c4797c, and ``check-scripts`` on its cases, each by its make target, and again in the release run (run record

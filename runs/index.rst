@@ -234,9 +234,65 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,345
      - release_1_2
+   * - derivative at list size 8, first synthesis
+     - synthesis
+     - -95.3 (estimate)
+     -
+     -
+     -
+     -
+     - 12,360
+     - l8_first_pass
+   * - derivative, placement at SS
+     - detailed placement
+     - +53.9
+     - 0
+     - +2.7
+     - 0
+     -
+     - 13,860
+     - l8_first_pass
+   * - derivative, first sign-off run, SIGNOFF FAIL on frozen, ir (3.04% on VDD) and record
+     - sign-off
+     - +49.5
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 14,213
+     - l8_first_pass
+   * - derivative, second sign-off run, tie cell for each tied spare input and M7 straps over both bank columns,
+       SIGNOFF PASS
+     - sign-off
+     - +55.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 14,301
+     - l8_first_pass
+   * - the model's block error and false-alarm rates at list sizes 6 and 8
+     - reference model
+     -
+     -
+     -
+     -
+     -
+     -
+     - error_rate_l8
+   * - the three released levels rebuilt from a clean clone, netlists, DEF and SPEF equal to release 1.2's
+     - GDS
+     - as release 1.2
+     -
+     -
+     -
+     -
+     -
+     - l8_first_pass
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
 revision's by the runs with spare cells, and the ECO revision's by the first attempt at release 1.2 (run record
 "Release 1.2", section Memory). The sign-off command's record check compares later runs of each level with its
-rows; in the release 1.2 run it passed at all three levels, with and without the release bars.
+rows; in the release 1.2 run it passed at all three levels, with and without the release bars. The derivative's rows
+were written by its second sign-off run (run record "Derivative at list size 8, first pass").
