@@ -558,7 +558,8 @@ CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv 
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
-    l8-bench l8-check-known-rtl
+    l8-bench l8-check-known-rtl l8-place l8-equiv l8-early l8-check-floorplan l8-check-scan l8-check-slvt \
+    l8-check-passthru l8-check-pins l8-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
