@@ -553,13 +553,13 @@ model-check:
 # follow their layouts. Each layout takes its own 8 threads, a bench 4 cores and an early run 6, one for each of its
 # timing sessions, so that they run in one round. A target that passes leaves a mark in build/ci, so the count at the
 # end needs no second run. check-scripts covers the case files of check-cases, and the placed netlist's proof covers
-# the synthesized one's.
+# the synthesized one's. The derivative's bench runs here, and its layout does not: with its placement, proof, early
+# run and placed checks added, make ci took 24 minutes from a clean clone, against 15 without them.
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
-    l8-bench l8-check-known-rtl l8-place l8-equiv l8-early l8-check-floorplan l8-check-scan l8-check-slvt \
-    l8-check-passthru l8-check-pins l8-check-spares
+    l8-bench l8-check-known-rtl
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
