@@ -255,7 +255,9 @@ estimate.
        mutants, and a third placed level about 1.45 times the base's, would take it past 20 minutes.
      - medium
      - The derivative's bench joins CI. Its layout joins only if the measured time allows.
-     - ``make ci`` timed from a clean clone with an empty HOME
+     - ``make ci`` timed from a clean clone with an empty HOME: 15 minutes with the derivative's bench, 29 targets
+       passed, and 24 minutes with its layout too, which therefore stays out (runs record "Derivative at list size 8,
+       first pass")
    * - D4
      - A parameter branch for L = 8 in ``rtl/`` would move the context of the final and ECO revisions' patches, which
        edit the modules that use ``LIST_SIZE`` and the line of the ID. The released levels' sources would then no

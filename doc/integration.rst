@@ -192,64 +192,76 @@ of the interface's paths inside the block at each corner, with the budget applie
 
 .. list-table:: Worst setup slack at SS in ps, inputs (port to register) / outputs (register to port)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - ports
      - base
      - final
      - ECO
+     - derivative
    * - ``in_*``
      - 326.6 / 342.0
      - 359.3 / 140.2
      - 358.8 / 140.2
+     - 293.8 / 295.7
    * - ``out_*``
      - 161.4 / 222.4
      - 243.0 / 289.4
      - 242.9 / 289.4
+     - 210.3 / 254.9
    * - ``pt_*``
      - 309.7 / 328.0
      - 342.1 / 293.7
      - 342.0 / 293.7
+     - 334.7 / 339.5
    * - ``apb_*``
      - 4,352.2 / 4,788.2
      - 4,517.7 / 4,786.2
      - 4,452.3 / 4,786.0
+     - 4,434.2 / 4,790.3
    * - ``scan_in``
      - 306.4
      - 318.3
      - 318.3
+     - 273.9
 
 .. list-table:: Worst hold slack at FF in ps, inputs (port to register) / outputs (register to port)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - ports
      - base
      - final
      - ECO
+     - derivative
    * - ``in_*``
      - 24.0 / 89.0
      - 16.3 / 95.6
      - 16.2 / 95.6
+     - 18.6 / 124.7
    * - ``out_*``
      - 44.9 / 45.8
      - 24.0 / 34.0
      - 23.9 / 34.0
+     - 27.0 / 27.6
    * - ``pt_*``
      - 30.1 / 41.8
      - 10.9 / 37.3
      - 10.8 / 37.3
+     - 13.7 / 36.2
    * - ``apb_*``
      - 17.5 / 48.0
      - 11.1 / 45.4
      - 10.0 / 44.8
+     - 13.6 / 44.7
    * - ``scan_in``
      - 31.8
      - 18.6
      - 18.5
+     - 15.3
 
-The derivative meets the same budgets. Its margins will be given with its first sign-off run, in the runs record
-"Derivative at list size 8, first pass".
+The derivative meets the same budgets, with its routed layout of the second sign-off run (runs record "Derivative at
+list size 8, first pass").
 
 The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
 reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section

@@ -138,7 +138,7 @@ check of the lines that the ECO changed (``eco1-mutate-changes``) is not run on 
 those of the derivative's sign-off runs (runs record "Derivative at list size 8, first pass").
 
 ``make ci`` runs the derivative's bench with coverage and mutants and its known-output check on the RTL, and not its
-layout (design review, case D3).
+layout, which took it to 24 minutes against the 20 that it aims at (design review, case D3).
 
 Figures
 -------

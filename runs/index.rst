@@ -271,6 +271,15 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 14,301
      - l8_first_pass
+   * - make ci with the derivative's bench (15 minutes), and with its layout too (24 minutes, so left out)
+     - CI, through detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - l8_first_pass
    * - the model's block error and false-alarm rates at list sizes 6 and 8
      - reference model
      -

@@ -325,6 +325,16 @@ to spare on VSS at the east column, whose nearest M9 VSS strap lies just west of
 The mutant of path 6's parity clock gate, which the bench of the first run missed, is caught by the bench's second
 decoding of ``distinct`` with early stop set (``eco/l8_tb.patch``).
 
+CI
+--
+
+``make ci`` was timed from clean clones with ``build/`` a link to an empty folder and HOME empty, through
+``.ci/run``. With the derivative's bench and known-output check (commit 6303cd7) it passed 29 of 29 targets in 15
+minutes (930 s), the last minute beside the end of the second sign-off run's single-threaded constraint check. With
+the derivative's placement, its proof, its early sign-off run and its placed checks added as well (commit f37f375)
+it passed 38 of 38 in 24 minutes (1,436 s), the early run of the placed derivative ending last. CI aims at 20
+minutes, so the derivative's layout stays out of it (commit 47dd50f), and ``make l8-signoff`` runs those checks.
+
 RTL freeze
 ----------
 
