@@ -232,7 +232,7 @@ sign-off run remains the judge of the drop.
 Second sign-off run and the checks of the routed level
 -------------------------------------------------------
 
-``make l8-signoff SIGNOFF_FLAGS=--record`` from commit 6303cd7, on the layout with a tie cell for each tied spare
+``make l8-signoff SIGNOFF_FLAGS=--record`` from commit de4c3cf, on the layout with a tie cell for each tied spare
 input and the derivative's M7 offset, with the sign-off command alone on 8 cores. It built the base revision's routed
 layout first, for ``frozen``. The run took 77 minutes (18:19 to 19:36), 21 minutes of it in the constraint and
 exception checks, and the memory in use, read every 30 s, was 30.5 GB at most, at 19:04 during gate-level
