@@ -96,3 +96,9 @@ max = 2300
 [frozen]
 keep = ["ports", "pin_order"]
 reason = "the derivative at list size 8 must plug into the same parent wiring as the list size 6 levels: the same ports, on the same edges, in the same order"
+
+# outline fixed at the derivative's RTL freeze: 44% utilization of its own netlist, die 125.334 x 250.668 um (2:1)
+[[goal]]
+figure = "die_area_um2"
+min = 31416.5
+max = 31418.0
