@@ -494,6 +494,13 @@ eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
 	if [ $$status -eq 1 ] && grep -q '^unchanged_status: SURVIVED' build/checks/eco1/mutations_noop.log; then \
 	    echo "the no-op mutation survives, as it must"; else echo "the no-op mutation was not reported as surviving"; exit 1; fi
 
+# the derivative's bench against mutations of what it adds at list size 8, on 4 cores
+.PHONY: l8-mutate-changes
+
+l8-mutate-changes: $(L8_SRC)/rtl/files.f
+	python3 scripts/mutate_changes.py --source $(L8_SRC) --design designs/$(L8_TOP).json \
+	    --mutations tests/cases/mutations/l8.txt --out build/checks/l8/mutations --parallel 2 --jobs 2
+
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
 REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)

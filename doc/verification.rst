@@ -123,19 +123,49 @@ applied after the ECO revision's, makes three changes. The runs read the case fi
 the reference model writes at list size 8 (``make model-check`` checks them), and the ``apb`` run expects ``ID`` to
 read 0x5044_4382. The ``mix`` and ``distinct`` runs also decode their case files a second time with
 ``EARLY_STOP_EN`` set, where a DCI codeword that decodes must give the same result and one that fails its CRC must
-stop early. The bench overrides no parameter, so the list size is the RTL patch's default of 8. ``make l8-bench``
-runs it with coverage and mutants, as ``make eco1-bench`` does for the ECO revision.
+stop early. The ``distinct`` run then decodes ``l8/last_slot.txt`` in the same way. The bench overrides no
+parameter, so the list size is the RTL patch's default of 8. ``make l8-bench`` runs it with coverage and mutants, as
+``make eco1-bench`` does for the ECO revision.
 
 The latency does not depend on the list size, so the ``workload`` run must give the levels' figures at list size 6
 exactly, and it does: a worst latency of 2,048 cycles and an interval of 2,043 cycles at N = 512, K = 164. The twelve
-runs reach 100% of the lines and 99.8% of the branches (the sorter's saturation arm is the one left). The mutant
-draw is caught 28 of 30 times over all modules and 18 of 20 times in control logic. Its survivors are four of the
-ECO revision's, listed below. A fifth, new at L = 8, stuck the parity clock gate of path 6, which exists only at
-L = 8, open outside a prune; the second decoding of ``distinct`` with ``EARLY_STOP_EN`` set catches it, since that
-file's first record decodes from slot 6. The same mutation on path 7 is not caught, since no case file at L = 8
-decodes through slot 7 before a later CRC bit. It is outside the draw, so the bars are not affected. The mutation
-check of the lines that the ECO changed (``eco1-mutate-changes``) is not run on the derivative. The figures are
-those of the derivative's sign-off runs (runs record "Derivative at list size 8, first pass").
+runs reach 100% of the lines and 99.8% of the branches (the sorter's saturation arm is the one left), in 8.5 s of
+simulation. The mutant draw is caught 28 of 30 times over all modules and 18 of 20 times in control logic. Its
+survivors are four of the ECO revision's, listed below. These figures are those of the derivative's bench run of
+``make l8-bench`` on 21 December 2026, on 4 cores, which passed every check that it ran (lock, design, bench,
+coverage, mutants) in 11 minutes. The figures of the derivative's sign-off runs are in the runs record "Derivative at
+list size 8, first pass".
+
+The parity register of each path in the final revision's ``pdec_parity`` has a clock gate of its own, enabled at the
+preload and at a checked prune. Held open, the gate of path p loads the register in every cycle. Outside a prune the
+copy select and the decisions are zero, so the register of any path but 0 is cleared in the cycle after each prune.
+A path that stands in slot p after an information bit then hands an all-zero parity to its child at the next prune,
+and it is dropped at every later CRC bit whose parity bit it held as 1. The traceback selects by the whole CRC, so
+wrong flags show only by starting or preventing an early stop. To show them on a codeword that decodes, its sent
+path must stand in slot p before a later CRC bit, and no other slot may stay alive. Paths 6 and 7 exist only at
+L = 8. The sign-off draw's mutant of path 6, with ``checked & prune`` stuck at 1 in the gate's enable, is caught by
+the second decoding of ``distinct``, whose first record stands in slot 6 from information bit 60 on. No other record
+that the bench decodes with ``EARLY_STOP_EN`` set has its sent path in slot 6 or 7 before its last CRC bit, so the
+same mutation on path 7 survived the bench until ``l8/last_slot.txt`` was added. It lies outside the draw and does
+not affect the bars.
+
+``l8/last_slot.txt`` holds one codeword that does, and the generator writes it at list size 8 alone
+(``last_slot`` in ``model/gen_cases.py``). It searches the seeds of N = 128, A = 40 DCI codewords at Eb/N0 =
+0.5 dB for one that the model decodes, with the same result when ``EARLY_STOP_EN`` is set, whose sent path stands in
+slot 7 before the last CRC bit, and which the model stops early when slot 7's parity register is cleared outside a
+prune. A check at a leaf that directly follows a prune may read the register before it is cleared, so a codeword in
+which that reading would change a flag is not taken. The first found is seed 632, decoded from slot 0. Its sent
+path stands in slot 7 after information bit 6 (payload bit c\ :sub:`13`, leaf 51), the cleared register drops it at
+information bit 20 (CRC bit p\ :sub:`0`, leaf 78), and the decoding stops at information bit 41 (p\ :sub:`2`,
+leaf 105).
+
+``make l8-mutate-changes`` runs ``scripts/mutate_changes.py`` on the derivative's sources, on 4 cores, with the
+mutations of ``tests/cases/mutations/l8.txt``: the parity clock gates of paths 6 and 7 held open outside a prune,
+and the ``ID`` bit that gives the list size set back. In its run of 21 December 2026, which took 10 minutes, the
+unchanged copy passed its twelve runs and 3 of 3 mutations were caught. The gate of path 6 was caught by the
+``distinct`` run's second decoding of ``distinct.txt``, the gate of path 7 by its decoding of ``last_slot.txt``,
+which stopped early where a decoded result was expected, and the ``ID`` bit by ``resets``. The mutation check of the
+lines that the ECO changed (``eco1-mutate-changes``) is not run on the derivative.
 
 ``make ci`` runs the derivative's bench with coverage and mutants and its known-output check on the RTL, and not its
 layout, which took it to 24 minutes against the 20 that it aims at (design review, case D3).
@@ -279,6 +309,9 @@ twins of the routed checks after the derivative's sign-off run.
    * - ``eco1-mutate-changes``
      - the bench against mutations of the lines that the ECO changed (section The ECO revision's bench), every
        one caught. ``eco1-mutate-changes-fails`` requires a mutation that changes nothing to survive
+   * - ``l8-mutate-changes``
+     - the derivative's bench against mutations of what it adds at list size 8 (section The derivative's bench),
+       every one caught
    * - ``scripts/same_gds.py``, no target
      - two GDS files the same record by record but for the dates of the library and its structures, which the
        writer sets at each write; used to compare a rebuilt layout with a release's

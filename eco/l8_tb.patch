@@ -1,6 +1,6 @@
 diff -ruN eco1/tb/midge_pdec_tb_apb.svh l8/tb/midge_pdec_tb_apb.svh
---- eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 16:18:26.265142185 +0000
-+++ l8/tb/midge_pdec_tb_apb.svh	2026-12-21 16:18:26.275518299 +0000
+--- eco1/tb/midge_pdec_tb_apb.svh	2026-12-21 20:52:15.433198429 +0000
++++ l8/tb/midge_pdec_tb_apb.svh	2026-12-21 20:52:15.445104888 +0000
 @@ -3,7 +3,7 @@
  localparam logic [11:0] ADDR_STATUS = 12'h008;
  localparam logic [11:0] ADDR_CNT_DECODED = 12'h010;
@@ -11,8 +11,8 @@ diff -ruN eco1/tb/midge_pdec_tb_apb.svh l8/tb/midge_pdec_tb_apb.svh
  int apb_wait_limit = 64;
  
 diff -ruN eco1/tb/midge_pdec_tb_cases.svh l8/tb/midge_pdec_tb_cases.svh
---- eco1/tb/midge_pdec_tb_cases.svh	2026-12-21 16:18:26.256446193 +0000
-+++ l8/tb/midge_pdec_tb_cases.svh	2026-12-21 16:18:26.275955337 +0000
+--- eco1/tb/midge_pdec_tb_cases.svh	2026-12-21 20:52:15.425085685 +0000
++++ l8/tb/midge_pdec_tb_cases.svh	2026-12-21 20:52:15.445313651 +0000
 @@ -47,7 +47,7 @@
    int early_stop = -1;
    logic [63:0] value[7];
@@ -23,8 +23,8 @@ diff -ruN eco1/tb/midge_pdec_tb_cases.svh l8/tb/midge_pdec_tb_cases.svh
    if (file == 0) fail({"cannot open ", path});
  
 diff -ruN eco1/tb/midge_pdec_tb_early.svh l8/tb/midge_pdec_tb_early.svh
---- eco1/tb/midge_pdec_tb_early.svh	2026-12-21 16:18:26.256853123 +0000
-+++ l8/tb/midge_pdec_tb_early.svh	2026-12-21 16:18:39.315129636 +0000
+--- eco1/tb/midge_pdec_tb_early.svh	2026-12-21 20:52:15.425522220 +0000
++++ l8/tb/midge_pdec_tb_early.svh	2026-12-21 20:52:17.457781308 +0000
 @@ -334,3 +334,36 @@
    run_queue_part();
    run_resets_part(enable_first, enable_last);
@@ -36,7 +36,7 @@ diff -ruN eco1/tb/midge_pdec_tb_early.svh l8/tb/midge_pdec_tb_early.svh
 +  int first = item_count;
 +  int stops = 0;
 +
-+  test_name = {test_name, " checked"};
++  test_name = {name, " checked"};
 +  totals_given = 1'b0;
 +  load_cases(name);
 +  if (!totals_given) fail("case file has no T line");
@@ -63,8 +63,8 @@ diff -ruN eco1/tb/midge_pdec_tb_early.svh l8/tb/midge_pdec_tb_early.svh
 +  check_part(1);
 +endtask
 diff -ruN eco1/tb/midge_pdec_tb_runs.svh l8/tb/midge_pdec_tb_runs.svh
---- eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 16:18:26.265822497 +0000
-+++ l8/tb/midge_pdec_tb_runs.svh	2026-12-21 16:35:11.679833003 +0000
+--- eco1/tb/midge_pdec_tb_runs.svh	2026-12-21 20:52:15.433873984 +0000
++++ l8/tb/midge_pdec_tb_runs.svh	2026-12-21 20:52:17.457060396 +0000
 @@ -536,6 +536,7 @@
      "mix": begin
        run_cases("mix", 10, 80);
@@ -73,11 +73,12 @@ diff -ruN eco1/tb/midge_pdec_tb_runs.svh l8/tb/midge_pdec_tb_runs.svh
      end
      "reorder": begin
        run_cases("reorder", 0, 100);
-@@ -545,6 +546,7 @@
+@@ -545,6 +546,8 @@
        run_cases("distinct", 0, 100);
        busy_single(0);
        busy_edges(0);
 +      run_checked("distinct");
++      run_checked("last_slot");
      end
      "header_errors": begin
        run_header_errors();

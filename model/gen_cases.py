@@ -5,6 +5,7 @@ import sys
 
 import numpy as np
 
+from list_decoder import ListDecoder
 import pdec_model
 from pdec_model import Codeword, Framing
 import polar_code
@@ -629,8 +630,86 @@ def resets_final(list_size):
     return case
 
 
+# derivative at list size 8
+
+class ClearedSlot(ListDecoder):
+    # the checks with one slot's parity register cleared in every cycle but a prune, as when its clock gate is held
+    # open. A leaf that directly follows a prune may read the register before the clearing edge, so each check at
+    # which that reading would give another flag is counted.
+    def __init__(self, list_size, slot):
+        super().__init__(list_size, record=True)
+        self.slot = slot
+        self.unsure = 0
+
+    def check_parity(self, parent, decision):
+        kind, value, _ = self.checks.bits[len(self.traceback) - 1]
+        cleared = self.parity.copy()
+        cleared[self.slot] = 0
+        if kind == "crc" and self.alive[self.slot] and self.slot in parent and (self.parity[self.slot] >> value) & 1:
+            self.unsure += 1
+        self.alive = self.alive[parent]
+        if kind == "payload":
+            self.parity = cleared[parent] ^ np.where(decision == 1, value, 0)
+            return
+        self.alive = self.alive & (decision == ((cleared[parent] >> value) & 1))
+        self.parity = cleared[parent]
+
+
+def path_slots(decoding):
+    # the slot of the selected path after each information bit, walked back through the traceback words
+    slots = [decoding.slot]
+    for word in reversed(decoding.engine.traceback[1:]):
+        slots.append((word >> (4 * slots[-1] + 1)) & 0x7)
+    return slots[::-1]
+
+
+def bit_name(plan, bit, frozen):
+    kind, _, index = plan.bits[bit]
+    leaf = np.flatnonzero(frozen == 0)[bit]
+    return "information bit %d (%s%d, leaf %d)" % (bit, "p" if kind == "crc" else "c", index, leaf)
+
+
+def last_slot(list_size):
+    # The sent path stands in the last slot before a later CRC bit whose parity bit it holds as 1, so a parity
+    # register of that slot that does not hold its value outside a prune drops the path there and stops the decoding.
+    case = CaseFile("last_slot", "a codeword whose sent path stands in the last slot before a later CRC bit",
+                    list_size)
+    last = list_size - 1
+    case.comments += ["written by python3 model/gen_cases.py --list-size 8 --out tests/cases/l8 (last_slot): the first",
+                      "seed from 500 of N = 128, A = 40 DCI codewords at Eb/N0 = 0.5 dB that the model decodes, alike",
+                      "with EARLY_STOP_EN set, and stops early with the last slot's parity register cleared outside a",
+                      "prune"]
+    for seed in range(500, 3000):
+        word = Codeword(7, 40, 1, 0x7E57, seed, ebn0=0.5)
+        decoding = word.decode(list_size)
+        if decoding.code != pdec_model.DECODED or not np.array_equal(decoding.payload, word.payload):
+            continue
+        slots = path_slots(decoding)
+        plan = polar_code.ParityPlan(word.k, 1, word.rnti)
+        crc = [bit for bit, (kind, _, _) in enumerate(plan.bits) if kind == "crc"]
+        held = [bit for bit, slot in enumerate(slots) if slot == last and bit < crc[-1]]
+        if not held:
+            continue
+        same, _ = same_as_base(word, list_size)
+        if not same:
+            continue
+        cleared = ClearedSlot(list_size, last)
+        engine = cleared.decode(word.llr, word.frozen, plan)
+        if engine.stop_bit is None or cleared.unsure:
+            continue
+        alive = [leaf.alive for leaf in engine.leaves if not leaf.frozen]
+        dropped = next(bit for bit in range(len(alive)) if not alive[bit][slots[bit]])
+        case.add(Record(word, note=[
+            "seed %d: decoded from slot %d. The sent path stands in slot %d after %s." %
+            (seed, decoding.slot, last, " and ".join(bit_name(plan, bit, word.frozen) for bit in held)),
+            "With that slot's parity register cleared outside a prune, the path is dropped at %s and the decoding "
+            "stops at %s." % (bit_name(plan, dropped, word.frozen), bit_name(plan, engine.stop_bit, word.frozen))]))
+        return case
+    raise AssertionError("no codeword found whose sent path stands in slot %d before a later CRC bit" % last)
+
+
 def build(list_size):
-    return [
+    cases = [
         workload(list_size),
         paced(list_size),
         mix(list_size),
@@ -645,6 +724,9 @@ def build(list_size):
         queue_final(list_size),
         resets_final(list_size),
     ]
+    if list_size == 8:
+        cases.append(last_slot(list_size))
+    return cases
 
 
 def main():
