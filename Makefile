@@ -393,6 +393,46 @@ l8-check-spares: SPARES_OPTIONS = --plan flow/spare_plan_l8.tcl
 l8-check-views:
 	FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_views.tcl
 
+# The hand-off read back under its own cell name. flow/read_views.tcl reads its abstract, func models and GDS against
+# the routed DEF, through links that give them a level's file names, with the cell name as the top, and
+# flow/read_handoff.tcl reads every model, the netlist linked, its SPEF and the constraints of both modes.
+# $(call check_handoff,HAND-OFF FOLDER,WORK FOLDER)
+define check_handoff
+rm -rf $(2) && mkdir -p $(2)/views && echo 'source flow/setup_l8.tcl; set top $(L8_TOP)' > $(2)/settings.tcl && \
+ln -s $(abspath $(L8_BUILD)/final.def) $(2)/final.def && ln -s $(abspath $(1)/$(L8_TOP).gds) $(2)/final.gds && \
+ln -s $(abspath $(1)/$(L8_TOP).v) $(2)/final.v && \
+ln -s $(abspath $(L8_BUILD)/views/constraints_func.sdc) $(2)/views && \
+ln -s $(abspath $(addprefix $(1)/$(L8_TOP),.lef _slow.lib _fast.lib)) $(2)/views && \
+{ views=0; handoff=0; \
+FLOW_OUT=$(2) FLOW_SETTINGS=$(2)/settings.tcl $(TIMER) flow/read_views.tcl > $(2)/views.log 2>&1 || views=$$?; \
+HANDOFF=$(1) HANDOFF_CELL=$(L8_TOP) FLOW_OUT=$(2) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_handoff.tcl \
+    > $(2)/handoff.log 2>&1 || handoff=$$?; \
+grep -h '^pass \|^FAIL \|^\[ERROR \|^read_views: \|^read_handoff: \|CHECK' $(2)/views.log $(2)/handoff.log; \
+test $$views -eq 0 -a $$handoff -eq 0; }
+endef
+
+L8_HANDOFF_BAD := build/checks/l8/handoff_bad
+.PHONY: l8-check-handoff l8-check-handoff-fails
+
+l8-check-handoff:
+	@$(call check_handoff,$(L8_HANDOFF),build/checks/l8/handoff)
+
+# the bad input: a copy of the hand-off whose shift model at FF keeps the block's cell name, which must fail on that
+# model alone
+l8-check-handoff-fails:
+	@rm -rf $(L8_HANDOFF_BAD) && mkdir -p $(L8_HANDOFF_BAD)/files
+	@for file in $(abspath $(L8_HANDOFF))/*; do ln -s $$file $(L8_HANDOFF_BAD)/files; done
+	@bad=$(L8_HANDOFF_BAD)/files/$(L8_TOP)_shift_fast.lib; rm -f $$bad; \
+	sed 's/^\(\s*cell\s*(\s*"\)$(L8_TOP)"/\1$(TOP)"/' $(L8_HANDOFF)/$(L8_TOP)_shift_fast.lib > $$bad; \
+	grep -q '^\s*cell\s*(\s*"$(TOP)"' $$bad || { echo "no cell under the name $(TOP) in $$bad"; exit 1; }
+	@status=0; ( $(call check_handoff,$(L8_HANDOFF_BAD)/files,$(L8_HANDOFF_BAD)/check) ) \
+	    > $(L8_HANDOFF_BAD)/check.log 2>&1 || status=$$?; cat $(L8_HANDOFF_BAD)/check.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL ' $(L8_HANDOFF_BAD)/check.log) -eq 1 ] \
+	        && grep -q '^FAIL liberty_shift_fast .* cells $(TOP),' $(L8_HANDOFF_BAD)/check.log \
+	        && grep -q '^VIEW CHECK PASSED' $(L8_HANDOFF_BAD)/check.log; then \
+	    echo "the check fails on the model left under the name $(TOP), and on it alone, as it must"; \
+	else echo "the check did not fail on the bad copy as it must"; exit 1; fi
+
 l8-check-models:
 	$(call check_models,$(L8_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
 

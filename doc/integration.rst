@@ -55,7 +55,7 @@ them (section Timing models).
 copies them with its GDS, netlist and SPEF into ``build/midge_pdec_l8/handoff`` with the cell, the module and the
 libraries renamed ``midge_pdec_l8`` (``scripts/rename_cell.py``), so that one library can hold both list sizes.
 The hand-off copies are the ones to deliver. ``make l8-check-views`` and ``make l8-check-models`` read the views
-under the block's name.
+under the block's name, and ``make l8-check-handoff`` reads the hand-off copies under the name ``midge_pdec_l8``.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,47 @@ under the block's name.
      - the parasitics, with the design renamed
    * - ``midge_pdec_l8_func.sdc``, ``midge_pdec_l8_shift.sdc``
      - the constraints, with the current design renamed
+
+``make l8-check-handoff`` reads the hand-off copies back as a parent would, under the cell name. It runs the views
+check above (``flow/read_views.tcl``) on links that give the copies a level's file names, with ``midge_pdec_l8`` as
+the top: the abstract's outline, signal pins and M9 supply pins against the derivative's routed DEF, the arcs of the
+``func`` models at SS and FF, and the GDS's one top cell, its box and its pin labels. ``flow/read_handoff.tcl`` then
+reads the rest in the timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - passes when
+   * - ``names``
+     - the LEF's ``MACRO``, ``FOREIGN`` and ``END``, the SPEF's ``*DESIGN`` and the ``current_design`` of both SDC
+       files name ``midge_pdec_l8``
+   * - ``netlist``
+     - module ``midge_pdec_l8`` links with the Liberty of the cells and macros at SS, and every cell that it
+       instantiates is in one of those libraries
+   * - ``sdc_func``, ``sdc_shift``
+     - the SDC file reads onto a fresh link of the netlist with every object matched, no warning and the clocks
+       ``clk`` and ``apb_pclk``
+   * - ``spef``
+     - the SPEF reads onto the netlist with no warning, no driver is annotated in part, and every driver without
+       parasitics drives no pin or port
+   * - ``liberty_slow``, ``liberty_fast``, ``liberty_shift_slow``, ``liberty_shift_fast``
+     - the model loads as library ``midge_pdec_l8_slow`` and so on, which holds the one cell ``midge_pdec_l8``
+       with the netlist's ports and their directions
+
+A missing or empty file, or one that a tool cannot parse, stops the check with an error, and a wrong name or a
+mismatch fails its item, so the check passes only with ``VIEW CHECK PASSED`` and ``HANDOFF CHECK PASSED``. Since it
+compares the abstract with the routed DEF of ``build/midge_pdec_l8``, a hand-off left from an earlier layout fails
+wherever the pins or straps have moved, and ``make l8-views`` must follow every new layout. ``make
+l8-check-handoff-fails`` runs the check on a copy in ``build/checks/l8/handoff_bad`` whose shift model at FF keeps
+the cell name ``midge_pdec``, and passes only when the check fails on that model and on nothing else.
+
+On the hand-off of the layout of the derivative's second sign-off run (commit de4c3cf), the check passed all 19
+items in 17 s. The netlist linked with 83,583 cells of 226 library cells and its 756 ports. The 686 drivers without
+parasitics are open outputs: the outputs of the 644 spare cells, 34 unused outputs of full adders and 8 unused read
+bits of the channel buffer. On the bad copy it failed ``liberty_shift_fast`` alone ("cells midge_pdec, not
+midge_pdec_l8 alone"), as it must.
 
 The three levels at list size 6 have the same module name, ``midge_pdec``, and the same ports, pins, pin order and
 outline, so an instance of one can be swapped for another by swapping its views. The derivative has the same ports and
@@ -129,12 +170,14 @@ The pass-through pins of both edges lie at the same heights, so two instances ab
 routed straight across, line up bit for bit. Signals are routed on M1 to M7 inside the block, and M8 and M9 carry
 its supply straps over the whole core, so a parent routes no signal over the block.
 
-The derivative's outline is also twice as tall as wide, and is sized at 44% netlist utilization of its own netlist
-at its RTL freeze, with at most 48% after any later change. It was fixed at that freeze at a die of 125.334 x
-250.668 um and a core of 121.014 x 246.510 um. Its pins have the same shapes and layers, on the same edges in the same
-order, and each group is centred on the same share of its edge as in the table above, so the north and south groups
-move with the wider edges. The pass-through pins stay in the south band, the lowest 45 um of the core. The sign-off
-command's ``frozen`` check keeps the derivative's ports and pin order equal to the base revision's routed layout.
+The derivative's outline is also twice as tall as wide, and is sized at 44% netlist utilization of its own netlist at
+its RTL freeze, with at most 48% after any later change. It was fixed at that freeze from the floorplan stage's
+report, at 43.96%, to a die of 125.334 x 250.668 um, 31,417.2 um², and a core of 121.014 x 246.510 um, 29,831.2 um²
+(run record "Derivative at list size 8, first pass", section RTL freeze). Its pins have the same shapes and layers, on
+the same edges in the same order, and each group is centred on the same share of its edge as in the table above, so
+the north and south groups move with the wider edges. The pass-through pins stay in the south band, the lowest 45 um
+of the core. The sign-off command's ``frozen`` check keeps the derivative's ports and pin order equal to the base
+revision's routed layout.
 
 Supply
 ------
@@ -260,8 +303,11 @@ of the interface's paths inside the block at each corner, with the budget applie
      - 18.5
      - 15.3
 
-The derivative meets the same budgets, with its routed layout of the second sign-off run (runs record "Derivative at
-list size 8, first pass").
+The derivative meets the same budgets. Its margins come from ``make reports REPORT_LEVEL=midge_pdec_l8`` on the
+routed layout of its second sign-off run, commit de4c3cf (run record "Derivative at list size 8, first pass"), in the
+same way. Its smallest margin is the hold of ``apb_paddr`` at FF, 13.6 ps, with ``pt_in_data`` next at 13.7 ps, and
+in setup ``out_ready``, 210.3 ps. A new layout of the derivative changes these margins, and the reports must then be
+made again.
 
 The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
 reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
@@ -517,7 +563,7 @@ check compares only their scan groups.
 
 The derivative has models of its own, written and checked in the same way (``make l8-check-models``). On its routed
 layout of the second sign-off run every port group's model was within 1.36 ps of the netlist, and the cut model
-failed on ``pt_in`` alone (runs record "Derivative at list size 8, first pass"). Its clock arrivals and times at the
+failed on ``pt_in`` alone (run record "Derivative at list size 8, first pass"). Its clock arrivals and times at the
 pins are in ``build/midge_pdec_l8/correlate/check.txt`` of that build.
 
 Scan
@@ -536,8 +582,8 @@ both are 0, and ``scan_out`` is held at 0 by ``scan_en``. A capture cycle has ``
 patterns. The ECO revision's new registers lengthen two of the final revision's chains: chain 0 from 51 to 53 flops
 with the two synchronizer stages, and chain 8 from 513 to 514 with the core's register
 (``reports/scan_chains.rpt`` of both levels). The derivative has the same 16 chains on the same ports, chain 0 in
-the ``apb_pclk`` domain. Its chains are longer, about 600 flops by the estimate, and its own report gives their
-lengths.
+the ``apb_pclk`` domain. Its chains are longer, 53 to 641 flops on the layout of its second sign-off run (run record
+"Derivative at list size 8, first pass"), and its own report gives their lengths.
 
 The final revision
 ------------------
@@ -578,9 +624,8 @@ The derivative at list size 8
 The derivative ``midge_pdec_l8`` is the ECO revision's function with a list of eight paths: the base decoder, the
 early stop under ``EARLY_STOP_EN`` and ``STATUS.BUSY``. ``ID`` reads 0x5044_4382, whose bits 7:4 give the list size
 (0 in the levels at list size 6, where it stands for 6). A driver written for the ECO revision runs on it unchanged
-once it accepts the new ``ID``.
-For the same codeword its results can differ from those of the levels at list size 6, since a longer list keeps
-more paths. The latency bound and the interval are the same.
+once it accepts the new ``ID``. For the same codeword its results can differ from those of the levels at list size
+6, since a longer list keeps more paths. The latency bound and the interval are the same.
 
 It is placed and routed as a level of its own, with ten macros: eight LLR banks (fakeregfile_64x64), the channel
 buffer (fakeregfile_128x64) and the traceback memory (fakeram7_256x32). The banks stand four to a column along the
@@ -590,6 +635,80 @@ are the other levels', its outline is larger (section Outline and pins), and its
 ``midge_pdec_l8`` (section Views). A parent that holds both list sizes instantiates ``midge_pdec`` and
 ``midge_pdec_l8`` from one library. Moving an instance from one list size to the other changes its place in the
 parent's floorplan and its timing, which must be checked with the derivative's own models.
+
+.. list-table:: The derivative against the levels at list size 6
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - levels at list size 6
+     - derivative
+   * - cell, module and libraries of the views
+     - ``midge_pdec``
+     - ``midge_pdec_l8``
+   * - ``ID``
+     - 0x5044_4301 (base, final), 0x5044_4302 (ECO)
+     - 0x5044_4382
+   * - list size, LLR banks, macros
+     - 6, 6, 8
+     - 8, 8, 10
+   * - die
+     - 105.678 x 211.356 um, 22,335.7 um²
+     - 125.334 x 250.668 um, 31,417.2 um²
+   * - ports, pin shapes and layers, edges, pin order
+     - one set for the three levels
+     - the same, each group centred on the same share of its edge
+   * - port budgets
+     - section Port budgets
+     - the same
+   * - placed cells
+     - 54,588 (base), 56,316 (final, ECO)
+     - 83,573
+   * - spare cells
+     - 560 in 35 clusters
+     - 644 in 46 clusters, with 1,564 tie cells
+   * - scan chains
+     - 16
+     - 16, longer
+   * - latency and interval, N = 512, K = 164
+     - 2,048 and 2,043 cycles
+     - the same
+   * - power on the workload run, TT (estimate)
+     - 58.02 to 58.27 mW
+     - @@RELEASE13:power@@
+
+The figures at list size 6 are those of the release 1.2 run (section Figures). The derivative's die is that of its RTL
+freeze, and its placed cells, spares and the cycle counts of its bench come from its second whole sign-off run, on
+commit de4c3cf (run record "Derivative at list size 8, first pass").
+
+Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the layout of that
+run: at least 210.3 ps in setup at SS and 13.6 ps in hold at FF. Its sign-off figures for release 1.3 are those of
+the release run:
+
+.. list-table:: Figures of the derivative's release run
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - release 1.3 run
+   * - setup WNS at SS, ``func``
+     - @@RELEASE13:setup_wns@@
+   * - hold WNS at SS and FF
+     - @@RELEASE13:hold_wns@@
+   * - static IR drop, VDD and VSS (estimate)
+     - @@RELEASE13:ir_drop@@
+   * - power on the workload run, TT (estimate)
+     - @@RELEASE13:power@@
+
+The second whole sign-off run gave +55.6 ps of setup, +34.9 ps and +11.5 ps of hold, a drop of 1.55% on VDD and
+1.93% on VSS and 72.98 mW (run record "Derivative at list size 8, first pass"). These figures follow the layout, so
+the release run's take their place. Of the power, the macros take the requirements' assumed 20.5 mW.
+
+At the DCI size (N = 512, A = 140) the derivative needs about 0.07 dB less Eb/N0 than the levels at list size 6 for a
+block error rate of 0.1, and 0.09 dB less for 0.01, and at the PBCH size 0.09 and 0.10 dB less. It has more false
+alarms: noise alone passes the DCI CRC at about 5.3e-7 for each receiving RNTI, against 3.9e-7 at list size 6 (run
+record "Error rate at list size 6 and 8"), and a codeword for an RNTI that differs in bits 2:0 alone passes far more
+often (section Known limits).
 
 The derivative carries spare cells on a grid of its own, 4 x 8 clusters over its core and, as in the released levels,
 14 clusters around the control units, so 46 clusters. Each holds the block's 14 spares, and every tied input has a
@@ -610,25 +729,110 @@ Known limits
   optimistic in hold at FF. In the model checks of the levels with the spare cells, a group's worst port differed
   by at most 3.51 ps, in the base's hold of ``in_*`` (section Timing models).
 * The models hold for propagated clocks only (section Timing models).
-* Every level carries 560 spare cells in 35 clusters, in its netlist, SPEF and GDS and under the LEF's obstructions.
-  Their inputs are tied and their outputs open, so they add no arc to the models and toggle nothing, but a parent
-  that reads the netlist flat, for LVS or power, finds them among the block's cells. The ECO revision uses 15 of
-  them, which carry its new logic.
+* Every level at list size 6 carries 560 spare cells in 35 clusters, and the derivative 644 in 46 clusters, in its
+  netlist, SPEF and GDS and under the LEF's obstructions. Their inputs are tied and their outputs open, so they add
+  no arc to the models and toggle nothing, but a parent that reads the netlist flat, for LVS or power, finds them
+  among the block's cells. The ECO revision uses 15 of them, which carry its new logic.
 * The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
   setup margin of the APB inputs by 65 ps.
-* The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run, and its release run with the
-  release bars is still to come. Its figures are in the runs record "Derivative at list size 8, first pass", and
-  its block error rate and false-alarm rate against list size 6 in the runs record "Error rate at list size 6 and
-  8". Its static drop on VSS passes with 0.07 points to spare.
+* The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run (run record "Derivative at list
+  size 8, first pass"), and its figures for release 1.3 are those of its release run (section The derivative at list
+  size 8).
 * At every level, a DCI codeword for an RNTI that differs from the receiver's in bits 2:0 alone can be reported
-  ``DECODED`` at high Eb/N0, more often at list size 8 (runs record "Error rate at list size 6 and 8").
+  ``DECODED`` at high Eb/N0, more often at list size 8 (section False detection for a near RNTI).
+
+False detection for a near RNTI
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A DCI codeword sent for an RNTI that differs from the receiver's ``in_rnti`` in bits 2:0 alone can be reported
+``DECODED`` when the channel is good, with the sender's payload, so the receiver takes a DCI meant for another RNTI as
+its own. This holds at every level. The rates were measured with the reference model on 700 such codewords at each
+point, each decoded at L = 6, as in the base, final and ECO revisions, and at L = 8, as in the derivative (run record
+"Error rate at list size 6 and 8", its second command). The two RNTIs differ by each value from 1 to 7 exactly 100
+times among the 700. The final revision's early stop leaves these results as they are (same run record).
+
+.. list-table:: Near-RNTI codewords reported ``DECODED``, DCI at N = 512, A = 140
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Eb/N0 (dB)
+     - codewords
+     - L = 6 (base, final, ECO)
+     - L = 8 (derivative)
+   * - 1.0
+     - 700
+     - 0, at most 0.43%
+     - 0, at most 0.43%
+   * - 2.0
+     - 700
+     - 0, at most 0.43%
+     - 0, at most 0.43%
+   * - 3.0
+     - 700
+     - 0, at most 0.43%
+     - 0, at most 0.43%
+   * - 4.0
+     - 700
+     - 54, 7.7%
+     - 126, 18.0%
+   * - 6.0
+     - 700
+     - 497, 71.0%
+     - 699, 99.9%
+
+A bound is the one-sided 95% bound of a count of none. The DCI size reaches a block error rate of 0.01 at 1.34 dB at
+L = 6 and at 1.25 dB at L = 8 (same run record). None of these false detections was seen at 3 dB, some 1.7 dB above
+that point, and at 4 dB they are frequent. Nothing was measured between 3 and 4 dB or above 6 dB, and the run record
+measured no RNTI that differs in other bits.
+
+The cause lies in where the RNTI enters the CRC. Bit b of ``in_rnti`` inverts CRC bit p\ :sub:`23-b`, whose term in
+the syndrome is x\ :sup:`b` (Midge-PDEC specification, section Traceback, CRC and selection), so the syndromes of one
+path at two RNTIs differ in exactly the bits in which the two RNTIs differ. The interleaver table ends with its
+entries 147 to 163, so p\ :sub:`7` to p\ :sub:`23` are the last 17 information bits decoded at every K, and
+p\ :sub:`21`, p\ :sub:`22` and p\ :sub:`23`, which bits 2:0 invert, are the last three. At N = 512, K = 164, with the
+model's construction, they are the leaves 509 to 511, and no frozen leaf follows them. A path that equals the sent one
+but for some of these three bits carries the sender's payload, and its syndrome at the sender's RNTI has a 1 at
+x\ :sup:`2`, x\ :sup:`1` or x\ :sup:`0` for each of those bits that it changed, and no other. It therefore passes the
+CRC at exactly the receiver whose RNTI differs from the sender's in those bits, where the sent path fails, and the
+selection reports it as ``DECODED``.
+
+Whether such a path is in the list sets the rate. At high Eb/N0 every departure from the sent path costs a large
+penalty, and the list ends with the sent path and combinations of its last three information bits, six of the eight
+at L = 6 and all eight at L = 8 (same run record). At L = 8 they fill the list, so every difference from 1 to 7
+passes, as 699 of the 700 did at 6 dB. At L = 6 the list holds five of the seven, which accept 5/7 = 71.4% of the
+differences drawn, against the 71.0% measured. An RNTI that differs in bit 3 or above needs a path that departs from
+the sent one in another bit, which the list at high Eb/N0 does not hold. At lower Eb/N0 the list holds paths that
+depart earlier instead, and at 3 dB none of the 700 passed.
+
+A short run of the model for these notes, not kept as a run record, showed the same on fewer codewords: the first 70
+near-RNTI codewords of the run record at 4 and 6 dB, decoded at L = 6 and 8 with every receiving RNTI counted as in
+the run record, and the first 300 DCI codewords of the run record at each of 1.0 and 1.5 dB and 200 more at 2.0 dB,
+seeded in the same way, in under two minutes on 2 processes. At 6 dB, 69 of the 70 lists at each size held the sent
+path in slot 0 and combinations of its last three bits alone, and no RNTI that differs from the sender's in bit 3 or
+above accepted any path. At L = 6 the combinations of p\ :sub:`22` and p\ :sub:`23` always stayed, so RNTIs that
+differ in bits 1:0 alone passed in all 70 codewords, and two of the four that also change p\ :sub:`21` stayed in 69 of
+them.
+
+The selection takes the passing slot with the smallest metric. It does not compare that slot's metric with the best
+slot's or with any limit, it does not count how many slots pass, and it does not ask whether the passing slot holds
+the list's best path. No port or register gives the metrics. The early stop does not help either, since the path that
+passes agrees with the receiver's parity at every CRC bit and stays alive (Midge-PDEC specification, section Final
+revision). After the last information bit, which is the last leaf at N = 512, K = 164, slot 0 holds the smallest
+metric, and at high Eb/N0 that is the sent path, which fails at the receiver, so a false detection of this kind
+reports another slot in status word bits [10:8]. In the short run every such false detection came from slot 1 to 7,
+with a metric 127 above slot 0's, which is one leaf's full magnitude. Right ``DECODED`` results also come from other
+slots, which is what the list gains: at L = 6 in 17 of 289 right results at 1.0 dB, 14 of 299 at 1.5 dB and 5 of 200
+at 2.0 dB (19 of 292, 15 of 300 and 5 of 200 at L = 8), with metrics of 0 to 38 above slot 0's. A modem that dropped
+``DECODED`` results from a slot other than 0 would have rejected every false detection of the short run, and lost 5%
+to 7% of the right results at 1.0 and 1.5 dB. A limit on the metric would change the RTL and is for the customer to
+decide.
 
 Figures
 -------
 
 The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
-no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's are in the runs record
-"Derivative at list size 8, first pass", from its second whole sign-off run.
+no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's are in section The
+derivative at list size 8.
 
 .. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
    :header-rows: 1

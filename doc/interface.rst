@@ -297,7 +297,9 @@ that the selection rule picks.
 
 Ties between slot metrics go to the lower slot. With a CRC failure the payload is usually wrong, and a DCI codeword
 sent for another RNTI normally ends in CRC failure. An RNTI that differs only in its last few bits can pass, because
-the list then holds the paths that differ from the sent one in the last CRC bits alone.
+the list then holds the paths that differ from the sent one in the last CRC bits alone. At high Eb/N0 this is frequent
+for an RNTI that differs in ``in_rnti`` bits 2:0 alone, at every level, and the integration notes give its rates at
+list sizes 6 and 8 (Midge-PDEC integration notes, section False detection for a near RNTI).
 
 Results leave in the order in which their codewords ended. A decoded codeword ends when its last beat is taken, and a
 header error when the failing beat is taken. A header error that arises while a codeword is decoding therefore waits
