@@ -9,6 +9,10 @@ export TIMER = laypnr -exit -no_init
 # the same on 2 threads, for the model correlation's sessions, four side by side
 CORRELATE_TIMER = $(TIMER) -threads 2
 
+# the placed drop estimate's analysis, in OpenROAD: laypnr's reads a macro's current in over all its supply metal,
+# and read 0.33% on a routed layout where sign-off's analysis read 1.93%
+GRID_ANALYSIS = openroad -exit -no_init -no_splash -threads 4
+
 # equivalence: eqcheck, through its job writer
 EQUIVALENCE = bash tools/equiv.sh
 
