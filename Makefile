@@ -124,7 +124,7 @@ L8_SRC := $(L8_BUILD)/src
 L8_NETLIST := $(L8_BUILD)/synth/$(TOP).v
 L8_CONFIG := signoff/$(L8_TOP).toml
 L8_PATCHES := $(ECO1_PATCHES) eco/l8_rtl.patch eco/l8_tb.patch
-SETTINGS.$(L8_TOP) := flow/setup_l8.tcl flow/spare_plan_l8.tcl
+SETTINGS.$(L8_TOP) := flow/setup_l8.tcl flow/spare_plan_l8.tcl flow/grid_l8.tcl
 
 $(L8_BUILD)/src.stamp: FORCE
 	@scripts/stamp $@ $(L8_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)

@@ -63,6 +63,6 @@ source flow/macros.tcl
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_pin_halo -halo_width_y $macro_halo
 
-source flow/grid.tcl
+source $grid_script
 
 flow::save_stage floorplan

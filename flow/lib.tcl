@@ -195,3 +195,32 @@ proc flow::report {name} {
     close $channel
     puts $summary
 }
+
+# the macros that no strap of each rail crosses on M7, M8 and M9
+proc flow::macro_straps_missing {masters} {
+    set block [ord::get_db_block]
+    set missing {}
+    foreach inst [concat {*}[lmap master $masters { flow::find_macros $master }]] {
+        set box [$inst getBBox]
+        foreach net {VDD VSS} {
+            foreach layer {M7 M8 M9} {
+                set found 0
+                foreach swire [[$block findNet $net] getSWires] {
+                    foreach sbox [$swire getWires] {
+                        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} continue
+                        if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin] && [$sbox yMin] < [$box yMax]
+                                && [$sbox yMax] > [$box yMin]} {
+                            set found 1
+                            break
+                        }
+                    }
+                    if {$found} break
+                }
+                if {!$found} {
+                    lappend missing "no $net strap on $layer crosses [$inst getName]"
+                }
+            }
+        }
+    }
+    return $missing
+}

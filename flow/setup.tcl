@@ -66,6 +66,8 @@ set min_signal_layer M2
 set max_signal_layer M7
 
 # power grid
+set grid_script flow/grid.tcl
+
 # the first M7 strap pair's offset from the core's west edge, in um; the pairs repeat every 10.8 um
 set m7_strap_offset 1.2
 

@@ -7,6 +7,8 @@ set core_height 246.510
 # ten macros on a core about 20% wider and taller than the block's
 set spare_plan flow/spare_plan_l8.tcl
 
-# At the block's 1.2 um the last VDD strap on M7 fell beyond the core's east edge, so no M7 VDD strap crossed the east
-# bank column, and its banks dropped 3.0% on VDD at sign-off. At 5.7 um a VSS and a VDD strap cross each column.
-set m7_strap_offset 5.7
+# power grid
+# The derivative's M7 and M9 straps are placed from its own core and macros (flow/grid_l8.tcl). The block's pitch and
+# offsets were chosen for its narrower core, and left the east bank column without a VDD strap on M7 at first, and
+# with the nearest VSS strap on M9 just west of it after that.
+set grid_script flow/grid_l8.tcl

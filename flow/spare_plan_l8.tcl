@@ -1,7 +1,7 @@
 source flow/spare_plan.tcl
 
-# The derivative's core, about 121 x 247 um, takes a 4 x 8 grid: each grid cell is about 15.1 x 15.4 um, so every
-# point lies within about 21.7 um of a grid point. 3 x 7 would leave the corners 26.9 um away.
+# The derivative's core, about 121 x 247 um, takes a 4 x 8 grid of cells about 30.3 x 30.8 um, so every point lies
+# within about 21.6 um of a grid point. 3 x 7 would leave the corners 26.9 um away.
 set spare_columns 4
 set spare_rows 8
 
