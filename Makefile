@@ -35,7 +35,7 @@ endef
 .PHONY: l8-src l8-synth l8-floorplan l8-place l8-cts l8-route l8-final l8-views l8-check-views l8-check-models
 .PHONY: l8-check-models-fails l8-early l8-equiv l8-bench l8-signoff l8-signoff-run l8-release l8-check-floorplan
 .PHONY: l8-check-scan l8-check-known-rtl l8-check-known-netlist l8-check-slvt l8-check-passthru l8-check-pins
-.PHONY: l8-check-spares l8-check-clock l8-ir-place
+.PHONY: l8-check-spares l8-check-clock l8-ir-place l8-ir-place-fails l8-check-macro-straps
 .PHONY: eco1-signoff eco1-masks signoff-runs
 
 all: place
@@ -439,9 +439,42 @@ l8-check-models:
 l8-check-models-fails: l8-check-models
 	$(call check_models_fails,$(L8_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
 
-# static IR drop of the placed grid, the block's own estimate ahead of routing (flow/ir_place.tcl)
+# static IR drop of the placed grid, the block's own estimate ahead of routing: the instances' power
+# (flow/ir_power.tcl), then the drop (flow/ir_place.tcl). IR_STAGE=final reads the routed layout instead.
+IR_STAGE ?= place
+L8_IR := FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl IR_STAGE=$(IR_STAGE)
+
 l8-ir-place: $(L8_BUILD)/place.odb
-	$(call run,ir-place,$(L8_LAYOUT) flow/ir_place.tcl,$(L8_BUILD))
+	$(call run,ir-power-$(IR_STAGE),$(L8_IR) $(TIMER) -threads 4 flow/ir_power.tcl,$(L8_BUILD))
+	$(call run,ir-place-$(IR_STAGE),$(L8_IR) $(GRID_ANALYSIS) flow/ir_place.tcl,$(L8_BUILD))
+	@grep -h '^macro supply\|^worst\|^PASS\|^FAIL' $(L8_BUILD)/logs/ir-place-$(IR_STAGE).log
+
+# the bad input: the derivative placed on the grid of its first sign-off run (tests/cases/ir/l8_first_grid.tcl),
+# on which the estimate must fail
+L8_IR_BAD := build/checks/l8/ir_first_grid
+L8_IR_BAD_LAYOUT := FLOW_OUT=$(L8_IR_BAD) FLOW_NETLIST=$(L8_NETLIST) FLOW_SETTINGS=tests/cases/ir/l8_first_grid.tcl
+
+l8-ir-place-fails: $(L8_NETLIST) $(VIEWS)/fakeregfile_128x64.lef
+	@rm -rf $(L8_IR_BAD) && mkdir -p $(L8_IR_BAD)
+	$(call run,floorplan,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/floorplan.tcl,$(L8_IR_BAD))
+	$(call run,scan,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/scan_swap.tcl,$(L8_IR_BAD))
+	$(call run,global,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/global_place.tcl,$(L8_IR_BAD))
+	$(call run,stitch,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/scan_stitch.tcl,$(L8_IR_BAD))
+	$(call run,spares,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/spares.tcl,$(L8_IR_BAD))
+	$(call run,place,$(L8_IR_BAD_LAYOUT) $(LAYOUT) flow/detail_place.tcl,$(L8_IR_BAD))
+	$(call run,ir-power,$(L8_IR_BAD_LAYOUT) $(TIMER) -threads 4 flow/ir_power.tcl,$(L8_IR_BAD))
+	@status=0; $(L8_IR_BAD_LAYOUT) $(GRID_ANALYSIS) flow/ir_place.tcl > $(L8_IR_BAD)/logs/ir-place.log 2>&1 \
+	    || status=$$?; grep -h '^macro supply\|^worst\|^PASS\|^FAIL\|^Error' $(L8_IR_BAD)/logs/ir-place.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL static drop' $(L8_IR_BAD)/logs/ir-place.log; then \
+	    echo "the estimate fails on the first grid, as it must"; else echo "the estimate did not fail on the first grid"; exit 1; fi
+	@status=0; $(L8_IR_BAD_LAYOUT) CHECK_STAGE=floorplan $(TIMER) scripts/check_macro_straps.tcl \
+	    > $(L8_IR_BAD)/logs/macro-straps.log 2>&1 || status=$$?; grep -h '^FAIL\|^MACRO' $(L8_IR_BAD)/logs/macro-straps.log; \
+	if [ $$status -eq 1 ] && grep -q '^MACRO STRAPS FAILED' $(L8_IR_BAD)/logs/macro-straps.log; then \
+	    echo "the strap check fails on the first grid, as it must"; else echo "the strap check did not fail on the first grid"; exit 1; fi
+
+# a strap of each rail on M7, M8 and M9 over every macro of the routed derivative, as its grid script requires
+l8-check-macro-straps:
+	FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl CHECK_STAGE=final $(TIMER) scripts/check_macro_straps.tcl
 
 l8-early: $(L8_BUILD)/place.odb
 	signoff run $(L8_CONFIG) --early $(L8_BUILD)/place.def $(EARLY_CORES)
@@ -679,9 +712,13 @@ endef
 
 # the derivative from its sources to GDS, its sign-off run and the block's own checks on its routed layout. The
 # frozen check compares its ports and pin order with the base revision's routed layout.
+# The derivative's own checks add the placed drop estimate with its bad input, the hand-off read back with its bad
+# input, and the mutations of what it adds at list size 8.
+L8_CHECKS := $(SIGNOFF_CHECKS) check-macro-straps ir-place ir-place-fails check-handoff check-handoff-fails mutate-changes
+
 l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST) $(BUILD)/final.odb
 	@status=0; $(MAKE) --no-print-directory l8-signoff-run || status=1; \
-	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix l8-,$(SIGNOFF_CHECKS)) || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix l8-,$(L8_CHECKS)) || status=1; \
 	exit $$status
 
 l8-signoff-run:
