@@ -776,12 +776,16 @@ holds an 8:1 copy of every bit for eight paths. It is the congestion risk that t
 grows faster than its cells. Congestion is judged at the first global route against the released levels' busiest
 tiles in the copy network, 61.4% in the base and 62.2% in the final revision (Midge-PDEC implementation note,
 section Utilization and congestion). The pass-through crosses the south band and the traceback memory on M6, as in
-the block. The power grid has the block's layers and pitches. The macros draw 8 x 2 + 3 + 1.5 = 20.5 mW by the
-requirements' assumption, against 16.5 mW at L = 6, and the logic is about 43% larger, on a die about 40% larger.
-Each bank column has a VDD and a VSS strap pair on M7 over it, which takes an M7 offset of 5.7 um from the core's
-west edge (1.2 um in the block, where the last VDD strap would fall beyond the east edge of this core). Sign-off
-judges the static drop on the routed layout, and ``make l8-ir-place`` gives an estimate of the placed grid before
-routing (run record "Derivative at list size 8, first pass").
+the block. The macros draw 8 x 2 + 3 + 1.5 = 20.5 mW by the requirements' assumption, against 16.5 mW at L = 6, and
+the logic is about 43% larger, on a die about 40% larger. The power grid has the block's layers, and its M7 and M9
+straps are placed from the derivative's own core and macros. Macros whose spans overlap in x form a column (the two
+bank columns, and the channel buffer above the traceback memory). A VSS and a VDD strap pair on M7 and on M9 is
+centred over the span that each column's macros share, and the pairs between two columns are spread evenly at no
+more than the block's 10.8 um pitch, 13 pairs in all. M8 keeps the block's 10.8 um pitch, which puts at least two
+pairs of each rail over every macro. Sign-off takes each macro's current in at its centre, so a pair of each rail
+straight above that point keeps the path to M9 short. Sign-off judges the static drop on the routed layout, and
+``make l8-ir-place`` gives an estimate of the placed grid before routing on sign-off's basis (Midge-PDEC
+implementation note, section The derivative at list size 8).
 
 Timing
 ~~~~~~
