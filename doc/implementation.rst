@@ -499,3 +499,383 @@ What to check:
   changes where a new V1 via lands on a cell's pin, and the cells' own layers must show none;
 - sign-off's ``frozen`` check with ``base_layers``, and ``equiv`` against the resynthesized RTL;
 - the crossings entry of a new synchronizer names the new register by the output net that the table gives it.
+
+The derivative at list size 8
+-----------------------------
+
+The derivative ``midge_pdec_l8`` is the ECO revision's RTL at ``LIST_SIZE`` = 8, with eight LLR banks, the channel
+buffer and the traceback memory, ten macros in all (Midge-PDEC specification, section Derivative at list size 8). It
+is placed and routed in an outline of its own with the block's scripts, and ``flow/setup_l8.tcl``,
+``flow/spare_plan_l8.tcl`` and ``flow/grid_l8.tcl`` hold what differs. Its figures come from the runs of the run
+record "Derivative at list size 8, first pass" and from the release 1.3 layout, and each names its run. As above,
+figures of paths through the macros, of power and of IR drop rest on the macros' typical-only views and the
+requirements' assumed macro power, and are estimates.
+
+.. image:: layout_l8.png
+   :alt: routed derivative at list size 8, north at the top
+   :width: 180
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the block's at L = 8 and follows the data flow in the same way. The channel buffer stands upright
+against the north core edge, its pin edge facing the input buffer beside it, so the channel LLRs enter at the north
+pins and go through the input buffer into the channel buffer and on to the PE array. The banks stand four to a column
+flush with the west and east core edges, banks 0 to 3 in the west column (mirrored, pins facing east) and 4 to 7 in
+the east column (pins facing west), with each bank's pin edge facing the PE array and crossbar that read and write
+it. Between the columns stands the bit-sliced copy array of the register stages and partial sums, with the sorter at
+its middle. The eight copies of one bit stand together there, so the 8:1 copy stays local and only the select and
+decision wires cross the array. The traceback memory stands upright at the centre of the south band, its pin edge
+facing the traceback and result logic above the result pins. The pass-through pins and both pass-through stages lie
+in the south band below the bank columns, and the 257-bit bus crosses the traceback memory on M6 and never the copy
+array. The picture above is the routed layout of the second sign-off run (``make doc/layout_l8.png``).
+
+The floorplan stage sized the outline at 44% of the netlist of the frozen RTL (commit 4e30983) with the block's
+margins (``reports/outline.rpt``), and ``flow/setup_l8.tcl`` fixes it from commit de4c3cf on.
+
+.. list-table:: Outline of the derivative, fixed at its RTL freeze
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - die
+     - 125.334 x 250.668 um, 31,417.2 um²
+   * - core
+     - 121.014 x 246.510 um, 29,831.2 um²
+   * - netlist cells with scan flops, macros
+     - 10,609.9 um², 2,504.7 um²
+   * - netlist utilization (limit 44% at the freeze, 48% after)
+     - 43.96%
+   * - placed utilization, first placement and second sign-off run
+     - 46.46%, 48.3%
+
+``make l8-check-floorplan`` passed every item on the first placement: the ten macros R0 or MY inside the core with
+their halos, 758 pins on their edges and in bit order, signals on M2 to M7 and supply pins on M9, and both
+pass-through stages within 20 um of their edges in the south band.
+
+Congestion
+~~~~~~~~~~
+
+The copy array is where the requirements expect congestion, and at L = 8 its wiring grows faster than its cells. It
+is judged at the first global route, which ``make doc/congestion_l8.png`` runs on the clock tree's database with the
+route stage's layers and adjustments. On the layout of the second sign-off run that route has no overflow. Its
+busiest 10 um tile, 74.2% at (60, 110) um, lies in the copy array, against 62.7% for the base revision's busiest
+tile. The ten busiest tiles all lie at x = 50 to 90 um and y = 90 to 130 um, among the LLR store's register stages
+and their copy multiplexers, where the 8:1 copy of every bit meets the partial sums.
+
+.. list-table:: Busiest 10 um tiles at the first global route, layout of the second sign-off run
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - south-west corner (um)
+     - usage
+     - registers in the tile
+   * - 60, 110
+     - 74.2%
+     - 31 of the LLR store, 2 spare flops
+   * - 70, 100
+     - 73.0%
+     - 64 of the LLR store, 2 spare flops
+   * - 70, 120
+     - 71.4%
+     - 47 of the LLR store, 2 spare flops
+   * - 70, 110
+     - 70.8%
+     - 41 of the LLR store, 4 of the sequencer
+   * - 60, 90
+     - 70.5%
+     - 58 of the LLR store
+   * - 50, 100
+     - 68.5%
+     - 47 of the LLR store
+   * - 60, 100
+     - 68.2%
+     - 56 of the LLR store, 2 of the sequencer
+   * - 70, 90
+     - 67.4%
+     - 29 of the LLR store, 11 of the partial sums
+   * - 80, 110
+     - 67.2%
+     - none
+   * - 80, 120
+     - 67.1%
+     - none
+
+.. list-table:: Global-route usage of each layer, same run
+   :header-rows: 1
+   :widths: 50 50
+
+   * - layer
+     - usage
+   * - M2
+     - 44.55%
+   * - M3
+     - 47.70%
+   * - M4
+     - 36.31%
+   * - M5
+     - 28.42%
+   * - M6
+     - 21.28%
+   * - M7
+     - 7.15%
+   * - all
+     - 31.46%
+
+The layout routed with no router violation in every run of the first pass. The busiest tile stands twelve points
+over the block's and leaves less room for a later change in the copy array. On the release 1.3 layout, with the
+derivative's own grid, the busiest tile is 76.1% at (60, 110) um, 1.9 points over the layout of the second sign-off run, again with no overflow. The two more strap pairs take M7 tracks, and the ten busiest tiles stay in the copy array at x = 50 to 90 um and y = 90 to 130 um.
+
+.. image:: congestion_l8.png
+   :alt: global-route congestion of the derivative at its first global route
+   :width: 180
+
+Power grid
+~~~~~~~~~~
+
+The derivative has a grid script of its own, ``flow/grid_l8.tcl``, which ``grid_script`` in ``flow/setup_l8.tcl``
+names. It places the M7 and M9 straps from the derivative's own macros and keeps the rest of the block's grid. The
+released levels keep ``flow/grid.tcl`` unchanged, since ``flow/setup.tcl`` names it, and the floorplan stage reads
+whichever script the settings name.
+
+Macros whose x spans overlap form a column, and the script finds the columns from the placed macros.
+
+.. list-table:: Macro columns (x in um)
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - column
+     - macros and their x spans
+     - shared span and its centre
+   * - west
+     - banks 0 to 3, 2.160 to 10.520
+     - 2.160 to 10.520, 6.340
+   * - middle
+     - channel buffer, 66.690 to 75.050, over the traceback memory, 68.688 to 77.048
+     - 68.688 to 75.050, 71.869
+   * - east
+     - banks 4 to 7, 114.804 to 123.164
+     - 114.804 to 123.164, 118.984
+
+A VSS and a VDD strap pair stands over the centre of each column's shared span on M7 and on M9. The pairs between two
+columns are spread evenly at no more than the block's pitch of 10.8 um, in 7 intervals of 9.361 um from the west
+column to the middle one and 5 of 9.423 um from the middle to the east. That gives 13 pairs on each layer, where the
+block's rule of a 10.8 um pitch from a fixed offset gave 11 on this core.
+
+.. list-table:: Supply straps of the derivative
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - layer
+     - straps
+     - place
+   * - M7
+     - 0.544 um, 0.512 um apart in a pair
+     - 13 pairs, one over each column's centre (x = 6.340, 71.869, 118.984 um) and the rest spread evenly between
+   * - M8
+     - 1.6 um, 1.6 um apart
+     - the block's, every 10.8 um from an offset of 3.0 um, so at least two straps of each rail cross every macro,
+       the lowest of which is 28 um tall
+   * - M9
+     - 1.6 um, 1.6 um apart
+     - as M7, and the block's supply pins
+   * - M1, M2, M5, M6
+     - the block's
+     - the cells' rails on M1 and M2, and straps every 5.4 um on M5 and M6
+   * - macro grid
+     - the block's
+     - M5 straps every 2.16 um over each macro, with vias to its M4 supply bars and to M6
+
+After pdngen the script checks that a strap of each rail on M7, M8 and M9 crosses every macro, and it stops the
+floorplan stage otherwise.
+
+The block's offsets did not suit this core. In the first sign-off run no M7 VDD strap crossed the east bank column,
+and VDD dropped 3.04% there. The second run, with the M7 offset moved to 5.7 um, passed, but the M9 VSS strap
+nearest the east column lay just west of it, and VSS dropped 1.93% at bank 5's centre, 0.07 points under the 2%
+limit. Sign-off's analysis takes each macro's current in at one point at its centre, so the drop at a macro is set by
+the path from that point up to M9. With a pair of each rail on M7 and M9 over each column's centre, that current
+rises straight up rather than running along M6 to a strap beside the column.
+
+.. list-table:: Static drop at the worst macro (estimate, limit 2%)
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - run
+     - grid
+     - VDD and VSS
+   * - first sign-off run, layout of commit 4e30983
+     - the block's, M7 offset 1.2 um
+     - 3.04% at bank 6 (118.984, 111.12), VSS under 2%
+   * - second sign-off run, layout of commit de4c3cf
+     - the block's, M7 offset 5.7 um
+     - 1.55% at bank 2 (6.34, 111.12), 1.93% at bank 5 (118.984, 139.2)
+   * - ``make l8-ir-place`` on the release 1.3 layout, placed
+     - the derivative's
+     - 1.29% at bank 2, 1.38% at bank 5
+   * - release 1.3 sign-off run (``make l8-signoff``)
+     - the derivative's
+     - 1.29% at bank 2 (6.34, 111.12), 1.39% at bank 5 (118.984, 139.2)
+
+Static drop before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power needs routed nets, so the sign-off command cannot judge the grid of a placed layout.
+``make l8-ir-place`` estimates the static drop of the placed database in two steps, and with ``IR_STAGE=final`` it
+reads the routed layout instead. ``flow/ir_power.tcl`` takes each instance's power at TT from its Liberty with one
+toggle in ten cycles, and scales the logic to the workload's logic power of the second sign-off run, 10.09 mW
+(72.98 mW less the macros' 62.89 mW). Each macro takes its own Liberty power plus the specification's assumed power,
+as sign-off does, which comes to about 6.46 mW a bank. ``flow/ir_place.tcl`` then reads the layout's DEF with these
+powers and with the sheet resistances of the platform's rules, where M8 and M9 have none and take M7's. It feeds both
+nets over the M9 pins, as a parent would, and fails when either rail drops more than 2%.
+
+The analysis joins an instance's supply pin to the nearest metal of its net, whether a via reaches it or not. The
+script therefore looks for the vias on each macro's M4 supply bars first. A macro supply pin that no via reaches is
+open and fails the estimate. A bar of a reached pin without a via of its own is joined inside the macro and is only
+counted. On the release 1.3 layout 18 such bars, at the top and bottom of the macros, have none.
+
+The analysis runs in OpenROAD rather than in the layout tool (``tools/README.rst``). With the libraries loaded, the
+layout tool's analysis spreads a macro's current over all its supply metal, and on the routed layout of the second
+sign-off run it read 0.33% on VSS. Without them it read 3.23%. Sign-off read 1.93%.
+
+.. list-table:: Static drop on two routed layouts, by sign-off and by the estimate (estimate)
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - layout, analysis
+     - VDD, bank 2
+     - VSS, bank 5
+   * - second sign-off run, the sign-off command
+     - 1.55%, 10.86 mV
+     - 1.93%, 13.49 mV
+   * - second sign-off run, ``make l8-ir-place IR_STAGE=final``
+     - 1.55%, 10.85 mV
+     - 1.93%, 13.48 mV
+   * - release 1.3, the sign-off command (``make l8-signoff``)
+     - 1.29%, 9.01 mV
+     - 1.39%, 9.70 mV
+   * - release 1.3, ``make l8-ir-place IR_STAGE=final``
+     - 1.29%, 9.01 mV
+     - 1.38%, 9.69 mV
+
+The two agree within 0.01 mV on each rail, so nothing is left to explain at the 0.2 point level. The placed estimate
+on the release 1.3 layout reads the same as the routed one, since the drop at a bank's centre is set by the grid
+above the macro and the macro's own current.
+
+The estimate's first form took one toggle in ten cycles without scaling and the macros at the assumed power alone,
+in the layout tool. On the placed layout of commit de4c3cf it read 2.11% on VDD and 2.03% on VSS and failed, and on
+the grid of the first sign-off run it missed the east column's lack of an M7 VDD strap. ``make l8-ir-place-fails``
+places the derivative on that grid (``tests/cases/ir/l8_first_grid.tcl``, the block's grid script with its M7 offset
+of 1.2 um) in a build folder of its own, and passes only when the estimate fails there. It read 3.04% on VDD (21.27 mV at bank 6's centre), the figure that
+sign-off gave that grid, and 1.73% on VSS, and the strap check failed on 9 items there.
+
+The prune at L = 8
+~~~~~~~~~~~~~~~~~~
+
+At L = 8 the ranking grows to 16 candidates with a 15-input count, and the copy select to 8 slots with an 8:1 copy
+multiplexer. The design review expected this to cost the prune about 100 ps against the +95.1 ps that it kept at
+L = 6, and planned SLVT, duplicated select drivers and a restructured RTL to keep it in one cycle (design review,
+case D2). None of these was needed. The 120 comparisons are registered in the leaf cycle as at L = 6, synthesis put
+the count's adders and the select's drivers in SLVT unasked, and the repair split the select's fan-out.
+``eco/l8_rtl.patch`` holds no timing change. SLVT takes 4.1% of the cells at the first synthesis and 3.2% on the
+routed layout of the second sign-off run (``l8-check-slvt``), against the limit of 35%.
+
+.. list-table:: Setup slack at SS by path class
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - placed, ``REPORT_STAGE=place make reports``, commit 170591a
+     - routed, ``make reports`` on the second sign-off run's layout
+   * - leaf cycle
+     - +53.9 ps (the renormalization floor)
+     - +42.8 ps (a leaf g-word)
+   * - prune, metric update
+     - +103.4 ps
+     - +55.3 ps
+   * - prune, copy into the partial sums
+     - +138.2 ps
+     - +96.9 ps
+
+The worst path is in the leaf cycle at both stages, and the prune keeps more slack than the leaf paths.
+``make reports`` uses the flow's extraction, which reads worse than sign-off's.
+
+.. list-table:: Worst slack of the routed derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - second sign-off run
+     - release 1.3 layout
+   * - setup at SS, flow
+     - +42.8 ps (``make reports``)
+     - +48.8 ps (after the ECO stage)
+   * - hold at FF, flow
+     - +12.0 ps (``make reports``)
+     - +13.6 ps (after the ECO stage)
+   * - setup at SS, hold at SS and FF, sign-off
+     - +55.6 ps, +34.9 ps, +11.5 ps
+     - +66.1 ps, +36.0 ps, +12.6 ps (``make l8-signoff`` of release 1.3)
+
+Spare cells and tie cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries the block's spare clusters on a grid of its own (``flow/spare_plan_l8.tcl`` on top of
+``flow/spare_plan.tcl``). Its 4 x 8 grid points stand 30.3 um by 30.8 um apart over the core, where the block's
+3 x 7 would leave the corners 26.9 um from a cluster. The 14 clusters around the control units are placed as in the
+block. Each cluster holds the block's 14 spares, and each tied input has a tie cell of its own (``spare_tie_loads``
+1). With one TIEHI and one TIELO cell a cluster, the repair warned at every stage after the spares that 46 tie
+outputs held too many pins, since it flags any tie cell shared by an input whose constant does not fix its cell's
+output. With a tie cell for each input that warning is gone, for 64 um² of cells and no setup at placement (+53.0
+to +53.1 ps).
+
+.. list-table:: Spares of the derivative, ``l8-check-spares`` on the second sign-off run's layout
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - clusters
+     - 46 (32 on the grid, 14 around the control units)
+   * - spares
+     - 644, 0.8% of the placed cells
+   * - tie cells
+     - 1,564 (34 a cluster), 1.9% of the placed cells
+   * - farthest point of the core from a cluster (limit 25 um)
+     - 21.6 um
+
+What the first pass changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass needed no change to the RTL, and its fixes were to the flow, the settings and the bench. The last
+three rows below followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - change
+   * - ``frozen`` check
+     - The check compares the ports and pin order with the base revision's routed layout, which the build folder of
+       the first sign-off run did not hold. ``make l8-signoff`` and ``make l8-release`` now build it first.
+   * - M7 straps
+     - The first sign-off run had no M7 VDD strap over the east bank column. The M7 offset went from 1.2 to 5.7 um
+       for the second run, and the grid of section Power grid replaces it.
+   * - sign-off record
+     - ``runs/signoff.csv`` had no row for the level. The second run wrote it with ``--record``.
+   * - tie cells
+     - A tie cell for each tied spare input, which removed the repair's standing warning.
+   * - bench
+     - A second decoding of ``distinct`` with early stop set catches the mutation of path 6's parity clock gate,
+       which the bench of the first run missed (``eco/l8_tb.patch``).
+   * - power grid
+     - ``flow/grid_l8.tcl`` puts a pair of each rail on M7 and M9 over each macro column.
+   * - placed drop estimate
+     - ``flow/ir_power.tcl`` scales the logic to the workload's power and gives each macro sign-off's power.
+       ``flow/ir_place.tcl`` runs in OpenROAD, fails on an unreached macro supply pin and reads sign-off's figures
+       on the routed layout of the second run. ``make l8-ir-place-fails`` runs it on the first run's grid.
+   * - path 7's parity clock gate
+     - ``tests/cases/l8/last_slot.txt`` holds a DCI codeword whose sent path stands in slot 7 before a later CRC bit.
+       The ``distinct`` run decodes it with early stop set, and ``make l8-mutate-changes`` catches the gates of paths
+       6 and 7 held open and the ``ID`` bit of the list size, 3 of 3.

@@ -183,8 +183,10 @@ Supply
 ------
 
 VDD and VSS are the block's vertical M9 straps, 1.6 um wide, each rail every 10.8 um with the other 3.2 um beside
-it (9 straps of VDD and 10 of VSS in the levels at list size 6), which the LEF gives as pins. The derivative's wider
-die holds more straps at the same pitch, and its LEF gives them.
+it (9 straps of VDD and 10 of VSS in the levels at list size 6), which the LEF gives as pins. The derivative's
+13 pairs stand 9.361 um apart in the west half and 9.423 um apart in the east half, with a pair centred over each
+bank column and over the channel buffer and traceback memory (VSS at x = 4.74 um to VDD at x = 120.584 um, centre
+lines), and its LEF gives them.
 The parent connects its own grid to every strap. The block's static IR drop, with the straps as ideal sources, is
 given in the table of figures. The requirements hold the whole drop to 2% per rail, and the drops of the levels
 add, so the parent's grid down to the straps may take what the block leaves of the 2%.
@@ -246,27 +248,27 @@ of the interface's paths inside the block at each corner, with the budget applie
      - 326.6 / 342.0
      - 359.3 / 140.2
      - 358.8 / 140.2
-     - 293.8 / 295.7
+     - 286.1 / 376.6
    * - ``out_*``
      - 161.4 / 222.4
      - 243.0 / 289.4
      - 242.9 / 289.4
-     - 210.3 / 254.9
+     - 128.9 / 358.8
    * - ``pt_*``
      - 309.7 / 328.0
      - 342.1 / 293.7
      - 342.0 / 293.7
-     - 334.7 / 339.5
+     - 323.4 / 376.0
    * - ``apb_*``
      - 4,352.2 / 4,788.2
      - 4,517.7 / 4,786.2
      - 4,452.3 / 4,786.0
-     - 4,434.2 / 4,790.3
+     - 4,430.2 / 4,791.6
    * - ``scan_in``
      - 306.4
      - 318.3
      - 318.3
-     - 273.9
+     - 278.4
 
 .. list-table:: Worst hold slack at FF in ps, inputs (port to register) / outputs (register to port)
    :header-rows: 1
@@ -281,33 +283,33 @@ of the interface's paths inside the block at each corner, with the budget applie
      - 24.0 / 89.0
      - 16.3 / 95.6
      - 16.2 / 95.6
-     - 18.6 / 124.7
+     - 22.6 / 92.4
    * - ``out_*``
      - 44.9 / 45.8
      - 24.0 / 34.0
      - 23.9 / 34.0
-     - 27.0 / 27.6
+     - 29.0 / 24.8
    * - ``pt_*``
      - 30.1 / 41.8
      - 10.9 / 37.3
      - 10.8 / 37.3
-     - 13.7 / 36.2
+     - 16.7 / 28.2
    * - ``apb_*``
      - 17.5 / 48.0
      - 11.1 / 45.4
      - 10.0 / 44.8
-     - 13.6 / 44.7
+     - 14.8 / 43.9
    * - ``scan_in``
      - 31.8
      - 18.6
      - 18.5
-     - 15.3
+     - 24.7
 
-The derivative meets the same budgets. Its margins come from ``make reports REPORT_LEVEL=midge_pdec_l8`` on the
-routed layout of its second sign-off run, commit de4c3cf (run record "Derivative at list size 8, first pass"), in the
-same way. Its smallest margin is the hold of ``apb_paddr`` at FF, 13.6 ps, with ``pt_in_data`` next at 13.7 ps, and
-in setup ``out_ready``, 210.3 ps. A new layout of the derivative changes these margins, and the reports must then be
-made again.
+The derivative meets the same budgets. Its margins come from the setup and hold sessions of ``make reports
+REPORT_LEVEL=midge_pdec_l8`` on its release 1.3 layout (commit 7fbc1a9), in the same way. Its smallest margin is the
+hold of ``apb_paddr`` at FF, 14.8 ps, with ``pt_in_data`` next at 16.7 ps, and in setup ``out_ready``, 128.9 ps. On
+the layout of its second sign-off run these were 13.6, 13.7 and 210.3 ps. A new layout of the derivative changes
+these margins, and the reports must then be made again.
 
 The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
 reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
@@ -663,7 +665,7 @@ parent's floorplan and its timing, which must be checked with the derivative's o
      - the same
    * - placed cells
      - 54,588 (base), 56,316 (final, ECO)
-     - 83,573
+     - 83,916
    * - spare cells
      - 560 in 35 clusters
      - 644 in 46 clusters, with 1,564 tie cells
@@ -675,34 +677,35 @@ parent's floorplan and its timing, which must be checked with the derivative's o
      - the same
    * - power on the workload run, TT (estimate)
      - 58.02 to 58.27 mW
-     - @@RELEASE13:power@@
+     - 73.26 mW
 
 The figures at list size 6 are those of the release 1.2 run (section Figures). The derivative's die is that of its RTL
-freeze, and its placed cells, spares and the cycle counts of its bench come from its second whole sign-off run, on
-commit de4c3cf (run record "Derivative at list size 8, first pass").
+freeze, locked as a goal, and its placed cells, spares, power and the cycle counts of its bench come from its sign-off
+run of release 1.3 (``make l8-signoff`` from a clean clone of commit 7fbc1a9, run record "Release 1.3").
 
-Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the layout of that
-run: at least 210.3 ps in setup at SS and 13.6 ps in hold at FF. Its sign-off figures for release 1.3 are those of
-the release run:
+Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the release 1.3
+layout: at least 128.9 ps in setup at SS and 14.8 ps in hold at FF. Its sign-off figures for release 1.3 are:
 
-.. list-table:: Figures of the derivative's release run
+.. list-table:: Figures of the derivative's release 1.3 sign-off run
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - release 1.3 run
    * - setup WNS at SS, ``func``
-     - @@RELEASE13:setup_wns@@
+     - +66.1 ps
    * - hold WNS at SS and FF
-     - @@RELEASE13:hold_wns@@
+     - +36.0 ps, +12.6 ps
    * - static IR drop, VDD and VSS (estimate)
-     - @@RELEASE13:ir_drop@@
+     - 1.29% at bank 2, 1.39% at bank 5
    * - power on the workload run, TT (estimate)
-     - @@RELEASE13:power@@
+     - 73.26 mW
 
 The second whole sign-off run gave +55.6 ps of setup, +34.9 ps and +11.5 ps of hold, a drop of 1.55% on VDD and
 1.93% on VSS and 72.98 mW (run record "Derivative at list size 8, first pass"). These figures follow the layout, so
-the release run's take their place. Of the power, the macros take the requirements' assumed 20.5 mW.
+the release run's take their place. The drop fell with the derivative's own grid (section Supply). Of the power,
+the macros take 62.89 mW: their own Liberty power at the workload's activity and the requirements' assumed 20.5 mW on
+top.
 
 At the DCI size (N = 512, A = 140) the derivative needs about 0.07 dB less Eb/N0 than the levels at list size 6 for a
 block error rate of 0.1, and 0.09 dB less for 0.01, and at the PBCH size 0.09 and 0.10 dB less. It has more false
