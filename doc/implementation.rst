@@ -623,9 +623,11 @@ and their copy multiplexers, where the 8:1 copy of every bit meets the partial s
    * - all
      - 31.46%
 
-The layout routed with no router violation in every run of the first pass. The busiest tile stands twelve points
-over the block's and leaves less room for a later change in the copy array. On the release 1.3 layout, with the
-derivative's own grid, the busiest tile is 76.1% at (60, 110) um, 1.9 points over the layout of the second sign-off run, again with no overflow. The two more strap pairs take M7 tracks, and the ten busiest tiles stay in the copy array at x = 50 to 90 um and y = 90 to 130 um.
+The layout routed with no router violation in every run of the first pass. The busiest tile stands twelve points over
+the block's and leaves less room for a later change in the copy array. On the release 1.3 layout, with the
+derivative's own grid, the busiest tile is 76.1% at (60, 110) um, 1.9 points over the layout of the second sign-off
+run, again with no overflow. The two more strap pairs take M7 tracks, and the ten busiest tiles stay in the copy
+array at x = 50 to 90 um and y = 90 to 130 um.
 
 .. image:: congestion_l8.png
    :alt: global-route congestion of the derivative at its first global route
@@ -762,12 +764,13 @@ The two agree within 0.01 mV on each rail, so nothing is left to explain at the 
 on the release 1.3 layout reads the same as the routed one, since the drop at a bank's centre is set by the grid
 above the macro and the macro's own current.
 
-The estimate's first form took one toggle in ten cycles without scaling and the macros at the assumed power alone,
-in the layout tool. On the placed layout of commit de4c3cf it read 2.11% on VDD and 2.03% on VSS and failed, and on
-the grid of the first sign-off run it missed the east column's lack of an M7 VDD strap. ``make l8-ir-place-fails``
-places the derivative on that grid (``tests/cases/ir/l8_first_grid.tcl``, the block's grid script with its M7 offset
-of 1.2 um) in a build folder of its own, and passes only when the estimate fails there. It read 3.04% on VDD (21.27 mV at bank 6's centre), the figure that
-sign-off gave that grid, and 1.73% on VSS, and the strap check failed on 9 items there.
+The estimate's first form took one toggle in ten cycles without scaling and the macros at the assumed power alone, in
+the layout tool. On the placed layout of commit de4c3cf it read 2.11% on VDD and 2.03% on VSS and failed, and on the
+grid of the first sign-off run it missed the east column's lack of an M7 VDD strap. ``make l8-ir-place-fails`` places
+the derivative on that grid (``tests/cases/ir/l8_first_grid.tcl``, the block's grid script with its M7 offset of 1.2
+um) in a build folder of its own, and passes only when the estimate fails there. It read 3.04% on VDD (21.27 mV at
+bank 6's centre), the figure that sign-off gave that grid, and 1.73% on VSS, and the strap check failed on 9 items
+there.
 
 The prune at L = 8
 ~~~~~~~~~~~~~~~~~~

@@ -298,10 +298,56 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      -
      - l8_first_pass
+   * - derivative on its own grid, placed (drop estimate 1.29% and 1.38%) and routed by the flow
+     - route
+     - +48.8
+     - 0
+     - +13.6
+     - 0
+     - 0
+     -
+     - release_1_3
+   * - derivative on its own grid, ``make l8-signoff`` with ``--record`` from a clean clone, SIGNOFF PASS
+     - sign-off
+     - +66.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 14,302
+     - release_1_3
+   * - derivative with the release bars, ``make l8-release``, SIGNOFF PASS
+     - sign-off
+     - +66.1
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 14,302
+     - release_1_3
+   * - the three released levels rebuilt from the clean clone of release 1.3, equal to release 1.2's by SHA-256
+     - GDS
+     - as release 1.2
+     -
+     -
+     -
+     -
+     -
+     - release_1_3
+   * - ``make ci`` from a clean clone of 7fbc1a9 (16 minutes)
+     - CI, through detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
 revision's by the runs with spare cells, and the ECO revision's by the first attempt at release 1.2 (run record
 "Release 1.2", section Memory). The sign-off command's record check compares later runs of each level with its
 rows; in the release 1.2 run it passed at all three levels, with and without the release bars. The derivative's rows
-were written by its second sign-off run (run record "Derivative at list size 8, first pass").
+were written by its second sign-off run (run record "Derivative at list size 8, first pass") and renewed by its
+release 1.3 sign-off run on its own grid (run record "Release 1.3").
