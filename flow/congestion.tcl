@@ -153,6 +153,51 @@ foreach item [lrange $ranked 0 9] {
 close $channel
 puts "congestion: $flow::out/reports/$stage.congestion.rpt"
 
+# tiles of a functional ECO: those that hold its added cells (ECO_CHANGES, its changes report), or the tiles that an
+# earlier run listed (ECO_TILES), so that the layout before the change is read in the same places
+set eco_tiles {}
+if {[info exists ::env(ECO_CHANGES)]} {
+    set source [open $::env(ECO_CHANGES)]
+    foreach {line name} [regexp -all -inline -line {^cell (\S+) \S+ added$} [read $source]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "congestion.tcl: no added cell $name in $flow::out/$stage.def"
+        }
+        lassign [$inst getLocation] x y
+        dict incr eco_tiles [list [expr {int([flow::um $x] / $tile_size)}] [expr {int([flow::um $y] / $tile_size)}]]
+    }
+    close $source
+} elseif {[info exists ::env(ECO_TILES)]} {
+    set source [open $::env(ECO_TILES)]
+    foreach line [split [string trim [read $source]] "\n"] {
+        lassign $line column row count
+        dict set eco_tiles [list $column $row] $count
+    }
+    close $source
+}
+if {[dict size $eco_tiles]} {
+    set channel [open $flow::out/reports/$stage.eco_tiles.rpt w]
+    puts $channel [format "%-15s %9s %8s" "corner (um)" "new cells" "usage %"]
+    set region_free 0
+    set region_used 0
+    foreach tile [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $eco_tiles]]] {
+        lassign $tile column row
+        lassign [expr {[dict exists $tiles $tile] ? [dict get $tiles $tile] : {0 0}}] free used
+        set region_free [expr {$region_free + $free}]
+        set region_used [expr {$region_used + $used}]
+        puts $channel [format "%-15s %9d %7.1f%%" [format "%.1f, %.1f" [expr {$column * $tile_size}] \
+            [expr {$row * $tile_size}]] [dict get $eco_tiles $tile] [expr {$free > 0 ? 100.0 * $used / $free : 0}]]
+    }
+    puts $channel [format "%-15s %9s %7.1f%%" "all these tiles" "" [expr {$region_free > 0 ? 100.0 * $region_used / $region_free : 0}]]
+    close $channel
+    set channel [open $flow::out/reports/$stage.eco_tiles.txt w]
+    dict for {tile count} $eco_tiles {
+        puts $channel "$tile $count"
+    }
+    close $channel
+    puts "congestion: $flow::out/reports/$stage.eco_tiles.rpt"
+}
+
 # map
 # The router's own heat map, which counts blocked tracks as used, over the cells and macros alone.
 set options [list -display_option [list "Heat Maps/Routing Congestion" true]]

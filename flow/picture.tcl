@@ -32,6 +32,10 @@ if {![info exists ::env(PICTURE_NETS)]} {
     foreach {line name} [regexp -all -inline -line {^rerouted (\S+)$} $report] {
         gui::highlight_net $name [expr {$name in $created ? 0 : 1}]
     }
+    # cells that a functional ECO added, in the third colour
+    foreach {line name} [regexp -all -inline -line {^cell (\S+) \S+ added$} $report] {
+        gui::highlight_inst $name 2
+    }
     set die [[ord::get_db_block] getDieArea]
     save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
         -resolution $resolution $::env(PICTURE_PNG)
