@@ -29,6 +29,9 @@ CAUSE_CUT_SHORT = 0x80
 
 LATENCY_BOUND = 2300
 
+# reset value of GAP_LIMIT in the derivative's functional ECO (run record "Metric-gap limit at list size 8")
+GAP_RESET = 35
+
 
 # channel
 
@@ -82,8 +85,9 @@ def beat_llrs(lanes):
 
 # result words
 
-def status_word(code, log2n, a, dci, slot=0, cause=0):
-    return (code & 3) | (cause & 0xF0) | ((slot & 7) << 8) | ((dci & 1) << 11) | ((log2n & 0xF) << 12) | ((a & 0xFF) << 16)
+def status_word(code, log2n, a, dci, slot=0, cause=0, gap=0):
+    return ((code & 3) | ((gap & 1) << 2) | (cause & 0xF0) | ((slot & 7) << 8) | ((dci & 1) << 11) |
+            ((log2n & 0xF) << 12) | ((a & 0xFF) << 16))
 
 
 def payload_words(payload):
@@ -111,7 +115,7 @@ class Result:
 
 class Decoding:
     def __init__(self, log2n, a, dci, rnti, llr, frozen, list_size=8, metric_width=10, record=False,
-                 all_active=False, checked=False):
+                 all_active=False, checked=False, gap_limit=None):
         self.log2n = log2n
         self.a = a
         self.k = a + polar_code.CRC_LENGTH
@@ -119,6 +123,10 @@ class Decoding:
         self.rnti = rnti
         self.frozen = np.asarray(frozen, dtype=np.uint8)
         self.list_size = list_size
+        # no limit is the metric's own maximum (1,023 at METRIC_WIDTH 10), which no gap exceeds
+        self.gap_limit = (1 << metric_width) - 1 if gap_limit is None else gap_limit
+        self.gap = None
+        self.gap_rejected = False
         # the final revision checks a DCI codeword only, and only with EARLY_STOP_EN set at its start
         self.checked = bool(checked and dci)
         self.plan = polar_code.ParityPlan(self.k, dci, rnti) if self.checked else None
@@ -174,12 +182,20 @@ class Decoding:
             self.code = CRC_FAIL
             candidates = [s for s in range(self.list_size) if active[s]]
         self.slot = min(candidates, key=lambda s: (metric[s], s))
+
+        # gap over the smallest metric of the active slots, dead slots of a checked codeword included
+        self.best = min((s for s in range(self.list_size) if active[s]), key=lambda s: (metric[s], s))
+        self.gap = int(metric[self.slot]) - int(metric[self.best])
+        if self.code == DECODED and self.gap > self.gap_limit:
+            self.code = CRC_FAIL
+            self.gap_rejected = True
+
         if self.checked:
             alive = [s for s in range(self.list_size) if self.engine.alive[s]]
             if alive != passing or not passing:
                 raise AssertionError("alive slots %s differ from the passing slots %s" % (alive, passing))
         self.payload = self.sequence[self.slot, :self.a]
-        self.status = status_word(self.code, self.log2n, self.a, self.dci, self.slot)
+        self.status = status_word(self.code, self.log2n, self.a, self.dci, self.slot, gap=self.gap_rejected)
         self.words = payload_words(self.payload)
 
     def result(self):
@@ -194,6 +210,7 @@ class Framing:
         self.metric_width = metric_width
         self.final = final
         self.early_stop_en = 0
+        self.gap_limit = None
         self.loading = None
         self.stray = 0
         self.results = []
@@ -238,7 +255,8 @@ class Framing:
             llr.extend(beat_llrs(lanes_b))
             frozen.extend((flags_b >> i) & 1 for i in range(8))
         decoding = Decoding(log2n, a, dci, rnti, np.array(llr), np.array(frozen, dtype=np.uint8),
-                            self.list_size, self.metric_width, checked=self.final and self.early_stop_en)
+                            self.list_size, self.metric_width, checked=self.final and self.early_stop_en,
+                            gap_limit=self.gap_limit)
         self.results.append(decoding.result())
 
 
@@ -265,9 +283,9 @@ class Codeword:
     def header(self):
         return (self.log2n, self.a, self.rnti, self.dci)
 
-    def decode(self, list_size=8, metric_width=10, record=False, all_active=False, checked=False):
+    def decode(self, list_size=8, metric_width=10, record=False, all_active=False, checked=False, gap_limit=None):
         return Decoding(self.log2n, self.a, self.dci, self.rnti, self.llr, self.frozen, list_size, metric_width,
-                        record, all_active, checked)
+                        record, all_active, checked, gap_limit)
 
 
 # trace for unit tests
@@ -396,6 +414,7 @@ def run_checks(args):
 
     failures += check_final_results(args)
     failures += check_final_cycles()
+    failures += check_gap(args)
 
     word = Codeword(7, 40, 1, 0x1111, seed=7, encode_rnti=0x2222)
     if word.decode(args.list, args.metric_width).code != CRC_FAIL:
@@ -458,6 +477,56 @@ def check_final_results(args):
     if not failures:
         print("checked results equal the base's, with every CRC_FAIL of a DCI codeword an early stop")
     return failures
+
+
+def gap_misses(args, decode):
+    # the limit acts on a passing result alone, from one above its gap, and keeps its slot and payload
+    misses = []
+    near = Codeword(7, 40, 1, 0x0101, seed=40000, ebn0=6.0, encode_rnti=0x0100)
+    noise = Codeword(7, 40, 1, 0x0101, seed=40001, ebn0=0.0, noise_only=True)
+    pbch = Codeword(9, 32, 0, 0x0000, seed=40002, ebn0=2.0)
+    for name, word in (("near-RNTI", near), ("noise-only", noise), ("PBCH", pbch)):
+        base = decode(word, None, False)
+        for checked in (False, True):
+            free = decode(word, None, checked)
+            if free.code == EARLY_STOP:
+                continue
+            # dead slots stay active, so EARLY_STOP_EN leaves the gap as it is
+            if free.gap != base.gap:
+                misses.append("%s codeword has the gap %d with EARLY_STOP_EN and %d without" % (name, free.gap,
+                                                                                                 base.gap))
+            for limit in sorted({0, max(free.gap - 1, 0), free.gap, 1023}):
+                result = decode(word, limit, checked)
+                expected = free.status
+                if free.code == DECODED and free.gap > limit:
+                    expected = (free.status & ~3) | CRC_FAIL | 4
+                if (result.status, result.words, result.gap) != (expected, free.words, free.gap):
+                    misses.append("%s codeword%s at limit %d gave %08x, expected %08x" % (
+                        name, " with EARLY_STOP_EN" if checked else "", limit, result.status, expected))
+    free = decode(near, None, False)
+    if free.code != DECODED or free.gap == 0:
+        misses.append("the near-RNTI codeword is not a passing result above the best slot")
+    return misses
+
+
+def check_gap(args):
+    def model(word, limit, checked):
+        return word.decode(args.list, args.metric_width, checked=checked, gap_limit=limit)
+
+    def passes_one_above(word, limit, checked):
+        return model(word, None if limit is None else limit + 1, checked)
+
+    misses = gap_misses(args, model)
+    for miss in misses:
+        print("FAIL: " + miss)
+    if not misses:
+        print("gap limit: rejects a passing result one above its gap, at 0 and 1,023, with and without EARLY_STOP_EN")
+    if gap_misses(args, passes_one_above):
+        print("gap check rejects a rule that passes a gap one above the limit")
+    else:
+        print("FAIL: a rule that passes a gap one above the limit passed the gap check")
+        misses.append("bad rule")
+    return len(misses)
 
 
 def check_final_cycles():

@@ -343,6 +343,15 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      -
      - release_1_3
+   * - metric-gap limit at list size 8, the model's study (219,609 decodings), reset value 35
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     - gap_limit
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
