@@ -180,19 +180,30 @@ foreach fields $lines {
 
 # leaf buffers
 # A new cone reads a register or macro output of the layout through a buffer of its own beside the driver, so that
-# the driver's net, which may lie on the block's worst paths, gains one pin and no wire.
+# the driver's net, which may lie on the block's worst paths, gains one pin and no wire. It reads an input port after
+# the port's buffer, or through a new buffer at the pin where the port had none, as every port is buffered.
 set leaf_buffer BUFx2_ASAP7_75t_R
 set leaf_nets {}
 set anchored {}
 proc leaf_net {reference} {
     global leaf_nets anchored new_cells created
-    if {![string match pin:* $reference]} {
-        return [net_of $reference]
-    }
     if {[dict exists $leaf_nets $reference]} {
         return [dict get $leaf_nets $reference]
     }
     set net [net_of $reference]
+    if {[string match port:* $reference]} {
+        # an input port's own buffer, where it has one
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [flow::is_buffer $load] && ![string match INV* [[$load getMaster] getName]]} {
+                set buffered [[flow::signal_output $load] getNet]
+                dict set leaf_nets $reference $buffered
+                return $buffered
+            }
+        }
+    } elseif {![string match pin:* $reference]} {
+        return $net
+    }
     set index [dict size $leaf_nets]
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::leaf_buffer] eco1_leaf_$index]
     set output [odb::dbNet_create $::block eco1_leaf_net_$index]
@@ -202,6 +213,10 @@ proc leaf_net {reference} {
     lassign [flow::driver_of $net] kind driver
     if {$kind eq "pin"} {
         dict set anchored [$inst getName] [centre [$driver getInst]]
+    } elseif {$kind eq "port"} {
+        set box [[lindex [[$::block findBTerm $driver] getBPins] 0] getBBox]
+        dict set anchored [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     lappend new_cells $inst
     dict set leaf_nets $reference $output
@@ -352,6 +367,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A site of padding on each side spreads the new cells, which would otherwise pack where their nets meet.
+set_placement_padding -instances [get_cells [lmap inst $new_cells { $inst getName }]] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -146,6 +146,19 @@ if {$setup_miss || $hold_miss || $limit_miss} {
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     puts "eco: $markers router violations"
+    for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+        detailed_route -output_drc $flow::out/reports/eco_repair_drc.rpt \
+            -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+        set channel [open $flow::out/reports/eco_repair_drc.rpt]
+        set left [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+        puts "eco: $left router violations after round $round"
+        if {$left >= $markers} {
+            set markers $left
+            break
+        }
+        set markers $left
+    }
     if {$markers > 0} {
         flow::save_stage eco
         error "func_eco_repair.tcl: $markers router violations after the repair"
