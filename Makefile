@@ -37,6 +37,9 @@ endef
 .PHONY: l8-check-scan l8-check-known-rtl l8-check-known-netlist l8-check-slvt l8-check-passthru l8-check-pins
 .PHONY: l8-check-spares l8-check-clock l8-ir-place l8-ir-place-fails l8-check-macro-straps
 .PHONY: eco1-signoff eco1-masks signoff-runs
+.PHONY: l8-eco1-src l8-eco1-synth l8-eco1-bench l8-eco1 l8-eco1-views l8-eco1-check-views l8-eco1-check-handoff
+.PHONY: l8-eco1-check-models l8-eco1-check-models-fails l8-eco1-check-utilization l8-eco1-check-macro-straps
+.PHONY: l8-eco1-equiv l8-eco1-signoff l8-eco1-signoff-run l8-eco1-release l8-eco1-check-except l8-eco1-check-except-fails
 
 all: place
 
@@ -140,6 +143,31 @@ $(L8_NETLIST): $(L8_BUILD)/synth.stamp
 	$(call run,synth,$(SYNTHESIZE) $(L8_SRC)/rtl/files.f $(SDC) $(L8_BUILD)/synth,$(L8_BUILD))
 
 l8-synth: $(L8_NETLIST)
+
+# the derivative after its functional ECO: the derivative's copy with the ECO's own patches applied after the
+# derivative's. Its layout is the derivative's routed database with the changed logic added by the ECO stage, and
+# its netlist here is the reference that the ECO copies from and must match.
+L8ECO_TOP := midge_pdec_l8_eco1
+L8ECO_BUILD := build/$(L8ECO_TOP)
+L8ECO_SRC := $(L8ECO_BUILD)/src
+L8ECO_NETLIST := $(L8ECO_BUILD)/synth/$(TOP).v
+L8ECO_CONFIG := signoff/$(L8ECO_TOP).toml
+L8ECO_PATCHES := $(L8_PATCHES) eco/l8_eco1_rtl.patch eco/l8_eco1_tb.patch
+
+$(L8ECO_BUILD)/src.stamp: FORCE
+	@scripts/stamp $@ $(L8ECO_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
+
+$(L8ECO_SRC)/rtl/files.f: SOURCE_PATCHES := $(L8ECO_PATCHES)
+
+l8-eco1-src: $(L8ECO_SRC)/rtl/files.f
+
+$(L8ECO_BUILD)/synth.stamp: $(L8ECO_SRC)/rtl/files.f FORCE
+	@scripts/stamp $@ $< $$(grep -v '^\s*\(#\|//\|$$\)' $< | sed 's|^|$(L8ECO_SRC)/|') $(SDC) flow/setup.tcl tools/synth.tcl
+
+$(L8ECO_NETLIST): $(L8ECO_BUILD)/synth.stamp
+	$(call run,synth,$(SYNTHESIZE) $(L8ECO_SRC)/rtl/files.f $(SDC) $(L8ECO_BUILD)/synth,$(L8ECO_BUILD))
+
+l8-eco1-synth: $(L8ECO_NETLIST)
 
 # run-time views of the macros
 $(VIEWS)/fakeregfile_128x64.lef: flow/macro_views.tcl
@@ -396,16 +424,16 @@ l8-check-views:
 # The hand-off read back under its own cell name. flow/read_views.tcl reads its abstract, func models and GDS against
 # the routed DEF, through links that give them a level's file names, with the cell name as the top, and
 # flow/read_handoff.tcl reads every model, the netlist linked, its SPEF and the constraints of both modes.
-# $(call check_handoff,HAND-OFF FOLDER,WORK FOLDER)
+# $(call check_handoff,HAND-OFF FOLDER,WORK FOLDER,CELL NAME,LEVEL FOLDER)
 define check_handoff
-rm -rf $(2) && mkdir -p $(2)/views && echo 'source flow/setup_l8.tcl; set top $(L8_TOP)' > $(2)/settings.tcl && \
-ln -s $(abspath $(L8_BUILD)/final.def) $(2)/final.def && ln -s $(abspath $(1)/$(L8_TOP).gds) $(2)/final.gds && \
-ln -s $(abspath $(1)/$(L8_TOP).v) $(2)/final.v && \
-ln -s $(abspath $(L8_BUILD)/views/constraints_func.sdc) $(2)/views && \
-ln -s $(abspath $(addprefix $(1)/$(L8_TOP),.lef _slow.lib _fast.lib)) $(2)/views && \
+rm -rf $(2) && mkdir -p $(2)/views && echo 'source flow/setup_l8.tcl; set top $(3)' > $(2)/settings.tcl && \
+ln -s $(abspath $(4)/final.def) $(2)/final.def && ln -s $(abspath $(1)/$(3).gds) $(2)/final.gds && \
+ln -s $(abspath $(1)/$(3).v) $(2)/final.v && \
+ln -s $(abspath $(4)/views/constraints_func.sdc) $(2)/views && \
+ln -s $(abspath $(addprefix $(1)/$(3),.lef _slow.lib _fast.lib)) $(2)/views && \
 { views=0; handoff=0; \
 FLOW_OUT=$(2) FLOW_SETTINGS=$(2)/settings.tcl $(TIMER) flow/read_views.tcl > $(2)/views.log 2>&1 || views=$$?; \
-HANDOFF=$(1) HANDOFF_CELL=$(L8_TOP) FLOW_OUT=$(2) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_handoff.tcl \
+HANDOFF=$(1) HANDOFF_CELL=$(3) FLOW_OUT=$(2) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_handoff.tcl \
     > $(2)/handoff.log 2>&1 || handoff=$$?; \
 grep -h '^pass \|^FAIL \|^\[ERROR \|^read_views: \|^read_handoff: \|CHECK' $(2)/views.log $(2)/handoff.log; \
 test $$views -eq 0 -a $$handoff -eq 0; }
@@ -415,7 +443,7 @@ L8_HANDOFF_BAD := build/checks/l8/handoff_bad
 .PHONY: l8-check-handoff l8-check-handoff-fails
 
 l8-check-handoff:
-	@$(call check_handoff,$(L8_HANDOFF),build/checks/l8/handoff)
+	@$(call check_handoff,$(L8_HANDOFF),build/checks/l8/handoff,$(L8_TOP),$(L8_BUILD))
 
 # the bad input: a copy of the hand-off whose shift model at FF keeps the block's cell name, which must fail on that
 # model alone
@@ -425,7 +453,7 @@ l8-check-handoff-fails:
 	@bad=$(L8_HANDOFF_BAD)/files/$(L8_TOP)_shift_fast.lib; rm -f $$bad; \
 	sed 's/^\(\s*cell\s*(\s*"\)$(L8_TOP)"/\1$(TOP)"/' $(L8_HANDOFF)/$(L8_TOP)_shift_fast.lib > $$bad; \
 	grep -q '^\s*cell\s*(\s*"$(TOP)"' $$bad || { echo "no cell under the name $(TOP) in $$bad"; exit 1; }
-	@status=0; ( $(call check_handoff,$(L8_HANDOFF_BAD)/files,$(L8_HANDOFF_BAD)/check) ) \
+	@status=0; ( $(call check_handoff,$(L8_HANDOFF_BAD)/files,$(L8_HANDOFF_BAD)/check,$(L8_TOP),$(L8_BUILD)) ) \
 	    > $(L8_HANDOFF_BAD)/check.log 2>&1 || status=$$?; cat $(L8_HANDOFF_BAD)/check.log; \
 	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL ' $(L8_HANDOFF_BAD)/check.log) -eq 1 ] \
 	        && grep -q '^FAIL liberty_shift_fast .* cells $(TOP),' $(L8_HANDOFF_BAD)/check.log \
@@ -554,10 +582,108 @@ eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(ECO1_SRC)/rtl/files.f
 l8-bench: $(VIEWS)/fakeregfile_128x64.lef $(L8_SRC)/rtl/files.f
 	signoff run $(L8_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-l8 $(BENCH_CORES)
 
+l8-eco1-bench: $(VIEWS)/fakeregfile_128x64.lef $(L8ECO_SRC)/rtl/files.f
+	signoff run $(L8ECO_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-l8-eco1 $(BENCH_CORES)
+
 # the bench against a short list of mutations of the lines that the ECO changed, which the sign-off draw may miss
 eco1-mutate-changes: $(ECO1_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(ECO1_SRC) --design designs/$(ECO1_TOP).json \
 	    --out build/checks/eco1/mutations --parallel 4 --jobs 3
+
+# The derivative's functional ECO, made in its routed database of release 1.3. scripts/eco_cones.py compares the
+# derivative's synthesized netlist with the changed RTL's and writes the patch: the cones of the endpoints whose
+# function changed. The connect stage adds them with every start cell locked, sweeps the dead gates, gives each new
+# register its clock leaf and scan link, and routes the changed nets globally; route routes them in detail, eco
+# repairs timing on the routed database, and final puts the fill back and writes the level's files.
+L8ECO_PATCH := $(L8ECO_BUILD)/eco_patch.txt
+SETTINGS.$(L8ECO_TOP) := $(SETTINGS.$(L8_TOP))
+L8ECO_LAYOUT := FLOW_OUT=$(L8ECO_BUILD) FLOW_BASE=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl ECO_PATCH=$(L8ECO_PATCH) \
+    $(LAYOUT)
+
+$(L8ECO_BUILD)/connect.stamp: $(L8_BUILD)/final.stamp $(L8ECO_BUILD)/synth.stamp FORCE
+	@scripts/stamp $@ $(L8_BUILD)/final.stamp $(L8ECO_BUILD)/synth.stamp flow/func_eco.tcl scripts/eco_cones.py \
+	    scripts/netlist.py $(FLOW_COMMON) $(SETTINGS.$(L8ECO_TOP))
+
+$(L8ECO_BUILD)/connect.odb: $(L8ECO_BUILD)/connect.stamp | $(L8_BUILD)/final.odb $(L8ECO_NETLIST)
+	$(call run,cones,python3 scripts/eco_cones.py --old $(L8_NETLIST) --old-registers $(L8_BUILD)/synth/registers.tsv \
+	    --new $(L8ECO_NETLIST) --new-registers $(L8ECO_BUILD)/synth/registers.tsv --out $(L8ECO_PATCH),$(L8ECO_BUILD))
+	$(call run,connect,$(L8ECO_LAYOUT) flow/func_eco.tcl,$(L8ECO_BUILD))
+
+$(eval $(call stage,$(L8ECO_BUILD),route,connect,func_eco_route,,$(L8ECO_BUILD)/connect.odb,$(L8ECO_LAYOUT)))
+$(eval $(call stage,$(L8ECO_BUILD),eco,route,func_eco_repair,,$(L8ECO_BUILD)/route.odb,$(L8ECO_LAYOUT)))
+$(eval $(call stage,$(L8ECO_BUILD),final,eco,func_eco_finish,flow/merge_gds.py,$(L8ECO_BUILD)/eco.odb,$(L8ECO_LAYOUT)))
+
+l8-eco1: $(L8ECO_BUILD)/final.odb
+
+# its views, with hand-off copies under its own cell name, read back
+L8ECO_HANDOFF := $(L8ECO_BUILD)/handoff
+
+l8-eco1-views: $(L8ECO_BUILD)/final.odb
+	$(call views,$(L8ECO_BUILD),$(L8ECO_LAYOUT))
+	@rm -rf $(L8ECO_HANDOFF) && mkdir -p $(L8ECO_HANDOFF)
+	$(PYTHON_EXE) scripts/rename_cell.py --cell $(TOP) --name $(L8ECO_TOP) --from $(L8ECO_BUILD) --to $(L8ECO_HANDOFF)
+
+l8-eco1-check-views:
+	FLOW_OUT=$(L8ECO_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_views.tcl
+
+l8-eco1-check-handoff:
+	@$(call check_handoff,$(L8ECO_HANDOFF),build/checks/l8-eco1/handoff,$(L8ECO_TOP),$(L8ECO_BUILD))
+
+l8-eco1-check-models:
+	$(call check_models,$(L8ECO_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
+
+l8-eco1-check-models-fails: l8-eco1-check-models
+	$(call check_models_fails,$(L8ECO_BUILD),FLOW_SETTINGS=flow/setup_l8.tcl)
+
+# the block's own checks on the routed level; the changed RTL's netlist must fill at most 48% of the outline
+$(eval $(call checks,l8-eco1-,$(L8ECO_BUILD),$(L8ECO_NETLIST),$(L8ECO_SRC),build/checks/l8-eco1,-utilization-max 0.48,,,final))
+l8-eco1-check-spares: SPARES_OPTIONS = --plan flow/spare_plan_l8.tcl
+
+l8-eco1-check-utilization: $(L8ECO_BUILD)/final.odb
+	FLOW_SETTINGS=flow/setup_l8.tcl tclsh scripts/check_floorplan.tcl -def $(L8ECO_BUILD)/final.def \
+	    -netlist $(L8ECO_NETLIST) -utilization-max 0.48
+
+l8-eco1-check-macro-straps:
+	FLOW_OUT=$(L8ECO_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl CHECK_STAGE=final $(TIMER) scripts/check_macro_straps.tcl
+
+# the configuration's frozen except list names exactly the gates that this build of the ECO swept, and the check
+# fails on a copy of the configuration that leaves one of them out
+l8-eco1-check-except: $(L8ECO_BUILD)/final.odb
+	python3 scripts/frozen_except.py $(L8ECO_BUILD)/reports/frozen_except.txt $(L8ECO_CONFIG) --check
+
+l8-eco1-check-except-fails: $(L8ECO_BUILD)/final.odb
+	@mkdir -p build/checks/l8-eco1
+	@awk '/^except = \[/ { print; getline; sub(/"[^"]*", /, ""); print; next } { print }' $(L8ECO_CONFIG) \
+	    > build/checks/l8-eco1/except_bad.toml
+	@status=0; python3 scripts/frozen_except.py $(L8ECO_BUILD)/reports/frozen_except.txt \
+	    build/checks/l8-eco1/except_bad.toml --check || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "the check fails on the list with a gate left out, as it must"; \
+	else echo "the check did not fail on the list with a gate left out"; exit 1; fi
+
+# the routed netlist proved equal to the changed RTL
+l8-eco1-equiv: $(L8ECO_BUILD)/final.odb
+	$(call run,equiv-final,$(EQUIVALENCE) $(L8ECO_BUILD)/equiv/final $(L8ECO_BUILD)/final.v $(L8ECO_BUILD)/synth/stages \
+	    $(L8ECO_SRC)/rtl/files.f,$(L8ECO_BUILD))
+
+# the routed level with the new cells and the nets that the change made and routed again drawn over its cells
+doc/layout_l8_eco1.png: $(L8ECO_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L8ECO_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+	    PICTURE_NETS=$(L8ECO_BUILD)/reports/eco_changes.rpt openroad -gui -exit -no_init flow/picture.tcl \
+	    > $(L8ECO_BUILD)/logs/layout-picture.log 2>&1
+
+# the sign-off command on the level alone, then the block's own checks on it
+L8ECO_CHECKS := $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-except check-except-fails equiv
+
+l8-eco1-signoff: $(L8ECO_BUILD)/final.odb l8-eco1-views $(L8ECO_NETLIST)
+	@status=0; $(MAKE) --no-print-directory l8-eco1-signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix l8-eco1-,$(L8ECO_CHECKS)) || status=1; \
+	exit $$status
+
+l8-eco1-signoff-run:
+	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(L8ECO_CONFIG),$(L8ECO_TOP))
+
+l8-eco1-release: $(L8ECO_BUILD)/final.odb
+	$(call l8_run,--release --out build/release/$(L8ECO_TOP),release,$(L8ECO_CONFIG),$(L8ECO_TOP))
 
 # the bad input: a mutation that changes nothing must be reported as surviving, with exit 1
 eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
@@ -573,6 +699,13 @@ eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
 l8-mutate-changes: $(L8_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(L8_SRC) --design designs/$(L8_TOP).json \
 	    --mutations tests/cases/mutations/l8.txt --out build/checks/l8/mutations --parallel 2 --jobs 2
+
+# the ECO's bench against mutations of the lines that its RTL patch changed, on 4 cores
+.PHONY: l8-eco1-mutate-changes
+
+l8-eco1-mutate-changes: $(L8ECO_SRC)/rtl/files.f
+	python3 scripts/mutate_changes.py --source $(L8ECO_SRC) --design designs/$(L8ECO_TOP).json \
+	    --mutations tests/cases/mutations/l8_eco1.txt --out build/checks/l8_eco1/mutations --parallel 4 --jobs 1
 
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
@@ -628,18 +761,20 @@ model-check:
 	python3 model/pdec_model.py check
 	python3 model/gen_cases.py --check
 	python3 model/gen_cases.py --check --list-size 8 --out tests/cases/l8
+	python3 model/gen_cases.py --check --eco1
 
 # what every landing runs, side by side: the two benches and the layouts of both levels start at once, and the checks
 # follow their layouts. Each layout takes its own 8 threads, a bench 4 cores and an early run 6, one for each of its
 # timing sessions, so that they run in one round. A target that passes leaves a mark in build/ci, so the count at the
 # end needs no second run. check-scripts covers the case files of check-cases, and the placed netlist's proof covers
 # the synthesized one's. The derivative's bench runs here, and its layout does not: with its placement, proof, early
-# run and placed checks added, make ci took 24 minutes from a clean clone, against 15 without them.
+# run and placed checks added, make ci took 24 minutes from a clean clone, against 15 without them. The bench of the
+# derivative's functional ECO level runs here too, and its layout, a change of the derivative's routed one, does not.
 CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
-    l8-bench l8-check-known-rtl
+    l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
@@ -686,6 +821,7 @@ signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BU
 	    $(addprefix eco1-,$(SIGNOFF_CHECKS)) eco1-match eco1-masks eco1-mutate-changes eco1-mutate-changes-fails \
 	    || status=1; \
 	$(MAKE) --no-print-directory l8-signoff || status=1; \
+	$(MAKE) --no-print-directory l8-eco1-signoff || status=1; \
 	exit $$status
 
 signoff-runs:
@@ -697,15 +833,15 @@ release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb $(ECO1_BUILD)/final.odb
 
 # The derivative's sign-off run goes alone, on at most 8 cores: its size leaves no room for another level's run on the
 # machine's 47 GB. The memory in use is read every 30 s into build/LOG-memory.txt, and its peak printed at the end.
-# $(call l8_run,OPTIONS,LOG)
+# $(call l8_run,OPTIONS,LOG,CONFIGURATION,LEVEL)
 L8_SIGNOFF_CORES ?= 8
 
 define l8_run
 	@rm -f build/$(2)-memory.txt; \
 	( while true; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ { print $$3 }')" >> build/$(2)-memory.txt; sleep 30; done ) & \
 	sampler=$$!; status=0; \
-	signoff run $(L8_CONFIG) -j $(L8_SIGNOFF_CORES) $(1) > build/$(2)-$(L8_TOP).log 2>&1 || status=1; \
-	kill $$sampler; tail -n 1 build/$(2)-$(L8_TOP).log; \
+	signoff run $(3) -j $(L8_SIGNOFF_CORES) $(1) > build/$(2)-$(4).log 2>&1 || status=1; \
+	kill $$sampler; tail -n 1 build/$(2)-$(4).log; \
 	echo "memory in use at most $$(sort -n -k 2 build/$(2)-memory.txt | tail -n 1 | cut -d ' ' -f 2) MB"; \
 	exit $$status
 endef
@@ -722,13 +858,13 @@ l8-signoff: $(L8_BUILD)/final.odb l8-views $(L8_NETLIST) $(BUILD)/final.odb
 	exit $$status
 
 l8-signoff-run:
-	$(call l8_run,$(SIGNOFF_FLAGS),signoff)
+	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(L8_CONFIG),$(L8_TOP))
 
 l8-release: $(L8_BUILD)/final.odb $(BUILD)/final.odb
-	$(call l8_run,--release --out build/release/$(L8_TOP),release)
+	$(call l8_run,--release --out build/release/$(L8_TOP),release,$(L8_CONFIG),$(L8_TOP))
 
 clean:
-	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) build/signoff-bench build/signoff-bench-final \
-	    build/signoff-bench-eco1 build/signoff-bench-l8 $(CI_MARKS)
+	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) $(L8ECO_BUILD) build/signoff-bench build/signoff-bench-final \
+	    build/signoff-bench-eco1 build/signoff-bench-l8 build/signoff-bench-l8-eco1 $(CI_MARKS)
 
 FORCE:

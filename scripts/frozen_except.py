@@ -55,7 +55,8 @@ def main():
         changed = text[:start.end()] + "\n".join(block) + "\n" + text[start.end():]
     if args.check:
         same = changed == text
-        print(f"frozen_except: {args.config} {'lists' if same else 'does not list'} the {total} removed start cells")
+        print(f"frozen_except: {args.config} {'lists' if same else 'does not list'} the {len(every)} swept gates and "
+              f"the count of {len(names['filler'])} fillers")
         return 0 if same else 1
     with open(args.config, "w") as handle:
         handle.write(changed)
