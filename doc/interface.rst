@@ -260,7 +260,10 @@ that the selection rule picks.
      - contents
    * - [1:0]
      - status code
-   * - [3:2]
+   * - [2]
+     - ``GAP`` in the derivative after its functional ECO (section Derivative after its functional ECO), 0 in the
+       other levels
+   * - [3]
      - 0
    * - [7:4]
      - header error causes, bits 4 to 7 as in the checks table, 0 unless the code is 3
@@ -329,9 +332,15 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every acc
      - ``ID``
      - RO
      - 0x5044_4301 in the base and final revisions, 0x5044_4302 in the ECO revision, 0x5044_4382 in the derivative
-       at list size 8. Bits 7:4 give the list size, with 0 standing for 6, so they read 0 in the three levels at
-       list size 6 and 8 in the derivative. Bits 3:0 give the revision of the function, 1 in the base and final
-       revisions and 2 in the ECO revision and the derivative
+       at list size 8 and 0x5044_4383 in the derivative after its functional ECO. Bits 7:4 give the list size, with
+       0 standing for 6, so they read 0 in the three levels at list size 6 and 8 in the derivative's two levels.
+       Bits 3:0 give the revision of the function, 1 in the base and final revisions, 2 in the ECO revision and the
+       derivative, and 3 in the derivative after its functional ECO
+   * - 0x00C
+     - ``GAP_LIMIT``
+     - RW
+     - the derivative after its functional ECO only, bits 9:0 (section Derivative after its functional ECO).
+       Unmapped in the other levels
    * - 0x004
      - ``CTRL``
      - RW
@@ -455,6 +464,12 @@ Where two requests meet on one resource, the outcome is as follows.
        of its decoding, three cycles later
      - either value can apply to that codeword. A testbench keeps ``STATUS`` bit 1 low from before the last beat
        until then
+   * - ``GAP_LIMIT`` written while a codeword is decoding or waits at the output (derivative after its functional
+       ECO)
+     - that codeword keeps the limit it started with
+   * - a new ``GAP_LIMIT`` reaching the core between the edge where a codeword's last beat is taken and the start
+       of its decoding (derivative after its functional ECO)
+     - either value can apply to that codeword, as for ``EARLY_STOP_EN``
 
 Final revision
 --------------
@@ -546,3 +561,65 @@ The latency and the interval do not depend on the list size. For N = 512 and K =
 within the same 2,300 cycles of the last beat, and back-to-back codewords follow each other at the same decoding
 time as in the levels at list size 6. ``CTRL.EARLY_STOP_EN``, ``STATUS.BUSY`` and their timing are the ECO
 revision's. A driver reads the list size from ``ID`` bits 7:4, where 0 means 6.
+
+Derivative after its functional ECO
+-----------------------------------
+
+The level ``midge_pdec_l8_eco1`` is the derivative after its first functional ECO. It has the derivative's ports,
+results, registers and timing at the ports, and adds a check on the metric gap of the selected slot, against
+false detection of a DCI codeword sent for a near RNTI. It differs from the derivative in these places.
+
+* ``ID`` reads 0x5044_4383. Bits 3:0, the function's revision, read 3.
+* ``GAP_LIMIT`` at 0x00C is a register, so that address is no longer unmapped.
+* A result that the gap check rejects ends with code 1 (``CRC_FAIL``) and status word bit 2 (``GAP``) set.
+* Its hand-off views name the cell, the module and the libraries ``midge_pdec_l8_eco1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x00C
+     - ``GAP_LIMIT``
+     - RW
+     - bits 9:0 the limit (reset value 35, 0x023), other bits read 0 and ignore writes
+
+The gap of a result is the selected slot's metric minus the smallest metric among the active slots, taken on the
+10-bit metrics of the specification (Midge-PDEC specification, section Leaves and path metrics), so it lies between
+0 and 1,023. The active slots are those that hold a path, as in the selection rule. With ``EARLY_STOP_EN`` a slot
+that failed a CRC bit keeps its place in the list and stays among them, so the check is the same with the bit at 0
+and at 1. When a slot passes the CRC and the selected passing slot's gap exceeds
+``GAP_LIMIT``, the result has code 1 and bit 2 set, and is counted in ``CNT_CRC_FAIL``. Its payload words and the
+slot in bits [10:8] are those of the selected passing slot, as the result would have carried with code 0. A gap
+equal to the limit passes. Metric additions saturate at 1,023, so ``GAP_LIMIT`` = 1,023 never rejects a result and
+gives the derivative's function exactly.
+
+.. list-table:: Status word bit 2
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - contents
+   * - [2]
+     - ``GAP``, 1 when a slot passed the CRC and the gap check rejected the result, which then has code 1. It is 0
+       with every other code and for a CRC failure in which no slot passed
+
+The check applies to DCI and PBCH codewords alike, with ``EARLY_STOP_EN`` at 0 or 1. A codeword that stops early or
+ends as a header error is not checked, and its status word is the derivative's. Bit 3 stays 0.
+
+A write to ``GAP_LIMIT`` changes the APB register at that edge, and a read returns the APB register. The register
+reaches the core together with ``CTRL`` by the configuration update of section Configuration crossing: a write to
+either register starts an update that carries both, ``STATUS`` bit 1 shows it in flight, and a write during an update
+in flight is sent when that update ends. The core applies ``GAP_LIMIT`` from the next codeword that starts decoding,
+as it does ``EARLY_STOP_EN``. A codeword checks its result against the value that the core held when the codeword
+started decoding, whatever is written while it decodes or waits at the output. An APB reset returns ``GAP_LIMIT`` to
+its reset value, and after either reset the update that carries the whole configuration again carries it too.
+
+The latency and the interval are the derivative's: for N = 512 and K = 164 the status word is offered 2,048 cycles
+after the last beat, and back-to-back codewords follow each other every 2,043 cycles. The reset value of 35 is the
+smallest limit of the model's study that costs at most 0.02 dB at a block error rate of 0.01 for the DCI and PBCH
+sizes. The integration notes give the rates at that limit and at 1,023 (Midge-PDEC integration notes, section
+Metric-gap check).

@@ -11,7 +11,9 @@ one pin placement. The base revision checks the CRC after the last bit, and the 
 of the distributed CRC bits with early termination. The ECO revision is the final revision after its first
 metal-only ECO, which adds a busy flag to the status register. A fourth level, the derivative at list size 8, has
 the ECO revision's function at ``LIST_SIZE`` = 8 in an outline of its own, with the same pins on the same edges
-(section Derivative at list size 8).
+(section Derivative at list size 8). A fifth level is the derivative after its first functional ECO, which adds a
+check of the selected slot's metric gap and is made in the derivative's routed layout with every cell in its place
+(section Functional ECO of the derivative).
 
 What is seen at the ports and registers is specified in the interface document (Midge-PDEC interface).
 
@@ -25,9 +27,10 @@ What is seen at the ports and registers is specified in the interface document (
      - ``midge_pdec``
    * - sign-off levels
      - ``midge_pdec`` (base), ``midge_pdec_final`` (final revision), ``midge_pdec_final_eco1`` (ECO revision),
-       ``midge_pdec_l8`` (derivative at list size 8)
+       ``midge_pdec_l8`` (derivative at list size 8), ``midge_pdec_l8_eco1`` (the derivative after its functional
+       ECO)
    * - cell name in the hand-off views
-     - ``midge_pdec``, and ``midge_pdec_l8`` for the derivative
+     - ``midge_pdec``, and ``midge_pdec_l8`` and ``midge_pdec_l8_eco1`` for the derivative's two levels
    * - clocks
      - ``clk`` (core), ``apb_pclk`` (APB)
    * - resets
@@ -851,6 +854,98 @@ pass". The model's block error rate and false-alarm rate at L = 6 and L = 8 on t
 N = 512, A = 140, and PBCH at N = 512, A = 32), with their sample counts, give the reason for the derivative, and
 are in the runs record "Error rate at list size 6 and 8". L = 8 gains about 0.07 to 0.10 dB at a block error rate
 of 0.1 to 0.01 at both sizes, and has more false alarms.
+
+Functional ECO of the derivative
+-------------------------------
+
+At high Eb/N0 a DCI codeword sent for an RNTI that differs from the receiver's in bits 2:0 alone is often reported
+``DECODED`` at every level. The RNTI masks the last 16 CRC bits, so the list holds paths that differ from the sent
+one in those bits alone, and one of them passes at the receiver's RNTI. Such a path's metric stands far above the
+best slot's, and a right result from another slot stands close to it (run record "Metric-gap limit at list size 8").
+The level ``midge_pdec_l8_eco1`` adds a check on that gap to the derivative, which is not yet taped out, as a late
+functional change made in its released, routed layout. ``ID`` reads 0x5044_4383, with the function's revision 3.
+The three levels at list size 6 keep their function.
+
+Gap check
+~~~~~~~~~
+
+The gap of a slot is its metric minus the smallest metric among the active slots, on the 10-bit metrics, which
+saturate at 1,023. After the selection of section Traceback, CRC and selection, a result whose selected slot passed
+the CRC with a gap above ``GAP_LIMIT`` ends with code 1 and status word bit 2 (``GAP``), and keeps that slot and its
+payload. A gap equal to the limit passes, and ``GAP_LIMIT`` = 1,023 gives the derivative's function. The check
+applies to DCI and PBCH codewords with ``EARLY_STOP_EN`` at 0 or 1. With ``EARLY_STOP_EN`` a dead slot keeps its place
+in the list and stays active, so the smallest active metric is the same and the near-RNTI path is still caught. An early stop and a header error are not
+checked (Midge-PDEC interface, section Derivative after its functional ECO).
+
+The check adds no cycle. The final metrics and the active flags are fixed when the traceback walk starts, and the walk
+lasts at least 164 cycles, so the smallest active metric and each slot's gap-over-limit flag are formed and registered
+during the walk, as the slot order is. In ``CHOOSE`` the selection picks the chosen slot's flag together with the
+slot, and the result registers take it with the code. No path runs from the ranking of the sorter, or from the walk's
+comparisons, into the result registers in one cycle, and the check stays off the leaf loop and the prune. The latency
+for N = 512 and K = 164 stays 2,048 cycles and the interval 2,043.
+
+``GAP_LIMIT`` is an APB register that crosses to the core with ``CTRL`` in the configuration update, whose value
+widens from 2 to 12 bits under the same qualified crossing. The core keeps the limit that a codeword started decoding
+with, because the next codeword can start decoding while the traceback of the last one finishes.
+
+The reset value of ``GAP_LIMIT``, 35, comes from the model's study in the run record "Metric-gap limit at list size
+8". It is the smallest limit that costs at most 0.02 dB at a block error rate of 0.01 for the DCI size (N = 512,
+A = 140) and the PBCH size (N = 512, A = 32), and it rejects every near-RNTI false detection of that study.
+
+Sources
+~~~~~~~
+
+The level's RTL and testbench are the derivative's with two patches of their own. ``make l8-eco1-src`` applies the
+derivative's patches and then ``eco/l8_eco1_rtl.patch`` and ``eco/l8_eco1_tb.patch`` to a copy in
+``build/midge_pdec_l8_eco1/src``. ``rtl/``, ``tb/``, the released case files and patches and ``eco/l8_rtl.patch``
+are not changed, so the four released levels rebuild from the same sources. The model has the gap rule with the
+limit as an option, and writes the level's own case files in ``tests/cases/l8_eco1/``, where a ``G`` line sets the
+limit of the records that follow it. The testbench also runs the derivative's case files with ``GAP_LIMIT`` at 1,023
+and expects the derivative's results.
+
+Layout
+~~~~~~
+
+The change is made in the derivative's routed database of release 1.3 by a scripted stage, ``make l8-eco1``. No tool
+computes a functional patch, so the stage finds one from two synthesized netlists, the derivative's and the changed
+RTL's, which the same script gives and whose registers keep their RTL names.
+
+1. ``scripts/eco_cones.py`` simulates both netlists on 16,384 vectors of random values at the registers' outputs,
+   the macros' outputs and the input ports, each leaf with the same values in both. Every register input, clock gate
+   enable, macro input and output port whose values differ is a changed endpoint. The patch is the changed RTL's
+   fan-in cone of each changed endpoint, down to registers, macros and ports, with its leaves named as the layout
+   names them, and the new registers.
+2. The connect stage (``flow/func_eco.tcl``) takes the fill out, adds the cones as new cells, connects the changed
+   endpoints to them and sweeps the gates of the old cones that then drive nothing. Each new cell starts at the mean
+   place of the cells that share its nets, and the legalizer places the new cells with every start cell locked.
+3. Each new register is the scan twin of its synthesized flop. It takes the net that synthesis gives its clock pin
+   (the ``apb_pclk`` tree, ungated ``clk`` or a clock gate's output) at that net's leaf nearest to it. It joins the
+   scan chain of the nearest scan register of its own clock domain, after that register, and takes its scan enable
+   net, so the ``apb_pclk`` registers join chain 0 and no chain mixes domains. The chain lengths are reported, not
+   balanced.
+4. The changed nets are routed again globally and then in detail, and every other wire stays (``flow/metal_eco_route.tcl``).
+   Timing and hold are repaired on the routed database, on the ECO's own cells and nets first, with every other one
+   held, and then as in the block's own ECO round (``flow/func_eco_repair.tcl``).
+5. The finish stage (``flow/func_eco_finish.tcl``) puts back every start filler that no cell overlaps, under its own
+   name, and fills the rest of the gaps with new fillers. It writes the level's database, netlist, parasitics and GDS.
+
+The simulation can take an endpoint whose function changed under rare values alone for an unchanged one. Sign-off's
+``equiv`` then fails on it against the changed RTL's netlist, so the comparison at sign-off covers the patch.
+The fillers and dead gates that the change removed are listed under ``[frozen] except`` of the level's sign-off
+configuration, with their count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - what it does
+   * - ``make l8-eco1-src``, ``l8-eco1-synth``
+     - the level's sources and the changed RTL's synthesized netlist
+   * - ``make l8-eco1``
+     - the patch and the ECO stages in ``build/midge_pdec_l8_eco1``
+   * - ``make l8-eco1-bench``
+     - the level's testbench with coverage and mutants
 
 Reference model
 ---------------
