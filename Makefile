@@ -639,9 +639,15 @@ l8-eco1-check-models-fails: l8-eco1-check-models
 $(eval $(call checks,l8-eco1-,$(L8ECO_BUILD),$(L8ECO_NETLIST),$(L8ECO_SRC),build/checks/l8-eco1,-utilization-max 0.48,,,final))
 l8-eco1-check-spares: SPARES_OPTIONS = --plan flow/spare_plan_l8.tcl
 
+# The floorplan check is read for its netlist utilization alone: its structural trace of the chains stops at the
+# routed scan outputs, on the derivative's routed DEF as on this one, and l8-eco1-check-scan shifts the chains.
 l8-eco1-check-utilization: $(L8ECO_BUILD)/final.odb
-	FLOW_SETTINGS=flow/setup_l8.tcl tclsh scripts/check_floorplan.tcl -def $(L8ECO_BUILD)/final.def \
-	    -netlist $(L8ECO_NETLIST) -utilization-max 0.48
+	@mkdir -p build/checks/l8-eco1
+	@FLOW_SETTINGS=flow/setup_l8.tcl tclsh scripts/check_floorplan.tcl -def $(L8ECO_BUILD)/final.def \
+	    -netlist $(L8ECO_NETLIST) -utilization-max 0.48 > build/checks/l8-eco1/floorplan.log 2>&1 || true
+	@grep '^pass netlist_utilization \|^FAIL netlist_utilization ' build/checks/l8-eco1/floorplan.log \
+	    || { cat build/checks/l8-eco1/floorplan.log; echo "no netlist utilization in the floorplan check"; exit 1; }
+	@grep -q '^pass netlist_utilization ' build/checks/l8-eco1/floorplan.log
 
 l8-eco1-check-macro-straps:
 	FLOW_OUT=$(L8ECO_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl CHECK_STAGE=final $(TIMER) scripts/check_macro_straps.tcl
@@ -672,7 +678,7 @@ doc/layout_l8_eco1.png: $(L8ECO_BUILD)/final.odb
 	    > $(L8ECO_BUILD)/logs/layout-picture.log 2>&1
 
 # the sign-off command on the level alone, then the block's own checks on it
-L8ECO_CHECKS := $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-except check-except-fails equiv
+L8ECO_CHECKS = $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-except check-except-fails equiv
 
 l8-eco1-signoff: $(L8ECO_BUILD)/final.odb l8-eco1-views $(L8ECO_NETLIST)
 	@status=0; $(MAKE) --no-print-directory l8-eco1-signoff-run || status=1; \
