@@ -352,6 +352,24 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      -
      - gap_limit
+   * - derivative's functional ECO, ``make l8-eco1`` on the release 1.3 layout (989 cells added, 45 removed)
+     - GDS
+     - +37.5 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - 0
+     - 14,407
+     - l8_eco1
+   * - the ECO level's whole sign-off, ``make l8-eco1-signoff`` with ``--record``, SIGNOFF PASS
+     - sign-off
+     - +55.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 14,407
+     - release_1_4
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
@@ -359,4 +377,5 @@ revision's by the runs with spare cells, and the ECO revision's by the first att
 "Release 1.2", section Memory). The sign-off command's record check compares later runs of each level with its
 rows; in the release 1.2 run it passed at all three levels, with and without the release bars. The derivative's rows
 were written by its second sign-off run (run record "Derivative at list size 8, first pass") and renewed by its
-release 1.3 sign-off run on its own grid (run record "Release 1.3").
+release 1.3 sign-off run on its own grid (run record "Release 1.3"). Those of the derivative after its functional ECO
+were written by its first whole sign-off run of release 1.4 (run record "Release 1.4").
