@@ -278,3 +278,66 @@ estimate.
        leaves the tie nets without a warning. The released levels keep their clusters.
      - ``l8-check-spares`` on the placed and the routed derivative: every point within 21.6 um (run record
        "Derivative at list size 8, first pass")
+
+Functional ECO of the derivative
+--------------------------------
+
+The metric-gap check changes the derivative's function after its release, as an ECO of its routed layout, so it was
+reviewed in the same way, against the requirements, the specification with its section on the functional ECO, and
+the released project. The review found that the selected metric is never below the smallest active one, so the
+unsigned gap cannot wrap; that all eight slots are active after three information bits; that with ``EARLY_STOP_EN``
+dead slots keep their place in the list, so the near-RNTI path is still caught; that status word bit 2 and address
+0x00C are free in release 1.3, where the bench tests 0x00C as unmapped; that the configuration value widens under its
+qualified crossing; that false detections stood 127 above the best slot and right results 0 to 38 in the model's
+short run; and that the netlist stays within a point of 43.96% utilization, with room in the south band and the
+north-east corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A new flop clocked from the nearest leaf: the ``GAP_LIMIT`` register on ``apb_pclk`` sits beside ``clk`` flops
+       of the APB unit's core side, and a GAP result flop in the south band lands on the payload capture gate, which
+       pulses only during the walk, so a codeword with gap 127 and limit 64 carries the previous codeword's GAP bit
+       and is reported ``DECODED``.
+     - high
+     - Each new flop takes the clock net that the resynthesized netlist gives it (its domain and its gate), at that
+       net's nearest leaf, and skew is checked again.
+     - sign-off's ``equiv`` and ``crossings`` on the ECO's layout, both passed; ``result_gap`` on a leaf of the
+       result gate (``reports/eco_clocks.rpt``); the bench's back-to-back and stale-bit runs at RTL and gate level
+       (``gatesim``); ``l8-eco1-check-clock`` at 40.3 ps (run record "Release 1.4")
+   * - G2
+     - Scan: chain 0 is the APB chain of 53 flops and chains 1 to 15 hold 640 or 641, so "within one of each other"
+       cannot hold, and the chain nearest to the new APB flops is a ``clk`` chain, which mixes domains.
+     - medium
+     - APB flops join chain 0 and ``clk`` flops the nearest ``clk`` chain. Lengths are reported, not rebalanced.
+     - ``l8-eco1-check-scan``: 16 chains of 73 to 660 flops shifted true; chain 0 holds the 20 new ``apb_pclk``
+       flops; shift timing at sign-off passed (run record "Functional ECO of the derivative: the metric-gap check")
+   * - G3
+     - The derivative's case files give no metrics, so the bench cannot predict ``GAP`` for any limit but 1,023. An
+       existing case whose right result stands more than the reset limit above the best would fail, and a
+       comparator that no case crosses leaves its mutants alive.
+     - medium
+     - The model gains the gap rule, and the ECO's case files go in ``tests/cases/l8_eco1``: near-RNTI codewords at
+       high Eb/N0, right results from other slots, gaps equal to the limit and one above. The derivative's files run
+       with ``GAP_LIMIT`` at 1,023.
+     - the new tests failing on the derivative's RTL; ``make l8-eco1-mutate-changes``; mutants at the bench's bars
+       (28 of 30, 18 of 20) in the sign-off run
+   * - G4
+     - "Latency stays 2,048 if it can" allows 2,049, against the specification's 2,048 and 2,043 for the derivative
+       and case D2.
+     - low
+     - No added cycle: per-slot flags are registered during the walk and picked in ``CHOOSE`` with the slot.
+     - latency 2,048 and interval 2,043 in the level's sign-off bench (run record "Release 1.4")
+   * - G5
+     - The ECO's figures were to stand beside 83,573 cells, the first pass's count, while release 1.3 holds 83,916.
+     - low
+     - Stated from release 1.3's layout.
+     - cells added 989, removed 45, resized 0, moved 0 beside 83,916, 84,860 placed after the change (run record
+       "Functional ECO of the derivative: the metric-gap check")

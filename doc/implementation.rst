@@ -882,3 +882,93 @@ three rows below followed it.
      - ``tests/cases/l8/last_slot.txt`` holds a DCI codeword whose sent path stands in slot 7 before a later CRC bit.
        The ``distinct`` run decodes it with early stop set, and ``make l8-mutate-changes`` catches the gates of paths
        6 and 7 held open and the ``ID`` bit of the list size, 3 of 3.
+
+The derivative's functional ECO
+-------------------------------
+
+The level ``midge_pdec_l8_eco1`` adds the metric-gap check to the derivative's routed layout of release 1.3 with
+every start cell in its place (Midge-PDEC specification, section Functional ECO of the derivative). Unlike the
+metal-only ECO of the list size 6 levels, it adds cells: the changed RTL is synthesized by the block's own script,
+and the stage copies the logic that differs into the routed database. ``make l8-eco1`` builds it into
+``build/midge_pdec_l8_eco1`` from the derivative's ``final.odb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - stage
+     - script
+     - what it does
+   * - ``cones``
+     - ``scripts/eco_cones.py``
+     - Reads the derivative's synthesized netlist and the changed RTL's, and pairs their registers by RTL name
+       through the synthesis register records. Both netlists are simulated on 16,384 vectors from the same values
+       at every register output, macro output and input port. Every register input, clock gate enable, macro
+       input and output port whose values differ, or that a new register reaches through gates, is a changed
+       endpoint. The patch (``eco_patch.txt``) holds the changed RTL's cone of each changed endpoint, down to
+       registers, macros and ports, the new registers with their clock nets, and the endpoints to reconnect.
+   * - ``connect``
+     - ``flow/func_eco.tcl``
+     - Takes out every filler and lists them, adds the patch's cells, reconnects the endpoints and sweeps the gates
+       of the old cones that then drive nothing. A cone reads each register or macro output of the layout through
+       a buffer of its own placed at the driver, and each input port after the port's buffer. New cells start at
+       the mean place of the cells that share their nets and are legalized, padded by a site, with every start cell
+       locked, and the stage stops if a start cell moved. Each new register gets its clock leaf and scan link, and
+       the changed nets are routed globally.
+   * - ``route``
+     - ``flow/func_eco_route.tcl``
+     - Detailed routing, which keeps the wires that stand, as for the metal-only ECO, called again while its count of
+       violations falls.
+   * - ``eco``
+     - ``flow/func_eco_repair.tcl``
+     - Extracts, times both corners and repairs. The first round holds every cell and net that the change did not
+       add or route, so that sizing and buffering land on the change's own nets. A second round repairs the rest
+       of the block only where setup or hold is missed or a design rule broken. Cells that the repair adds or
+       resizes are legalized with the others locked, and their nets routed again.
+   * - ``final``
+     - ``flow/func_eco_finish.tcl``
+     - Puts each listed filler back where no cell stands, under its own name, fills the other gaps with new
+       fillers (``ECO1_FILLER_*``), and writes the level's files, ``reports/frozen_except.txt`` and
+       ``reports/eco_paths.rpt``.
+
+On the metric-gap check the stage copied 641 gates and 79 registers, added 206 leaf buffers, swept 45 gates and
+repaired with 63 buffers, so sign-off counts 989 cells added and 45 removed beside the derivative's 83,916, with none
+moved or resized. Setup at SS fell from +66.1 to +55.0 ps on the sorter's path, and hold at FF from +12.6 to +11.2
+ps (run record "Functional ECO of the derivative: the metric-gap check"). Three rules of the stage came from its
+trials on that change:
+
+- New cells placed at the mean of their nets packed where the sorter's and the traceback's nets meet, and the
+  detailed route left 50 violations there. A site of padding on each side of every new cell spread them, and the
+  route closed with none.
+- Cones that read an input port straight from its pin failed sign-off's check that every port meets a buffer first.
+  A cone now reads a port after the port's own buffer, or through a new buffer at the pin.
+- With each new register on the nearest leaf of its tree, some took leaves that also clock macros, which are
+  balanced earlier, and one leaf took 17 new loads, so ``clk`` skew reached 70.8 ps. Leaves are now taken within 8
+  ps of the tree's mean arrival and three new registers a leaf. The last registers then stood up to 21 um from their
+  leaf's nearest register, and one clock pin reached 59.4 ps of slew against 60 ps at sign-off, so a distance bound
+  is the next rule to add.
+
+The next functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write the RTL change as a patch in ``eco/`` that applies after the level's own, keep every register's name,
+   and keep new logic off the block's worst paths: a new register that copies a signal of the sorter, as
+   ``walk_active`` does, keeps the sorter's fan-out as it was. Give the new level its design description, sign-off
+   configuration and synthesis target, as for ``midge_pdec_l8_eco1``, with ``[frozen]`` starting from the previous
+   level's ``final.def`` and keeping ``placement``.
+2. Synthesize and run the ``cones`` stage alone. Its log names every changed endpoint. Compare them with the
+   registers that the RTL change touches. The simulation can miss a change that only rare values show, so
+   sign-off's ``equiv`` against the changed RTL's netlist is the proof.
+3. Copy the level's block of the Makefile for the new level with its starting level, and run ``make`` on its final
+   stage, its views and its own checks, then ``python3 scripts/frozen_except.py`` to list the swept gates in the
+   configuration, and the sign-off command.
+
+What to check:
+
+- the ``connect`` log: no start cell moved, the cells added and swept, and the chain that each new register joins;
+- ``reports/eco_clocks.rpt``: each new register's clock net and leaf. ``make l8-eco1-check-clock`` gives the skew
+  over every ``clk`` register, and a leaf that clocks macros is never taken;
+- the ``route`` stage and the repair's detailed route end with no router violation;
+- the ``eco`` log: which misses the first round left, and whether the second round ran;
+- ``reports/eco_paths.rpt``: the worst setup and hold paths through the added cells;
+- sign-off's ``frozen`` (placement, pins, pin order, outline), ``equiv`` and ``crossings``, and the scan check.

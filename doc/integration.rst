@@ -118,6 +118,10 @@ parasitics are open outputs: the outputs of the 644 spare cells, 34 unused outpu
 bits of the channel buffer. On the bad copy it failed ``liberty_shift_fast`` alone ("cells midge_pdec, not
 midge_pdec_l8 alone"), as it must.
 
+``make l8-eco1 l8-eco1-views`` builds the views of the derivative after its functional ECO in the same way, with
+the hand-off copies in ``build/midge_pdec_l8_eco1/handoff`` under the name ``midge_pdec_l8_eco1``, and ``make
+l8-eco1-check-handoff`` reads them back under that name against that level's routed DEF.
+
 The three levels at list size 6 have the same module name, ``midge_pdec``, and the same ports, pins, pin order and
 outline, so an instance of one can be swapped for another by swapping its views. The derivative has the same ports and
 pin order, but a larger outline and its own name, so it takes a place of its own in the parent's floorplan. At the
@@ -718,6 +722,139 @@ The derivative carries spare cells on a grid of its own, 4 x 8 clusters over its
 tie cell of its own: 644 spares and 1,564 tie cells. Like the released levels' spares they are tied off and toggle
 nothing, but a parent that reads the netlist flat finds them among the block's cells.
 
+The derivative after its functional ECO
+---------------------------------------
+
+The level ``midge_pdec_l8_eco1`` is the derivative with a check on the metric gap of the selected slot, made as a
+functional ECO of its routed layout of release 1.3. Every cell of that layout keeps its place, so its outline, pins,
+macros, power grid and clock tree are the derivative's, and a parent places it exactly as the derivative. Its views
+carry the name ``midge_pdec_l8_eco1``. Its function differs in three places (Midge-PDEC interface, section Derivative
+after its functional ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - change
+   * - ``ID``
+     - 0x5044_4383, revision 3
+   * - ``GAP_LIMIT``
+     - APB 0x00C, read and write, bits 9:0, reset value 35. It reaches the core with ``CTRL`` and applies from the
+       next codeword that starts decoding
+   * - status word bit 2, ``GAP``
+     - set with code 1 (``CRC_FAIL``) when a slot passed the CRC but the selected slot's metric stood more than
+       ``GAP_LIMIT`` above the smallest active metric. The payload and the slot are the selected slot's, and
+       ``CNT_CRC_FAIL`` counts the result
+
+A driver for the derivative runs on this level once it accepts the new ``ID``. It gets the check at its reset value
+without a write, and ``GAP_LIMIT`` = 1,023 turns it off: the results are then the derivative's. A driver that treats
+code 1 as a failed decoding needs no change. One that wants to tell a rejected result from a plain CRC failure reads
+bit 2. The three levels at list size 6 keep their function and their registers, and 0x00C is unmapped there, so
+the false detection of section Known limits stays with them.
+
+.. list-table:: Figures of the level's release 1.4 sign-off run, beside the derivative's release 1.3 run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - derivative
+     - after the functional ECO
+   * - setup WNS at SS, ``func``
+     - +66.1 ps
+     - +55.0 ps
+   * - hold WNS at SS and FF
+     - +36.0 ps, +12.6 ps
+     - +30.5 ps, +11.2 ps
+   * - placed cells
+     - 83,916
+     - 84,860 (989 added, 45 removed)
+   * - ``clk`` skew and largest insertion delay at SS
+     - 30.4 ps, 329.0 ps
+     - 40.3 ps, 339.2 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.29%, 1.39%
+     - 1.29%, 1.39%
+   * - power on the workload run, TT (estimate)
+     - 73.26 mW
+     - 73.39 mW
+
+The level's figures are those of ``make l8-eco1-signoff`` from a clean clone of commit b0d35f3 (run record
+"Release 1.4"). Its port budgets are the block's, and its models are its own: its hand-off holds them under its
+cell name, and ``make l8-eco1-check-models`` passed, 20 groups within 5 ps optimistic and 25 ps pessimistic of the
+routed netlist.
+
+Metric-gap check
+~~~~~~~~~~~~~~~~
+
+The reset value, 35, is the smallest limit from 32 to 255 that costs at most 0.02 dB at a block error rate of 0.01
+at both the DCI size (N = 512, A = 140) and the PBCH size (N = 512, A = 32), with the loss taken at the one-sided 95%
+bound of the count of right results that the limit rejects. Every limit was read from one decoding of each codeword
+with its gap recorded, so the loss is exactly the right results that the limit rejects on the same codewords. The
+figures are the reference model's at L = 8 (run record "Metric-gap limit at list size 8").
+
+.. list-table:: Right results rejected at 35, at the measured points around a block error rate of 0.01
+   :header-rows: 1
+   :widths: 22 12 18 24 24
+
+   * - code
+     - Eb/N0 (dB)
+     - BLER at 1,023
+     - right results rejected
+     - loss at the count, at the 95% bound
+   * - DCI, N = 512, A = 140
+     - 1.25
+     - 450 of 40,000
+     - 8 of 40,000
+     - 0.0040 dB, 0.0071 dB
+   * - DCI, N = 512, A = 140
+     - 1.50
+     - 149 of 40,000
+     - 1 of 40,000
+     - 0.0015 dB, 0.0071 dB
+   * - PBCH, N = 512, A = 32
+     - 0.75
+     - 369 of 20,000
+     - 1 of 20,000
+     - 0.0009 dB, 0.0043 dB
+   * - PBCH, N = 512, A = 32
+     - 1.25
+     - 248 of 60,000
+     - 8 of 60,000
+     - 0.0106 dB, 0.0189 dB
+
+A loss in block error rate is taken to Eb/N0 by the slope of the curve between the two points, 1.92 decades a dB at
+the DCI size and 1.30 at the PBCH size. The PBCH point at 1.25 dB binds: at 34 it loses 11 right results, whose bound
+is 0.0237 dB. Around a block error rate of 0.1 the limit rejected one right result at each DCI point and none at
+PBCH. The largest gap of a right result in the study was 49, so no limit of 49 or more rejects one of them.
+
+.. list-table:: Near-RNTI DCI codewords reported ``DECODED``, 700 at each point (RNTI differing in bits 2:0)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Eb/N0 (dB)
+     - ``GAP_LIMIT`` = 1,023 (the derivative)
+     - ``GAP_LIMIT`` = 35
+   * - 3.0
+     - 0
+     - 0
+   * - 4.0
+     - 126
+     - 0
+   * - 5.0
+     - 617
+     - 0
+   * - 6.0
+     - 699
+     - 0
+
+Every one of these false detections stood exactly 127 above the smallest active metric, one leaf's full magnitude,
+so any limit from 49 to 126 separates them from the right results of the study. With no false detection among 2,800
+codewords at 35, the rate is at most 0.11% (one-sided 95% bound) over the four points together. Noise-only inputs
+passed in none of 5,000 of each size, at either limit. Over all 65,536 receiving RNTIs, 175 acceptances of noise-only
+DCI inputs had gaps of 35 or less, so the limit does nothing against false alarms from noise. Nothing is claimed
+between the measured points, for RNTIs that differ in other bits, or for other list sizes.
+
 Known limits
 ------------
 
@@ -741,8 +878,10 @@ Known limits
 * The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run (run record "Derivative at list
   size 8, first pass"), and its figures for release 1.3 are those of its release run (section The derivative at list
   size 8).
-* At every level, a DCI codeword for an RNTI that differs from the receiver's in bits 2:0 alone can be reported
-  ``DECODED`` at high Eb/N0, more often at list size 8 (section False detection for a near RNTI).
+* At the four levels up to the derivative, a DCI codeword for an RNTI that differs from the receiver's in bits 2:0
+  alone can be reported ``DECODED`` at high Eb/N0, more often at list size 8 (section False detection for a near
+  RNTI). The derivative after its functional ECO rejects them at its reset value of ``GAP_LIMIT`` (section
+  Metric-gap check), and reports them as before with ``GAP_LIMIT`` at 1,023.
 
 False detection for a near RNTI
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -827,8 +966,8 @@ with a metric 127 above slot 0's, which is one leaf's full magnitude. Right ``DE
 slots, which is what the list gains: at L = 6 in 17 of 289 right results at 1.0 dB, 14 of 299 at 1.5 dB and 5 of 200
 at 2.0 dB (19 of 292, 15 of 300 and 5 of 200 at L = 8), with metrics of 0 to 38 above slot 0's. A modem that dropped
 ``DECODED`` results from a slot other than 0 would have rejected every false detection of the short run, and lost 5%
-to 7% of the right results at 1.0 and 1.5 dB. A limit on the metric would change the RTL and is for the customer to
-decide.
+to 7% of the right results at 1.0 and 1.5 dB. The derivative after its functional ECO limits the metric gap instead
+(section Metric-gap check).
 
 Figures
 -------

@@ -910,29 +910,35 @@ The change is made in the derivative's routed database of release 1.3 by a scrip
 computes a functional patch, so the stage finds one from two synthesized netlists, the derivative's and the changed
 RTL's, which the same script gives and whose registers keep their RTL names.
 
-1. ``scripts/eco_cones.py`` simulates both netlists on 16,384 vectors of random values at the registers' outputs,
-   the macros' outputs and the input ports, each leaf with the same values in both. Every register input, clock gate
-   enable, macro input and output port whose values differ is a changed endpoint. The patch is the changed RTL's
-   fan-in cone of each changed endpoint, down to registers, macros and ports, with its leaves named as the layout
-   names them, and the new registers.
+1. ``scripts/eco_cones.py`` simulates both netlists on 16,384 vectors of values at the registers' outputs, the
+   macros' outputs and the input ports, each leaf with the same values in both. Most vectors take each bit at
+   random, and in a quarter every bus takes one small value, so that the decode of one address is met. Every
+   register input, clock gate enable, macro input and output port whose values differ, or that a new register
+   reaches through gates, is a changed endpoint. The patch is the changed RTL's fan-in cone of each changed
+   endpoint, down to registers, macros and ports, with its leaves named as the layout names them, and the new
+   registers.
 2. The connect stage (``flow/func_eco.tcl``) takes the fill out, adds the cones as new cells, connects the changed
-   endpoints to them and sweeps the gates of the old cones that then drive nothing. Each new cell starts at the mean
-   place of the cells that share its nets, and the legalizer places the new cells with every start cell locked.
+   endpoints to them and sweeps the gates of the old cones that then drive nothing. A cone reads each register or
+   macro output through a buffer of its own at the driver, and each input port after the port's buffer, so that the
+   layout's nets gain one pin each. Each new cell starts at the mean place of the cells that share its nets, and the
+   legalizer places the new cells, each with a site of padding on either side, with every start cell locked.
 3. Each new register is the scan twin of its synthesized flop. It takes the net that synthesis gives its clock pin
-   (the ``apb_pclk`` tree, ungated ``clk`` or a clock gate's output) at that net's leaf nearest to it. It joins the
-   scan chain of the nearest scan register of its own clock domain, after that register, and takes its scan enable
-   net, so the ``apb_pclk`` registers join chain 0 and no chain mixes domains. The chain lengths are reported, not
-   balanced.
-4. The changed nets are routed again globally and then in detail, and every other wire stays (``flow/metal_eco_route.tcl``).
-   Timing and hold are repaired on the routed database, on the ECO's own cells and nets first, with every other one
-   held, and then as in the block's own ECO round (``flow/func_eco_repair.tcl``).
+   (the ``apb_pclk`` tree, ungated ``clk`` or a clock gate's output), at the leaf of that net's tree with the
+   register nearest to it, among the leaves that clock no macro and whose registers are clocked within 8 ps of the
+   tree's mean, three new registers a leaf at most. It joins the scan chain of the nearest scan register of its own
+   clock domain, after that register, and takes its scan enable net, so the ``apb_pclk`` registers join chain 0 and
+   no chain mixes domains. The chain lengths are reported, not balanced.
+4. The changed nets are routed again globally and then in detail, and every other wire stays
+   (``flow/func_eco_route.tcl``). Timing and hold are repaired on the routed database, on the change's own cells and
+   nets first, with every other one held, and then on the rest of the block only where it misses
+   (``flow/func_eco_repair.tcl``).
 5. The finish stage (``flow/func_eco_finish.tcl``) puts back every start filler that no cell overlaps, under its own
    name, and fills the rest of the gaps with new fillers. It writes the level's database, netlist, parasitics and GDS.
 
 The simulation can take an endpoint whose function changed under rare values alone for an unchanged one. Sign-off's
 ``equiv`` then fails on it against the changed RTL's netlist, so the comparison at sign-off covers the patch.
-The fillers and dead gates that the change removed are listed under ``[frozen] except`` of the level's sign-off
-configuration, with their count.
+The swept gates are listed under ``[frozen] except`` of the level's sign-off configuration, and the fillers that gave
+way are counted in its comment, since the placement check compares no fill.
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,60 @@ lines that the ECO changed (``eco1-mutate-changes``) is not run on the derivativ
 ``make ci`` runs the derivative's bench with coverage and mutants and its known-output check on the RTL, and not its
 layout, which took it to 24 minutes against the 20 that it aims at (design review, case D3).
 
+The bench of the derivative's functional ECO
+--------------------------------------------
+
+The level ``midge_pdec_l8_eco1`` runs the derivative's bench with its own patch, ``eco/l8_eco1_tb.patch``, applied
+after the derivative's. The case reader takes the ``G`` lines of ``tests/cases/l8_eco1`` and writes ``GAP_LIMIT``,
+waiting for the configuration update, before each record decodes with the limit it was computed with. A status word
+with bit 2 and a code other than 1, or with bit 3, stops the reader. Every run first writes ``GAP_LIMIT`` to 1,023,
+so the derivative's case files give the derivative's results, and the ``apb`` run expects ``ID`` 0x5044_4383 and
+``GAP_LIMIT`` mapped at 0x00C. A thirteenth run, ``gap``, holds the new tests in steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - step
+     - what it checks
+   * - register
+     - the reset value 35, bits 9:0 written and read back, bits 31:10 read 0 and ignoring writes, and a write
+       starting a configuration update as one to ``CTRL`` does
+   * - neighbours
+     - every address one bit from 0x00C ends with ``apb_pslverr`` and no effect, and 0x00C answers alone
+   * - files
+     - the five case files of ``tests/cases/l8_eco1``: near-RNTI codewords at 4 and 6 dB rejected with ``GAP`` at
+       35 and decoded at 1,023, right results from slots other than the best, gaps equal to the limit and one above
+       it, codes 2 and 3 with bit 2 clear, and back-to-back records; with counter reads where one configuration serves
+       every record, and the latency of each N = 512, K = 164 result exact
+   * - bits
+     - from a record with a known gap g, each bit of the limit tried stuck at 0 and at 1: with bit b of g set,
+       g - 2\ :sup:`b` must reject; with it clear, the next limit above g with it set must decode
+   * - stale
+     - rejected results, decoded results and early stops back to back, so that a ``GAP`` bit left from the result
+       before shows
+   * - switches
+     - ``GAP_LIMIT`` changed between codewords, while a codeword decodes, twice during one update, and while a result
+       waits at the output; each codeword keeps the limit it started with
+   * - resets
+     - an APB reset while a codeword waits for its last beat, which is taken during the reset, so that the codeword
+       decodes at 1,023 while the reset value reaches the core; core resets in mid-decoding, after which the core must
+       get ``GAP_LIMIT`` again, written during the reset and not; an access in the first cycle after each reset ends
+
+Each new test was seen to fail on the derivative's RTL, with a copy of the bench that tolerates the derivative's
+answer at 0x00C. ``files``, ``bits``, ``stale``, ``switches`` and ``resets`` failed on the first status word that
+the derivative reports ``DECODED`` where ``GAP`` is expected (for example ``got 008c9900, expected 008c9905``), and
+the unchanged bench failed every run at its first read of 0x00C (``pslverr 1, expected 0``).
+
+``make l8-eco1-bench`` gave 16 of 16 runs, coverage of 100% of the lines and 99.8% of the branches, and mutants 28
+of 30 and control 18 of 20, the derivative's figures, in 12 minutes on 4 cores; the latency is 2,048 cycles and the
+interval 2,043. ``make l8-eco1-mutate-changes`` runs the bench against the 18 mutations of
+``tests/cases/mutations/l8_eco1.txt``, which cover the register's decode, write, read and reset, its update, the
+core's copy and the copy at a codeword's start, the smallest active metric, the limit sum and comparison, the flag
+picked in ``CHOOSE`` and the status bit. It caught 18 of 18, with the unchanged copy passing every run, in 113
+minutes on 4 cores (22 December 2026, on the sources that commit b0d35f3 holds). The mutations were written after
+the tests had run, from the RTL patch.
+
 Figures
 -------
 

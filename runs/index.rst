@@ -359,7 +359,7 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - +11.7 (flow)
      - 0
      - 0
-     - 14,407
+     - 14,406
      - l8_eco1
    * - the ECO level's whole sign-off, ``make l8-eco1-signoff`` with ``--record``, SIGNOFF PASS
      - sign-off
@@ -368,7 +368,7 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - +11.2
      - 0
      - 0
-     - 14,407
+     - 14,406
      - release_1_4
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
