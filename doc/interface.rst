@@ -470,6 +470,8 @@ Where two requests meet on one resource, the outcome is as follows.
    * - a new ``GAP_LIMIT`` reaching the core between the edge where a codeword's last beat is taken and the start
        of its decoding (derivative after its functional ECO)
      - either value can apply to that codeword, as for ``EARLY_STOP_EN``
+   * - a ``GAP_LIMIT`` write while the core is in reset (derivative after its functional ECO)
+     - the APB register takes it, and the core receives it after its reset ends, as for ``CTRL``
 
 Final revision
 --------------
@@ -483,7 +485,8 @@ The final revision has the base's ports, registers and result formats. It differ
   ``in_payload`` and sequence number fields as for any result. It is counted in ``CNT_EARLY_STOP``.
 * A checked codeword that is not stopped gives exactly the base's result, which then has code 0 (``DECODED``). A
   codeword that the base ends with code 1 (``CRC_FAIL``) stops early instead, so a checked codeword never ends with
-  code 1.
+  code 1, but for a result that the gap check of the derivative after its functional ECO rejects (section
+  Derivative after its functional ECO).
 
 PBCH codewords, and every codeword with ``EARLY_STOP_EN`` at 0, give exactly the base's results. The decoding
 algorithm of the final revision is given in the specification, section Final revision.

@@ -176,9 +176,11 @@ The bench of the derivative's functional ECO
 The level ``midge_pdec_l8_eco1`` runs the derivative's bench with its own patch, ``eco/l8_eco1_tb.patch``, applied
 after the derivative's. The case reader takes the ``G`` lines of ``tests/cases/l8_eco1`` and writes ``GAP_LIMIT``,
 waiting for the configuration update, before each record decodes with the limit it was computed with. A status word
-with bit 2 and a code other than 1, or with bit 3, stops the reader. Every run first writes ``GAP_LIMIT`` to 1,023,
-so the derivative's case files give the derivative's results, and the ``apb`` run expects ``ID`` 0x5044_4383 and
-``GAP_LIMIT`` mapped at 0x00C. A thirteenth run, ``gap``, holds the new tests in steps:
+with bit 2 and a code other than 1, or with bit 3, stops the reader. Every run first reads ``GAP_LIMIT`` at its reset
+value and writes it to 1,023, so the derivative's case files give the derivative's results, and writes 1,023 again
+after each APB reset. The sign-off command takes twelve runs at most, so the ``passthru`` steps now run after those
+of ``resets``, and a new run, ``gap``, takes the twelfth place. The tests are these, in the ``apb`` run for the
+register and its neighbours and in ``gap`` for the rest:
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +203,9 @@ so the derivative's case files give the derivative's results, and the ``apb`` ru
        g - 2\ :sup:`b` must reject; with it clear, the next limit above g with it set must decode
    * - stale
      - rejected results, decoded results and early stops back to back, so that a ``GAP`` bit left from the result
-       before shows
+       before shows. The early stops were added after the RTL patch was read: the traceback keeps the last
+       codeword's selection state through an early stop, and no case file puts an early stop right after a ``GAP``
+       result
    * - switches
      - ``GAP_LIMIT`` changed between codewords, while a codeword decodes, twice during one update, and while a result
        waits at the output; each codeword keeps the limit it started with
@@ -213,16 +217,20 @@ so the derivative's case files give the derivative's results, and the ``apb`` ru
 Each new test was seen to fail on the derivative's RTL, with a copy of the bench that tolerates the derivative's
 answer at 0x00C. ``files``, ``bits``, ``stale``, ``switches`` and ``resets`` failed on the first status word that
 the derivative reports ``DECODED`` where ``GAP`` is expected (for example ``got 008c9900, expected 008c9905``), and
-the unchanged bench failed every run at its first read of 0x00C (``pslverr 1, expected 0``).
+the unchanged bench failed every run at its first read of 0x00C (``pslverr 1, expected 0``). In ``resets`` the
+derivative's read of the reset value also gave 0. The neighbour accesses end with ``apb_pslverr`` on the derivative
+too, so only a mutation shows that they work: the bench caught ``limit_upper_address_ignored`` with ``read of 10c:
+pslverr 0, expected 1``. The bench's own checks were each seen to fail once on a bad input: the exact latency set to
+2,049, one 1,023 write taken out before a codeword starts, and three bad case files.
 
-``make l8-eco1-bench`` gave 16 of 16 runs, coverage of 100% of the lines and 99.8% of the branches, and mutants 28
-of 30 and control 18 of 20, the derivative's figures, in 12 minutes on 4 cores; the latency is 2,048 cycles and the
-interval 2,043. ``make l8-eco1-mutate-changes`` runs the bench against the 18 mutations of
-``tests/cases/mutations/l8_eco1.txt``, which cover the register's decode, write, read and reset, its update, the
-core's copy and the copy at a codeword's start, the smallest active metric, the limit sum and comparison, the flag
-picked in ``CHOOSE`` and the status bit. It caught 18 of 18, with the unchanged copy passing every run, in 113
-minutes on 4 cores (22 December 2026, on the sources that commit b0d35f3 holds). The mutations were written after
-the tests had run, from the RTL patch.
+``make l8-eco1-bench`` passed its 16 bench items, the twelve runs among them, with coverage of 100% of the lines and
+99.8% of the branches, and mutants 28 of 30 and control 18 of 20, the derivative's figures, in 12 minutes on 4
+cores; the latency is 2,048 cycles and the interval 2,043. ``make l8-eco1-mutate-changes`` runs the bench against
+the 18 mutations of ``tests/cases/mutations/l8_eco1.txt``, which cover the register's decode, write, read and reset,
+its update, the core's copy and the copy at a codeword's start, the smallest active metric, the limit sum and
+comparison, the flag picked in ``CHOOSE`` and the status bit. It caught 18 of 18, with the unchanged copy passing
+every run, in 113 minutes on 4 cores (22 December 2026, on the sources that commit b0d35f3 holds). The mutations
+were written after the tests had run, from the RTL patch.
 
 Figures
 -------
