@@ -370,6 +370,33 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 14,406
      - release_1_4
+   * - the ECO level with the release bars, ``make l8-eco1-release``, SIGNOFF PASS
+     - sign-off
+     - +55.0
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 14,406
+     - release_1_4
+   * - the four released levels rebuilt from clean clones of b0d35f3, equal to release 1.3's by SHA-256
+     - GDS
+     - as release 1.3
+     -
+     -
+     -
+     -
+     -
+     - release_1_4
+   * - ``make ci`` from a clean clone of b0d35f3 (19 minutes)
+     - CI, through detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
