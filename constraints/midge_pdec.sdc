@@ -11,8 +11,14 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# The faster grade sets CORE_PERIOD to 1000. The port budgets below stay as they are at either period.
 if {$mode eq "func"} {
     set core_period 1250
+    if {[info exists ::CORE_PERIOD]} {
+        set core_period $::CORE_PERIOD
+    } elseif {[info exists ::env(CORE_PERIOD)]} {
+        set core_period $::env(CORE_PERIOD)
+    }
 } else {
     set core_period 10000
 }
