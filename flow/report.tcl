@@ -81,6 +81,9 @@ proc path_class {path} {
     if {[matches [$start_inst getName] $::prune_starts]} {
         return [expr {[string match u_engine.u_sorter.* [$end_inst getName]] ? "prune" : "prune copy"}]
     }
+    if {[matches [$end_inst getName] $::prune_starts]} {
+        return "sorter compare"
+    }
     if {[matches [$end_inst getName] $::leaf_ends]} {
         return leaf
     }
@@ -129,6 +132,30 @@ proc largest_stages {path launch count} {
         }
     }
     return [lrange [lsort -real -decreasing -index 0 $stages] 0 [expr {$count - 1}]]
+}
+
+# cells and delay of a path by threshold voltage, from the flavour at the end of each cell's name
+proc vt_breakdown {path} {
+    set count [dict create L 0 R 0 SL 0]
+    set delay [dict create L 0.0 R 0.0 SL 0.0]
+    set points [get_property $path points]
+    set previous [get_property [lindex $points 0] arrival]
+    foreach point $points {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [pin_inst $pin]
+        if {$inst ne "NULL" && [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr count $flavour
+            if {$previous ne ""} {
+                dict set delay $flavour [expr {[dict get $delay $flavour] + $arrival - $previous}]
+            }
+        }
+        set previous $arrival
+    }
+    return [join [lmap flavour {SL L R} {
+        format "%s %d cells %.1f ps" [dict get {SL SLVT L LVT R RVT} $flavour] [dict get $count $flavour] [dict get $delay $flavour]
+    }] ", "]
 }
 
 # worst paths
@@ -191,7 +218,11 @@ proc report_paths {check} {
     puts $channel "Worst path in full"
     puts $channel $text
 
-    foreach class {prune "prune copy"} {
+    set classes {prune "prune copy"}
+    if {[info exists ::env(REPORT_CLASSES)] && $::env(REPORT_CLASSES) eq "all"} {
+        set classes [lsort [dict keys $worst]]
+    }
+    foreach class $classes {
         if {![dict exists $worst $class]} continue
         lassign [dict get $worst $class] slack start end
         with_output_to_variable text {
@@ -200,6 +231,8 @@ proc report_paths {check} {
         puts $channel ""
         puts $channel "Worst $class path in full"
         puts $channel $text
+        set path [lindex [find_timing_paths -path_delay $delay -from $start -to $end] 0]
+        puts $channel "   $class, by threshold voltage: [vt_breakdown $path]"
     }
     close $channel
     puts "report: $file"
