@@ -424,16 +424,16 @@ l8-check-views:
 # The hand-off read back under its own cell name. flow/read_views.tcl reads its abstract, func models and GDS against
 # the routed DEF, through links that give them a level's file names, with the cell name as the top, and
 # flow/read_handoff.tcl reads every model, the netlist linked, its SPEF and the constraints of both modes.
-# $(call check_handoff,HAND-OFF FOLDER,WORK FOLDER,CELL NAME,LEVEL FOLDER)
+# $(call check_handoff,HAND-OFF FOLDER,WORK FOLDER,CELL NAME,LEVEL FOLDER[,SETTINGS])
 define check_handoff
-rm -rf $(2) && mkdir -p $(2)/views && echo 'source flow/setup_l8.tcl; set top $(3)' > $(2)/settings.tcl && \
+rm -rf $(2) && mkdir -p $(2)/views && echo 'source $(or $(5),flow/setup_l8.tcl); set top $(3)' > $(2)/settings.tcl && \
 ln -s $(abspath $(4)/final.def) $(2)/final.def && ln -s $(abspath $(1)/$(3).gds) $(2)/final.gds && \
 ln -s $(abspath $(1)/$(3).v) $(2)/final.v && \
 ln -s $(abspath $(4)/views/constraints_func.sdc) $(2)/views && \
 ln -s $(abspath $(addprefix $(1)/$(3),.lef _slow.lib _fast.lib)) $(2)/views && \
 { views=0; handoff=0; \
 FLOW_OUT=$(2) FLOW_SETTINGS=$(2)/settings.tcl $(TIMER) flow/read_views.tcl > $(2)/views.log 2>&1 || views=$$?; \
-HANDOFF=$(1) HANDOFF_CELL=$(3) FLOW_OUT=$(2) FLOW_SETTINGS=flow/setup_l8.tcl $(TIMER) flow/read_handoff.tcl \
+HANDOFF=$(1) HANDOFF_CELL=$(3) FLOW_OUT=$(2) FLOW_SETTINGS=$(or $(5),flow/setup_l8.tcl) $(TIMER) flow/read_handoff.tcl \
     > $(2)/handoff.log 2>&1 || handoff=$$?; \
 grep -h '^pass \|^FAIL \|^\[ERROR \|^read_views: \|^read_handoff: \|CHECK' $(2)/views.log $(2)/handoff.log; \
 test $$views -eq 0 -a $$handoff -eq 0; }
@@ -713,6 +713,183 @@ l8-eco1-mutate-changes: $(L8ECO_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(L8ECO_SRC) --design designs/$(L8ECO_TOP).json \
 	    --mutations tests/cases/mutations/l8_eco1.txt --out build/checks/l8_eco1/mutations --parallel 4 --jobs 1
 
+# Faster grade at 1.0 GHz: the ECO revision's copy with the grade's own patch applied after the ECO revision's,
+# synthesized at the grade's period and placed and routed afresh in the base's outline with the base's pins, as the
+# final revision is. flow/setup_1ghz.tcl sets the period and the grade's settings on top of the block's.
+FAST_TOP := midge_pdec_final_1ghz
+FAST_BUILD := build/$(FAST_TOP)
+FAST_SRC := $(FAST_BUILD)/src
+FAST_NETLIST := $(FAST_BUILD)/synth/$(TOP).v
+FAST_CONFIG := signoff/$(FAST_TOP).toml
+FAST_PATCHES := $(ECO1_PATCHES) eco/final_1ghz_rtl.patch
+FAST_SETTINGS := flow/setup_1ghz.tcl
+SETTINGS.$(FAST_TOP) := $(FAST_SETTINGS)
+
+$(FAST_BUILD)/src.stamp: FORCE
+	@scripts/stamp $@ $(FAST_PATCHES) rtl/files.f $(RTL) $(wildcard rtl/macros/*.v) $(wildcard tb/*)
+
+$(FAST_SRC)/rtl/files.f: SOURCE_PATCHES := $(FAST_PATCHES)
+
+fast-src: $(FAST_SRC)/rtl/files.f
+
+$(FAST_BUILD)/synth.stamp: $(FAST_SRC)/rtl/files.f FORCE
+	@scripts/stamp $@ $< $$(grep -v '^\s*\(#\|//\|$$\)' $< | sed 's|^|$(FAST_SRC)/|') $(SDC) flow/setup.tcl \
+	    tools/synth.tcl $(FAST_SETTINGS)
+
+$(FAST_NETLIST): $(FAST_BUILD)/synth.stamp
+	$(call run,synth,FLOW_SETTINGS=$(FAST_SETTINGS) $(SYNTHESIZE) $(FAST_SRC)/rtl/files.f $(SDC) $(FAST_BUILD)/synth,\
+	    $(FAST_BUILD))
+
+fast-synth: $(FAST_NETLIST)
+
+FAST_LAYOUT := FLOW_OUT=$(FAST_BUILD) FLOW_NETLIST=$(FAST_NETLIST) FLOW_BASE=$(BUILD) FLOW_SETTINGS=$(FAST_SETTINGS) \
+    $(LAYOUT)
+
+$(FAST_BUILD)/floorplan.stamp: $(FAST_BUILD)/synth.stamp $(BUILD)/floorplan.stamp FORCE
+	@scripts/stamp $@ $(FAST_BUILD)/synth.stamp $(BUILD)/floorplan.stamp flow/floorplan_from_base.tcl $(FLOW_COMMON) \
+	    $(SETTINGS.$(FAST_TOP))
+
+$(FAST_BUILD)/floorplan.odb: $(FAST_BUILD)/floorplan.stamp | $(FAST_NETLIST) $(BUILD)/floorplan.odb
+	$(call run,floorplan,$(FAST_LAYOUT) flow/floorplan_from_base.tcl,$(FAST_BUILD))
+
+$(eval $(call back_end,$(FAST_BUILD),$(FAST_LAYOUT)))
+
+.PHONY: fast-src fast-synth fast-floorplan fast-place fast-cts fast-route fast-final
+
+fast-floorplan: $(FAST_BUILD)/floorplan.odb
+fast-place: $(FAST_BUILD)/place.odb
+fast-cts: $(FAST_BUILD)/cts.odb
+fast-route: $(FAST_BUILD)/route.odb
+fast-final: $(FAST_BUILD)/final.odb
+
+# static IR drop of the grade's placed grid, with the macros' power at 1.0 GHz (flow/setup_1ghz.tcl)
+FAST_IR := FLOW_OUT=$(FAST_BUILD) FLOW_SETTINGS=$(FAST_SETTINGS) IR_STAGE=$(IR_STAGE)
+.PHONY: fast-ir-place
+
+fast-ir-place: $(FAST_BUILD)/place.odb
+	$(call run,ir-power-$(IR_STAGE),$(FAST_IR) $(TIMER) -threads 4 flow/ir_power.tcl,$(FAST_BUILD))
+	$(call run,ir-place-$(IR_STAGE),$(FAST_IR) $(GRID_ANALYSIS) flow/ir_place.tcl,$(FAST_BUILD))
+	@grep -h '^macro supply\|^worst\|^PASS\|^FAIL' $(FAST_BUILD)/logs/ir-place-$(IR_STAGE).log
+
+# its hand-off under its own cell name, read back, and its supply pins against the ECO revision's
+FAST_HANDOFF := $(FAST_BUILD)/handoff
+.PHONY: fast-views fast-check-views fast-check-handoff fast-check-models fast-check-models-fails fast-check-utilization
+.PHONY: fast-check-macro-straps fast-check-supply-pins fast-check-supply-pins-fails fast-ir-place-fails fast-bench
+.PHONY: fast-early fast-equiv fast-equiv-final fast-mutate-changes fast-signoff fast-signoff-run fast-release
+
+fast-views: $(FAST_BUILD)/final.odb
+	$(call views,$(FAST_BUILD),$(FAST_LAYOUT))
+	@rm -rf $(FAST_HANDOFF) && mkdir -p $(FAST_HANDOFF)
+	$(PYTHON_EXE) scripts/rename_cell.py --cell $(TOP) --name $(FAST_TOP) --from $(FAST_BUILD) --to $(FAST_HANDOFF)
+
+fast-check-views:
+	FLOW_OUT=$(FAST_BUILD) FLOW_SETTINGS=$(FAST_SETTINGS) $(TIMER) flow/read_views.tcl
+
+fast-check-handoff:
+	@$(call check_handoff,$(FAST_HANDOFF),build/checks/fast/handoff,$(FAST_TOP),$(FAST_BUILD),$(FAST_SETTINGS))
+
+fast-check-models:
+	$(call check_models,$(FAST_BUILD),FLOW_SETTINGS=$(FAST_SETTINGS))
+
+fast-check-models-fails: fast-check-models
+	$(call check_models_fails,$(FAST_BUILD),FLOW_SETTINGS=$(FAST_SETTINGS))
+
+# the block's own checks on the placed grade, or with CHECKED=final the routed one; its netlist may fill 48% of the
+# base's outline, and its pins must equal the base's
+$(eval $(call checks,fast-,$(FAST_BUILD),$(FAST_NETLIST),$(FAST_SRC),build/checks/fast,-utilization-max 0.48,\
+    $(BUILD)/floorplan.odb,--base $(BUILD)/floorplan.def))
+fast-check-floorplan: CHECK_ENV = FLOW_SETTINGS=$(FAST_SETTINGS)
+
+# The floorplan check on the routed level is read for its netlist utilization alone, since its trace of the chains
+# stops at the routed scan outputs.
+fast-check-utilization: $(FAST_BUILD)/final.odb
+	@mkdir -p build/checks/fast
+	@FLOW_SETTINGS=$(FAST_SETTINGS) tclsh scripts/check_floorplan.tcl -def $(FAST_BUILD)/final.def \
+	    -netlist $(FAST_NETLIST) -utilization-max 0.48 > build/checks/fast/floorplan.log 2>&1 || true
+	@grep '^pass netlist_utilization \|^FAIL netlist_utilization ' build/checks/fast/floorplan.log \
+	    || { cat build/checks/fast/floorplan.log; echo "no netlist utilization in the floorplan check"; exit 1; }
+	@grep -q '^pass netlist_utilization ' build/checks/fast/floorplan.log
+
+fast-check-macro-straps:
+	FLOW_OUT=$(FAST_BUILD) FLOW_SETTINGS=$(FAST_SETTINGS) CHECK_STAGE=final $(TIMER) scripts/check_macro_straps.tcl
+
+# the supply pins of the grade's hand-off abstract are the ECO revision's, shape for shape, so that a parent wired
+# for the block takes the grade
+fast-check-supply-pins: fast-views eco1-views
+	python3 scripts/supply_pins.py $(ECO1_BUILD)/views/$(TOP).lef $(FAST_HANDOFF)/$(FAST_TOP).lef
+
+# the bad input: the derivative's abstract, whose M9 straps stand elsewhere, must fail
+fast-check-supply-pins-fails: fast-views
+	@status=0; python3 scripts/supply_pins.py $(L8_BUILD)/views/$(TOP).lef $(FAST_HANDOFF)/$(FAST_TOP).lef \
+	    > build/checks/fast-supply-pins-bad.log 2>&1 || status=$$?; cat build/checks/fast-supply-pins-bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL' build/checks/fast-supply-pins-bad.log; then \
+	    echo "the check fails on the derivative's abstract, as it must"; \
+	else echo "the check did not fail on the derivative's abstract"; exit 1; fi
+
+# the bad input of the drop estimate: the grade placed on the block's grid, on which it must fail at 1.0 GHz
+FAST_IR_BAD := build/checks/fast/ir_block_grid
+FAST_IR_BAD_LAYOUT := FLOW_OUT=$(FAST_IR_BAD) FLOW_NETLIST=$(FAST_NETLIST) FLOW_BASE=$(BUILD) \
+    FLOW_SETTINGS=tests/cases/ir/fast_block_grid.tcl
+
+fast-ir-place-fails: $(FAST_NETLIST) $(BUILD)/floorplan.odb
+	@rm -rf $(FAST_IR_BAD) && mkdir -p $(FAST_IR_BAD)
+	$(call run,floorplan,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/floorplan_from_base.tcl,$(FAST_IR_BAD))
+	$(call run,scan,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/scan_swap.tcl,$(FAST_IR_BAD))
+	$(call run,global,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/global_place.tcl,$(FAST_IR_BAD))
+	$(call run,stitch,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/scan_stitch.tcl,$(FAST_IR_BAD))
+	$(call run,spares,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/spares.tcl,$(FAST_IR_BAD))
+	$(call run,place,$(FAST_IR_BAD_LAYOUT) $(LAYOUT) flow/detail_place.tcl,$(FAST_IR_BAD))
+	$(call run,ir-power,$(FAST_IR_BAD_LAYOUT) $(TIMER) -threads 4 flow/ir_power.tcl,$(FAST_IR_BAD))
+	@status=0; $(FAST_IR_BAD_LAYOUT) $(GRID_ANALYSIS) flow/ir_place.tcl > $(FAST_IR_BAD)/logs/ir-place.log 2>&1 \
+	    || status=$$?; grep -h '^macro supply\|^worst\|^PASS\|^FAIL\|^Error' $(FAST_IR_BAD)/logs/ir-place.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL static drop' $(FAST_IR_BAD)/logs/ir-place.log; then \
+	    echo "the estimate fails on the block's grid at 1.0 GHz, as it must"; \
+	else echo "the estimate did not fail on the block's grid"; exit 1; fi
+
+# the bench with coverage and mutants at 1.0 ns, the early check of the placed grade, and the proofs
+fast-bench: $(VIEWS)/fakeregfile_128x64.lef $(FAST_SRC)/rtl/files.f
+	signoff run $(FAST_CONFIG) --only $(BENCH_CHECKS) --out build/signoff-bench-fast $(BENCH_CORES)
+
+fast-early: $(FAST_BUILD)/place.odb
+	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place.def $(EARLY_CORES)
+
+fast-equiv: $(FAST_BUILD)/place.odb
+	$(call run,equiv-place,$(EQUIVALENCE) $(FAST_BUILD)/equiv/place $(FAST_BUILD)/place.v $(FAST_BUILD)/synth/stages \
+	    $(FAST_SRC)/rtl/files.f,$(FAST_BUILD))
+
+fast-equiv-final: $(FAST_BUILD)/final.odb
+	$(call run,equiv-final,$(EQUIVALENCE) $(FAST_BUILD)/equiv/final $(FAST_BUILD)/final.v $(FAST_BUILD)/synth/stages \
+	    $(FAST_SRC)/rtl/files.f,$(FAST_BUILD))
+
+# the bench against mutations of the lines that the grade's RTL patch changed, on 4 cores
+fast-mutate-changes: $(FAST_SRC)/rtl/files.f
+	python3 scripts/mutate_changes.py --source $(FAST_SRC) --design designs/$(FAST_TOP).json \
+	    --mutations tests/cases/mutations/final_1ghz.txt --out build/checks/fast/mutations --parallel 4 --jobs 1
+
+# the sign-off command on the grade, then the block's own checks on its routed layout
+FAST_CHECKS = $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-supply-pins \
+    check-supply-pins-fails ir-place-fails equiv-final
+
+fast-signoff: $(FAST_BUILD)/final.odb fast-views $(FAST_NETLIST) $(BUILD)/final.odb
+	@status=0; $(MAKE) --no-print-directory fast-signoff-run || status=1; \
+	$(MAKE) -k --no-print-directory CHECKED=final $(addprefix fast-,$(FAST_CHECKS)) || status=1; \
+	exit $$status
+
+fast-signoff-run:
+	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(FAST_CONFIG),$(FAST_TOP))
+
+fast-release: $(FAST_BUILD)/final.odb $(BUILD)/final.odb
+	$(call l8_run,--release --out build/release/$(FAST_TOP),release,$(FAST_CONFIG),$(FAST_TOP))
+
+# the placed grade's worst setup paths at SS, the worst of each class in full with its cells by threshold voltage
+.PHONY: fast-place-report
+
+fast-place-report: $(FAST_BUILD)/place.odb
+	$(call run,place-report,REPORT_STAGE=place REPORT_CORNER=slow REPORT_CLASSES=all $(FAST_LAYOUT) flow/report.tcl,\
+	    $(FAST_BUILD))
+	@sed -n '/^Worst path of each class/,/^$$/p' $(FAST_BUILD)/reports/place.setup_paths.rpt
+	@grep 'by threshold voltage' $(FAST_BUILD)/reports/place.setup_paths.rpt
+
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
 REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)
@@ -803,7 +980,8 @@ ci:
 # ECO revision made from it, then the sign-off command on each and the block's own checks on the routed designs. Two
 # sign-off runs go side by side on 6 cores each, and the third starts when one of them ends: three side by side on 5
 # cores each took more than the machine's 47 GB, and the kernel stopped one of them, while two on 5 cores each took
-# 35 GB at most. SIGNOFF_FLAGS passes --record.
+# 35 GB at most. The derivative, its functional ECO and the faster grade follow, each alone with its own checks
+# (make l8-signoff, l8-eco1-signoff and fast-signoff). SIGNOFF_FLAGS passes --record.
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
     check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
@@ -828,6 +1006,7 @@ signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BU
 	    || status=1; \
 	$(MAKE) --no-print-directory l8-signoff || status=1; \
 	$(MAKE) --no-print-directory l8-eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 signoff-runs:
@@ -870,7 +1049,8 @@ l8-release: $(L8_BUILD)/final.odb $(BUILD)/final.odb
 	$(call l8_run,--release --out build/release/$(L8_TOP),release,$(L8_CONFIG),$(L8_TOP))
 
 clean:
-	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) $(L8ECO_BUILD) build/signoff-bench build/signoff-bench-final \
-	    build/signoff-bench-eco1 build/signoff-bench-l8 build/signoff-bench-l8-eco1 $(CI_MARKS)
+	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) $(L8ECO_BUILD) $(FAST_BUILD) build/signoff-bench \
+	    build/signoff-bench-final build/signoff-bench-eco1 build/signoff-bench-l8 build/signoff-bench-l8-eco1 \
+	    build/signoff-bench-fast $(CI_MARKS)
 
 FORCE:

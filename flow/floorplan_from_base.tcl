@@ -112,6 +112,22 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# A level whose settings name a grid of its own builds it in place of the base's. The grid script must give the
+# supply pins the base's shapes.
+if {$grid_script ne "flow/grid.tcl"} {
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        foreach bpin [[$block findBTerm $name] getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    source $grid_script
+    puts "floorplan: grid of $grid_script in place of the base's"
+}
+
 # what the base must have given
 set faults {}
 if {$taps == 0} {

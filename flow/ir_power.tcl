@@ -17,11 +17,16 @@ set_power_activity -global -activity 0.1 -duty 0.5
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 
-# the workload's logic power, less the macros', of the derivative's second sign-off run (72.98 less 62.89 mW)
-set ir_logic_power_mw 10.09
+# the workload's logic power, less the macros', of the derivative's second sign-off run (72.98 less 62.89 mW), unless
+# the level's settings give their own
+if {![info exists ir_logic_power_mw]} {
+    set ir_logic_power_mw 10.09
+}
 
 # macro power assumed by the specification, in W
-set macro_power_w [dict create fakeregfile_64x64 0.002 fakeregfile_128x64 0.003 fakeram7_256x32 0.0015]
+if {![info exists macro_power_w]} {
+    set macro_power_w [dict create fakeregfile_64x64 0.002 fakeregfile_128x64 0.003 fakeram7_256x32 0.0015]
+}
 
 set logic_w 0.0
 set macro_w 0.0
