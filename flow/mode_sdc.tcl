@@ -12,6 +12,10 @@ set lines [split [read $channel] "\n"]
 close $channel
 set sdc_file $views/constraints_$mode.sdc
 set channel [open $sdc_file w]
+# a level's period goes into its copy, which a parent reads without the level's settings
+if {[info exists CORE_PERIOD]} {
+    puts $channel "set ::CORE_PERIOD $CORE_PERIOD"
+}
 foreach line $lines {
     if {[string match "set_driving_cell *" [string trim $line]]} continue
     puts $channel $line
