@@ -953,11 +953,15 @@ model-check:
 # the synthesized one's. The derivative's bench runs here, and its layout does not: with its placement, proof, early
 # run and placed checks added, make ci took 24 minutes from a clean clone, against 15 without them. The bench of the
 # derivative's functional ECO level runs here too, and its layout, a change of the derivative's routed one, does not.
-CI_TARGETS := bench final-bench model-check place final-place equiv final-equiv early final-early \
+# The faster grade runs like the final revision: its bench, its placement with the proof and the early run, and the
+# placed checks. Its bench starts first, since it is the longest.
+CI_TARGETS := fast-bench bench final-bench model-check place final-place equiv final-equiv early final-early \
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
-    l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl
+    l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl fast-place fast-equiv fast-early \
+    fast-check-floorplan fast-check-known-rtl fast-check-scan fast-check-slvt fast-check-passthru fast-check-pins \
+    fast-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 

@@ -29,7 +29,7 @@ except ``in_ready`` and ``out_valid``, which are flops gated by the core reset.
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 MHz (1.0 GHz in the faster grade)
    * - ``rst_n``
      - in
      - 1
@@ -626,3 +626,27 @@ after the last beat, and back-to-back codewords follow each other every 2,043 cy
 smallest limit of the model's study that costs at most 0.02 dB at a block error rate of 0.01 for the DCI and PBCH
 sizes. The integration notes give the rates at that limit and at 1,023 (Midge-PDEC integration notes, section
 Metric-gap check).
+
+Faster grade at 1.0 GHz
+-----------------------
+
+The level ``midge_pdec_final_1ghz`` is a faster speed grade of the ECO revision, for a modem whose baseband clock
+runs at 1.0 GHz. It has the ECO revision's ports, registers, results and function, with ``LIST_SIZE`` = 6, the final
+revision's early stop under ``CTRL.EARLY_STOP_EN`` and ``STATUS.BUSY``. ``ID`` reads 0x5044_4302, as in the ECO
+revision, since a speed grade is a part number and not a revision of the function. It differs from the ECO revision
+in these places.
+
+* ``clk`` runs at up to 1.0 GHz (a 1.000 ns period). ``apb_pclk`` stays at 100 MHz and asynchronous.
+* Its hand-off views name the cell, the module and the libraries ``midge_pdec_final_1ghz``. The ports keep their
+  names.
+
+Every rule of this document that counts ``clk`` cycles holds in cycles at the faster clock: the beats and words that
+each edge takes, the reset behaviour, the configuration crossing and the ``BUSY`` lags. For N = 512 and K = 164 the
+status word is offered at most 2,300 cycles after the last beat is taken, and back-to-back codewords follow each
+other at most 2,300 cycles apart. The grade gives the ECO revision's 2,048 and 2,043 cycles, which are 2.048 and
+2.043 us at 1.0 GHz. A latency stated in time is therefore 20% shorter than at 0.8 GHz.
+
+The port budgets are the block's at either period: ``in_*`` 500 ps, ``out_*`` 625 ps, ``pt_*`` 650 ps in and out,
+and the APB ports 5 ns, each counted from the clock's arrival at the block's registers. At 1.0 ns the block keeps
+500 ps of the cycle on ``in_*``, 375 ps on ``out_*`` and 350 ps on ``pt_*``. The integration notes give the margins
+at each port group (Midge-PDEC integration notes, section Faster grade at 1.0 GHz).

@@ -13,7 +13,8 @@ metal-only ECO, which adds a busy flag to the status register. A fourth level, t
 the ECO revision's function at ``LIST_SIZE`` = 8 in an outline of its own, with the same pins on the same edges
 (section Derivative at list size 8). A fifth level is the derivative after its first functional ECO, which adds a
 check of the selected slot's metric gap and is made in the derivative's routed layout with every cell in its place
-(section Functional ECO of the derivative).
+(section Functional ECO of the derivative). A sixth level is a faster speed grade of the ECO revision at 1.0 GHz,
+placed and routed afresh in the block's outline with the block's pins (section Faster grade at 1.0 GHz).
 
 What is seen at the ports and registers is specified in the interface document (Midge-PDEC interface).
 
@@ -952,6 +953,83 @@ way are counted in its comment, since the placement check compares no fill.
      - the patch and the ECO stages in ``build/midge_pdec_l8_eco1``
    * - ``make l8-eco1-bench``
      - the level's testbench with coverage and mutants
+
+Faster grade at 1.0 GHz
+-----------------------
+
+The level ``midge_pdec_final_1ghz`` is a faster speed grade of the ECO revision for a modem whose baseband clock runs
+at 1.0 GHz. Its function is the ECO revision's, bit for bit and cycle for cycle at the ports: ``LIST_SIZE`` = 6, the
+final revision's early stop under ``CTRL.EARLY_STOP_EN``, ``STATUS.BUSY`` and ``ID`` 0x5044_4302 (Midge-PDEC
+interface, section Faster grade at 1.0 GHz). It must give the same cycle counts, a worst latency of 2,048 cycles and
+an interval of 2,043 cycles at N = 512, K = 164, within the specification's 2,300 cycles for both. The prune and the
+leaf loop stay one cycle each. The grade is synthesized at 1.0 ns and placed and routed afresh in the block's
+outline with the block's pins, as the final revision is, and is judged by the ECO revision's testbench at the
+1.0 ns period.
+
+Sources
+~~~~~~~
+
+``make fast-src`` applies the ECO revision's patches and then ``eco/final_1ghz_rtl.patch`` to a copy in
+``build/midge_pdec_final_1ghz/src``. The grade's patch holds the RTL changes that its timing needs and nothing else.
+It changes no testbench file, so the grade runs the ECO revision's testbench and case files unchanged. ``rtl/``,
+``tb/``, the case files and the released patches are not changed, so the five released levels rebuild from the same
+sources. ``flow/setup_1ghz.tcl`` sets the period (``CORE_PERIOD``, which the block's constraints read in ``func``)
+and the grade's settings on top of the block's.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` has a 1.000 ns period in ``func``, with 30 ps of setup and 8 ps of hold uncertainty and 5% OCV, and
+``apb_pclk`` stays at 10 ns and asynchronous. Both are 10 ns in ``shift``. The port budgets are the block's: 500 ps
+on ``in_*``, 625 ps on ``out_*``, 650 ps on ``pt_*`` in and out and 5 ns on the APB ports, and half the shift period
+at every port in ``shift``. They leave the block 500, 375 and 350 ps of the cycle. The scan ports, which have no
+budget in ``func``, are timed at half the period there, as in shift. The bounds on the resets and the crossings
+follow the period.
+
+At 1.25 ns ``in_ready`` took about 580 ps inside the block, from the core reset synchronizer through the input
+buffer's state, and ``out_ready`` about 630 ps into the result unit's state. In the grade ``in_ready`` is driven
+straight from a register and ``out_ready`` is taken straight into registers, each next to its pin, with the same
+behaviour at the ports in every cycle.
+
+Vt, power and grid
+~~~~~~~~~~~~~~~~~~
+
+SLVT may take at most 35% of the cells, as at 0.8 GHz, and LVT is unrestricted. Flops and clock buffers stay LVT.
+
+The macros' power is taken as proportional to the clock: 2.5 mW for each 64x64 bank, 3.75 mW for the 128x64
+channel buffer and 1.875 mW for the 256x32 traceback memory. The logic's power is that of the workload run at
+1.0 ns. M8 and the M9 straps, which are the block's supply pins, are the block's, so a parent wired for the block
+takes the grade. Below them the grid is strengthened over the macros (``flow/grid_1ghz.tcl``): an M7 pair of VSS and
+VDD over the centre of each macro column beside the block's pairs, M5 straps over each macro at 1.08 um in place of
+2.16 um, and M6 straps at 2.7 um over each macro. The static drop must stay within 2% on each rail.
+
+Hand-off and sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's LEF, Liberty of each mode and corner and SDC of each mode, with its GDS, netlist and SPEF, name the cell,
+the module and the libraries ``midge_pdec_final_1ghz``. Its sign-off configuration
+(``signoff/midge_pdec_final_1ghz.toml``) includes the grade's limits, which are the final revision's with ``clk`` at
+1.0 ns and the macros' power at 1.0 GHz, and keeps ports, pins, pin order and outline against the base's routed
+layout under ``[frozen]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - command
+     - what it does
+   * - ``make fast-src``, ``fast-synth``
+     - the grade's sources and its netlist at 1.0 ns
+   * - ``make fast-place``, ``fast-final``
+     - the layout to placement, and to the finished block, in ``build/midge_pdec_final_1ghz``
+   * - ``make fast-place-report``
+     - the worst setup path of each class at placement, with its cells by threshold voltage
+   * - ``make fast-ir-place``
+     - the static drop estimate of the placed grid
+   * - ``make fast-bench``
+     - the testbench at 1.0 ns with coverage and mutants
+   * - ``make fast-signoff``, ``fast-release``
+     - the sign-off command on the grade with the block's own checks, and the release bars
 
 Reference model
 ---------------
