@@ -19,3 +19,6 @@ EQUIVALENCE = bash tools/equiv.sh
 # simulation: poppy, in four states, with {files} and {top} filled in by the checks
 SIMULATE = poppy sim
 export SIM_FOURSTATE = $(SIMULATE) -nospecify --threads 4 -f {files} --top {top}
+
+# a unit bench: {files} simulated from {top} with the random seed {seed}, on one thread
+export SIM_UNIT = $(SIMULATE) --threads 1 -f {files} --top {top} --seed {seed}
