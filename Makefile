@@ -866,6 +866,27 @@ fast-mutate-changes: $(FAST_SRC)/rtl/files.f
 	python3 scripts/mutate_changes.py --source $(FAST_SRC) --design designs/$(FAST_TOP).json \
 	    --mutations tests/cases/mutations/final_1ghz.txt --out build/checks/fast/mutations --parallel 4 --jobs 1
 
+# the grade's sorter beside a renamed copy of the ECO revision's, every output compared in every cycle, and the same
+# bench against each mutation of the grade's sorter in the list, on 4 cores
+FAST_SORTER := $(FAST_BUILD)/sorter
+SORTER_SEED ?= 1
+.PHONY: fast-sorter-test fast-sorter-test-mutants
+
+$(FAST_SORTER)/pdec_sorter_eco1.v: $(ECO1_SRC)/rtl/files.f
+	@mkdir -p $(@D)
+	@sed 's/^module pdec_sorter\b/module pdec_sorter_eco1/' $(ECO1_SRC)/rtl/pdec_sorter.v > $@.new
+	@grep -q '^module pdec_sorter_eco1\b' $@.new || { rm -f $@.new; echo "no module pdec_sorter to rename"; exit 1; }
+	@mv $@.new $@
+
+fast-sorter-test: $(FAST_SRC)/rtl/files.f $(FAST_SORTER)/pdec_sorter_eco1.v
+	python3 scripts/sorter_bench.py --grade $(FAST_SRC) --released $(FAST_SORTER)/pdec_sorter_eco1.v \
+	    --out $(FAST_SORTER)/run --seed $(SORTER_SEED)
+
+fast-sorter-test-mutants: $(FAST_SRC)/rtl/files.f $(FAST_SORTER)/pdec_sorter_eco1.v
+	python3 scripts/sorter_bench.py --grade $(FAST_SRC) --released $(FAST_SORTER)/pdec_sorter_eco1.v \
+	    --out build/checks/fast/sorter_mutations --seed $(SORTER_SEED) \
+	    --mutations tests/cases/mutations/final_1ghz.txt --parallel 4
+
 # the sign-off command on the grade, then the block's own checks on its routed layout
 FAST_CHECKS = $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-supply-pins \
     check-supply-pins-fails ir-place-fails equiv-final
