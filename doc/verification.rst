@@ -282,6 +282,37 @@ STATUS read registered at 3295.370 ns shows BUSY 0, expected 1``, and with a hel
 it fails in the same way at the fall. No mutation of the list makes the fall late, so that half of the step rests
 on the forced run alone.
 
+Sorter of the faster grade
+--------------------------
+
+The faster grade's RTL patch rebuilds the sorter's comparisons, its floor, its rank count and its select drivers, and
+the block's bench did not catch three mutations of that logic in the run of ``make fast-mutate-changes``. A unit
+testbench in ``tests/sorter/`` therefore runs the grade's ``pdec_sorter`` beside the ECO revision's, which is copied
+into the build folder and renamed ``pdec_sorter_eco1``, at ``LIST_SIZE`` 6 and ``METRIC_WIDTH`` 10. Both take the same
+inputs in the order in which the sequencer issues them, with the descent before each leaf pair, a prune after each
+information leaf, the leaves that still run after an early stop, and core resets inside a codeword. Every output is
+compared in every cycle, and each of the grade's copies of the selects and decisions is compared with the ECO
+revision's single one. Directed codewords put metrics at the ceiling and one below it, give penalties that reach it
+exactly or pass it, set differences of 511 to 1,023 between paths of equal activity, put inactive paths below the best
+active one, and try every pattern of parity bits at a checked prune of a full list. Random codewords follow, whose
+leaf LLRs are small, large, shared by every path, spread between two groups of paths, or chosen from the current
+metrics to land on a tie or on the ceiling. The bench counts each of these cases and fails when one is never reached.
+It reports the first ten mismatching cycles with ``$error`` and then stops.
+
+``make fast-sorter-test`` runs it with seed 1, and ``SORTER_SEED`` gives another. It compared 2,177,736 cycles with
+every output equal in 8 s. ``make fast-sorter-test-mutants`` first runs the bench on an unchanged copy of the grade's
+sources and then on each mutation of ``rtl/pdec_sorter.v`` in ``tests/cases/mutations/final_1ghz.txt``, four at a
+time. It exits 1 when a mutation survives and 2 when one cannot be run. Its run took 13 s and caught 11 of the 12
+mutations, each within the first 1,800 cycles, so it exits 1.
+
+The survivor, ``compare_good_bad_without_ceiling``, is equivalent to the patch's RTL, and no stimulus can catch it. It
+drops ``saturates[other]`` from the order of the zero-penalty candidate of path p and the penalized candidate of path
+q, which is taken from the sign of the metric of q plus its penalty minus the metric of p, on W + 2 bits. The term is
+1 only when the metric of q plus its penalty reaches 2\ :sup:`W` - 1, and the metric of p never exceeds 2\ :sup:`W` -
+1, so the margin whose sign the order takes is never negative while the term is 1. An equivalence proof of the mutated
+and the unchanged module at these parameters, run by hand with Yosys and kept out of the project, agrees, and the same
+proof fails on ``compare_metric_sign_bit``.
+
 Mutants that survive
 --------------------
 
