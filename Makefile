@@ -913,7 +913,7 @@ fast-place-report: $(FAST_BUILD)/place.odb
 
 # reports of a routed level for its run records, one corner a session; REPORT_LEVEL=midge_pdec_final for the final revision
 REPORT_LEVEL ?= $(TOP)
-REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL)
+REPORT_RUN := FLOW_OUT=build/$(REPORT_LEVEL) FLOW_SETTINGS=$(firstword $(SETTINGS.$(REPORT_LEVEL)))
 reports: build/$(REPORT_LEVEL)/final.odb
 	$(call run,$(REPORT_LEVEL)-setup,$(REPORT_RUN) REPORT_CORNER=slow $(LAYOUT) flow/report.tcl,build/$(REPORT_LEVEL))
 	$(call run,$(REPORT_LEVEL)-hold,$(REPORT_RUN) REPORT_CORNER=fast $(LAYOUT) flow/report.tcl,build/$(REPORT_LEVEL))
