@@ -66,8 +66,8 @@ def main():
         reference_size, reference = read_abstract(options.reference)
         candidate_size, candidate = read_abstract(options.candidate)
     except (OSError, ParseError, ValueError) as error:
-        print(f"{NAME}: FAIL {error}")
-        return 1
+        print(f"{NAME}: cannot run: {error}")
+        return 2
 
     faults = []
     if reference_size != candidate_size:
