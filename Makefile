@@ -822,7 +822,7 @@ fast-check-supply-pins: fast-views eco1-views
 fast-check-supply-pins-fails: fast-views
 	@status=0; python3 scripts/supply_pins.py $(L8_BUILD)/views/$(TOP).lef $(FAST_HANDOFF)/$(FAST_TOP).lef \
 	    > build/checks/fast-supply-pins-bad.log 2>&1 || status=$$?; cat build/checks/fast-supply-pins-bad.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL' build/checks/fast-supply-pins-bad.log; then \
+	if [ $$status -eq 1 ] && grep -q '^supply pins: FAIL' build/checks/fast-supply-pins-bad.log; then \
 	    echo "the check fails on the derivative's abstract, as it must"; \
 	else echo "the check did not fail on the derivative's abstract"; exit 1; fi
 
@@ -980,7 +980,7 @@ CI_TARGETS := fast-bench bench final-bench model-check place final-place equiv f
     check-floorplan final-check-floorplan check-floorplan-fails check-scripts check-known-rtl final-check-known-rtl \
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
-    l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl fast-place fast-equiv fast-early \
+    l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl fast-place fast-equiv fast-early fast-sorter-test \
     fast-check-floorplan fast-check-known-rtl fast-check-scan fast-check-slvt fast-check-passthru fast-check-pins \
     fast-check-spares
 CI_JOBS ?= 6
