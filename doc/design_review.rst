@@ -341,3 +341,70 @@ north-east corner.
      - Stated from release 1.3's layout.
      - cells added 989, removed 45, resized 0, moved 0 beside 83,916, 84,860 placed after the change (run record
        "Functional ECO of the derivative: the metric-gap check")
+
+Faster grade at 1.0 GHz
+-----------------------
+
+The faster grade closes the ECO revision's function at a 1.000 ns period in the block's outline, so it was reviewed in
+the same way, against the requirements, the specification with its section on the grade, and the released levels'
+run records. The review found that about 190 ps must come off the released block's worst paths (1.161 ns against
+0.970 ns available); that latency 2,048 and interval 2,043 cycles stay within 2,300 with a one-cycle prune and leaf
+loop; that the pass-through ports keep about +92 and +44 ps at their 650 ps budgets, the ``in_*`` inputs about +109
+ps and the ``out_*`` outputs about +39 ps; that hold does not depend on the period and ``shift`` stays at 10 ns;
+that the locked testbench takes the period as an argument and gives ``ID`` 0x5044_4302; that the macros' minimum
+period is 0.157 ns; and that a list size 6 sign-off run beside one other took at most 35.7 GB of the machine's 47 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - An early draft kept each adjacent port's share of the cycle (400 ps on ``in_*``, 500 ps on ``out_*``), which
+       gives the block more time than the requirements' 500 and 625 ps. Even so, ``in_ready``, about 580 ps inside
+       the block on the path from the core reset synchronizer, misses by about 10 ps, and at 500 ps by about 110
+       ps. ``out_ready`` misses by about 7 ps at 625 ps.
+     - high
+     - The block's budgets stay. The port paths are a class of their own, and ``in_ready`` and ``out_ready`` are
+       driven from or captured by a register next to the pin, with the same behaviour in every cycle.
+     - port class of ``make fast-place-report``: -142.9 ps on the measured run, +1.4 ps on attempt 1 (run record
+       "Faster grade at 1.0 GHz"); sign-off ``slack`` and ``sdc`` passed (run record "Release 1.5")
+   * - S2
+     - The prune keeps +95 ps at 1.25 ns, so about -155 ps at 1.0 ns, and its count and select tree are already
+       SLVT. Threshold voltage recovers perhaps 80 to 100 ps, and skew only moves slack around the leaf loop and
+       the sorter and prune loop, so a first attempt of Vt and skew alone misses and uses one of three attempts.
+     - high
+     - A budget for each class before the first run, with its lever, and at most about 20 ps from skew. The first
+       attempt carries the restructuring of the sorter and the prune with the cycle count unchanged. SLVT is
+       allowed on the worst paths' launch flops within the 35%.
+     - the measured run at 1.0 ns with each class's worst path by Vt, the budgets, and attempt 1 at placement
+       (run record "Faster grade at 1.0 GHz"); ``fast-check-clock`` on the routed grade
+   * - S3
+     - A grid redesigned as the derivative's re-centres the M9 straps, which are the block's supply pins, so a
+       parent wired for the released block no longer fits. The drop is expected at about 2.01% on the released
+       grid with the macros' power scaled to 1.0 GHz.
+     - medium
+     - M8 and M9 stay as released. M5 to M7 and the macro straps are strengthened, and the placed estimate takes
+       the 1.0 GHz workload's logic power.
+     - ``make fast-check-supply-pins`` and its failing case; ``make fast-ir-place`` (1.47% and 1.27%) and
+       ``fast-ir-place-fails`` on the block's grid; sign-off ``ir`` (run record "Release 1.5")
+   * - S4
+     - CI took 1,174 s of its 1,200 s at release 1.4, and the grade adds a bench with coverage and mutants (about
+       464 s in a similar level's sign-off), a synthesis and an early check.
+     - medium
+     - Targets timed from a clean clone before the grade's land, and room made by running independent targets
+       side by side and by sharing built sources, with no check dropped.
+     - ``.ci/run`` with an empty HOME on a clean clone of release 1.4: 681 s; with the grade's targets, run record
+       "Release 1.5"
+   * - S5
+     - The ECO revision's netlist is at 45.34%, so 48% leaves about 558 um², 7.5% of its cell area, for
+       upsizing at 1.0 ns, duplicated select drivers, restructuring and hold buffers. The plan read it only at
+       sign-off.
+     - medium
+     - An area budget for each attempt, with the utilization read after its synthesis and at its floorplan stage.
+     - measured run 45.94%, attempt 1 45.55% after synthesis; ``fast-check-floorplan`` at placement and
+       ``fast-check-utilization`` on the routed grade (run record "Faster grade at 1.0 GHz")

@@ -972,3 +972,128 @@ What to check:
 - the ``eco`` log: which misses the first round left, and whether the second round ran;
 - ``reports/eco_paths.rpt``: the worst setup and hold paths through the added cells;
 - sign-off's ``frozen`` (placement, pins, pin order, outline), ``equiv`` and ``crossings``, and the scan check.
+
+The faster grade at 1.0 GHz
+---------------------------
+
+The level ``midge_pdec_final_1ghz`` is the ECO revision's function synthesized at 1.000 ns and placed and routed
+afresh in the block's outline with the block's pins, macros and taps, from the base's floorplan as for the final
+revision (Midge-PDEC specification, section Faster grade at 1.0 GHz). It was closed in one attempt, after a measured
+run of the ECO revision's RTL at 1.0 ns set a budget for each class of paths (run record "Faster grade at 1.0 GHz").
+
+Budgets
+~~~~~~~
+
+At placement, with ideal clocks and before repair, the measured run missed 1.0 ns by 142.9 ps. The port paths came
+first: ``out_ready`` passed six RVT cells into the result unit's counters after its 625 ps budget, and ``in_ready``'s
+register took the port reset term behind the input buffer's state. Then came the leaf loop (-72.7 ps), the prune
+(-53.5 ps, a chain of 13 RVT full adders from the floor into the metrics) and the sorter's comparisons (-46.6 ps).
+Threshold voltage and sizing cannot take six RVT cells or an adder chain under budget, so the port, register,
+prune and comparison classes were given to the RTL, and the leaf and memory read classes to Vt and sizing. The
+leaf loop and the prune stay one cycle each, since the decision feeds the next leaf's g and every prune sits on the
+latency bound. No skew was budgeted: the tree is built for skew, and the clock check bounds it at 50 ps.
+
+RTL changes
+~~~~~~~~~~~
+
+``eco/final_1ghz_rtl.patch`` holds these changes, each to a path of the measured run's placement report, with the
+cycle count unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - change
+     - what it does
+     - path that gave the reason
+   * - port reset
+     - A second reset synchronizer, ``u_port_reset_sync``, gives ``port_rst_n``, which alone gates ``in_ready`` and
+       ``out_valid``. Each of those ports is an AND of two flops next to its pin.
+     - ``u_in_buf.taken_frozen[7]`` to ``u_in_buf.ready``, -112.9 ps
+   * - ``out_ready``
+     - ``out_ready`` selects between the next word and the held word of the output register, and goes into one
+       flop, ``accepted``, from which the spare word, the queue release and the counters are decoded a cycle
+       later. The words, ``out_valid`` and ``out_last`` at the pins are those of the ECO revision in every cycle.
+     - ``out_ready`` to ``u_out.count_crc_fail``, -142.9 ps
+   * - comparisons
+     - Each pair's order is formed from one metric difference of the two paths and the leaf magnitudes, with one sum
+       and one sign per order test, in place of the full candidate metrics compared afterwards.
+     - ``small_stages[0]`` to ``u_sorter.precedes[63]``, -46.6 ps
+   * - floor and count
+     - The floor is chosen from the good-good order bits rather than from an add and compare of the metrics, and
+       the slot hits come from a one-hot count tree.
+     - ``u_sorter.floor[0]`` to ``u_sorter.metric[49]``, -53.5 ps
+   * - select drivers
+     - Four copies of the select and decision registers, one each for the LLR store, partial sum stages 0 to 7,
+       stage 8 and the parity, kept apart from synthesis by ``dont_touch``, with the partial sums' ports widened.
+     - ``u_sorter.precedes`` to the partial sums, +1.9 ps, which the faster prune would have taken below zero
+
+The locked testbench passes on the grade's RTL and netlists, with coverage and mutants at its bars. ``make
+fast-mutate-changes`` runs it on each of 23 mutations of the changed lines (Midge-PDEC verification, section
+Mutants that survive).
+
+Attempt 1
+~~~~~~~~~
+
+.. list-table:: Worst setup slack at SS in ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - measured run
+     - attempt 1
+     - change
+   * - placement, worst class (ideal clocks, before repair)
+     - -142.9 (port)
+     - -34.1 (leaf)
+     - +108.8
+   * - placement, TNS
+     - -2,385.6
+     - -393.9
+     -
+   * - clock tree, after repair
+     - +41.4
+     - +30.3
+     - -11.1
+   * - routed, the flow's extraction
+     - +40.2
+     - +29.1
+     - -11.1
+   * - sign-off, setup at SS
+     - +49.5
+     - +43.0
+     -
+   * - sign-off, hold at FF and SS
+     - +10.7, +32.4
+     - +12.1, +32.2
+     -
+   * - sign-off ``electrical``
+     - fails on ``out_valid``
+     - passes
+     -
+
+The measured run met setup after repair as well, but with 9,821 cells changed in Vt alone, which took SLVT to 6.6%
+of its cells, with ``out_valid`` driven from a gate straight onto its pin, which sign-off's ``electrical`` fails, and
+with the drop over 2%. Attempt 1 reaches the routed block with SLVT at 4.4% of its cells. Its worst paths after
+routing are the leaf loop and the prune, the classes that were given to Vt and sizing.
+
+Utilization and Vt
+~~~~~~~~~~~~~~~~~~
+
+The first attempt's area budget was the 48% utilization limit: 10,075 um² of netlist cells and macros on the block's
+core of 20,990 um², of which the macros take 2,036 um², so at most 432 um² of cells more than the measured run's
+7,607 um² (45.94%). Attempt 1's netlist has 7,524 um² of cells (45.55%), since the comparisons from one difference
+take fewer adders than the duplicated select drivers add. The floorplan check reads the synthesized netlist against
+the core, so it gives the same figure at placement and on the routed grade. SLVT took 4.1% of the cells at placement
+and 4.4% at sign-off (2,488 of 56,761, with 14,338 LVT and 39,935 RVT), against 35% allowed. The leakage at TT is
+1.10 mW of the workload run's 72.60 mW.
+
+Power grid
+~~~~~~~~~~
+
+At 1.0 GHz the macros set the drop, and on the block's grid the placed estimate read 2.01% on VDD under bank 3. M8
+and the M9 straps are the block's supply pins, so ``flow/grid_1ghz.tcl`` strengthens the grid below them only: an M7
+pair over the centre of each macro column beside the block's pairs, M5 straps over each macro at half the block's
+pitch, and M6 straps over each macro joined to M7. The estimate then read 1.47% on VDD and 1.27% on VSS with the
+logic's power taken from the workload at 1.0 ns, and sign-off read 1.47% on VDD and 0.90% on VSS, both at bank 4. ``make fast-check-supply-pins``
+compares the hand-off LEF's supply pins with the ECO revision's, shape for shape.

@@ -855,6 +855,77 @@ passed in none of 5,000 of each size, at either limit. Over all 65,536 receiving
 DCI inputs had gaps of 35 or less, so the limit does nothing against false alarms from noise. Nothing is claimed
 between the measured points, for RNTIs that differ in other bits, or for other list sizes.
 
+The faster grade at 1.0 GHz
+--------------------------
+
+The level ``midge_pdec_final_1ghz`` is the ECO revision at a 1.000 ns period. Its ports, registers, results, cycle
+counts and ``ID`` (0x5044_4302) are the ECO revision's, and so are its outline, pin shapes, edges, pin order and the
+supply pins on M8 and M9, so a parent wired for the block takes it with no change of routing (Midge-PDEC interface,
+section Faster grade at 1.0 GHz). Its views carry the name ``midge_pdec_final_1ghz``. It differs from the 0.8 GHz
+levels in these places.
+
+* It is synthesized, placed and routed afresh, so its cells, clock tree and timing are its own, and its Liberty
+  must be used. The macros stand where they stand in the other levels.
+* The grid below M8 is stronger over the macros: an M7 pair over each macro column and denser M5 and M6 straps
+  there. A parent's routing over the block sees no change, since the block keeps its routing to M7 and M8 and M9
+  carry power alone.
+* Its latency in time is 20% shorter, 2.048 us at N = 512, K = 164, and its power is higher.
+
+The port budgets are the block's (section Port budgets). At 1.0 ns they leave the block 500 ps on ``in_*``, 375 ps
+on ``out_*`` and 350 ps on ``pt_*``. The margins below come from ``make reports REPORT_LEVEL=midge_pdec_final_1ghz``
+on the layout of release 1.5, with the flow's extraction and the same drive, loads and OCV as the other levels'.
+
+.. list-table:: Worst slack of the faster grade in ps, inputs (port to register) / outputs (register to port)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - setup at SS
+     - hold at FF
+   * - ``in_*``
+     - 111.0 / 162.9
+     - 21.4 / 108.4
+   * - ``out_*``
+     - 63.0 / 138.1
+     - 26.2 / 36.9
+   * - ``pt_*``
+     - 93.9 / 132.5
+     - 14.6 / 36.6
+   * - ``apb_*``
+     - 4,482.7 / 4,792.4
+     - 13.0 / 44.8
+   * - ``scan_in``
+     - 242.8
+     - 16.2
+
+The smallest setup margin is ``out_ready``, 63.0 ps, into the output register's select, and the smallest hold
+margin ``apb_paddr[5]`` at FF, 13.0 ps, with ``pt_in_data[252]`` next at 14.6 ps. ``in_ready`` and ``out_valid``
+leave the block from flops next to their pins, so their setup margins no longer depend on the core reset's path.
+
+.. list-table:: Figures of the grade's release 1.5 sign-off run
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - faster grade
+   * - setup WNS at SS, ``func``
+     - +43.0 ps
+   * - hold WNS at SS and FF
+     - +32.2 ps, +12.1 ps
+   * - ``clk`` skew and largest insertion delay at SS
+     - 31.4 ps, 305.4 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.47% on VDD and 0.90% on VSS, both at bank 4
+   * - power on the workload run at 1.0 ns, TT (estimate)
+     - 72.60 mW
+   * - leakage at TT (estimate)
+     - 1.10 mW
+   * - SLVT share of the cells
+     - 4.4%
+
+The power is that of the sign-off command's workload run at the 1.0 ns period, with the macros' power taken as
+proportional to the clock. The macros take 62.19 mW of it. The ECO revision used 58.27 mW at 0.8 GHz.
+
 Known limits
 ------------
 

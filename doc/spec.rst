@@ -987,14 +987,18 @@ budget in ``func``, are timed at half the period there, as in shift. The bounds 
 follow the period.
 
 At 1.25 ns ``in_ready`` took about 580 ps inside the block, from the core reset synchronizer through the input
-buffer's state, and ``out_ready`` about 630 ps into the result unit's state. In the grade ``in_ready`` is driven
-straight from a register and ``out_ready`` is taken straight into registers, each next to its pin, with the same
-behaviour at the ports in every cycle.
+buffer's state, and ``out_ready`` about 630 ps into the result unit's state. In the grade ``in_ready`` and
+``out_valid`` are each the AND of two flops next to the pin, one of them the output of a second core reset
+synchronizer, and ``out_ready`` goes only into the output register's select and into one flop, with the same
+behaviour at the ports in every cycle. Inside the block the sorter forms each comparison from one metric difference,
+takes the floor from the path order and drives each group of copied registers from a select register of its own
+(Midge-PDEC implementation note, section The faster grade at 1.0 GHz).
 
 Vt, power and grid
 ~~~~~~~~~~~~~~~~~~
 
-SLVT may take at most 35% of the cells, as at 0.8 GHz, and LVT is unrestricted. Flops and clock buffers stay LVT.
+SLVT may take at most 35% of the cells, as at 0.8 GHz, and LVT is unrestricted. SLVT may also go onto the launch
+flops of the worst paths.
 
 The macros' power is taken as proportional to the clock: 2.5 mW for each 64x64 bank, 3.75 mW for the 128x64
 channel buffer and 1.875 mW for the 256x32 traceback memory. The logic's power is that of the workload run at

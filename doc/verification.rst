@@ -232,6 +232,43 @@ comparison, the flag picked in ``CHOOSE`` and the status bit. It caught 18 of 18
 every run, in 113 minutes on 4 cores (22 December 2026, on the sources that commit b0d35f3 holds). The mutations
 were written after the tests had run, from the RTL patch.
 
+The faster grade's bench
+------------------------
+
+The level ``midge_pdec_final_1ghz`` runs the ECO revision's bench and case files unchanged, with the period of
+1.0 ns that its design description gives, so every run, its checks and its cycle counts are the ECO revision's.
+``make fast-bench`` runs the bench with coverage and mutants. In the grade's sign-off run of release 1.5 it
+passed its 16 items, with the latency at 2,048 cycles and the interval at 2,043, coverage of 100% of the lines and
+99.8% of the branches, and mutants 26 of 30 and control 18 of 20, as in the ECO revision. The one branch that no run
+takes is the saturation of a penalized metric at its ceiling in the sorter, since no case file drives a metric that
+high; the sorter's unit bench below takes it.
+
+``make fast-mutate-changes`` runs the bench against the 23 mutations of ``tests/cases/mutations/final_1ghz.txt``,
+which were written from the grade's RTL patch: the port gates of ``in_ready`` and ``out_valid``, the registered
+handshake of the result unit (the offered word, the held word and its refill, the spare word and the queue release
+after ``accepted``, the counters' decode), the sorter's comparisons, floor, rank count and slot hits, and each copy
+of the duplicated select drivers. It caught 20 of 23, with the unchanged copy passing every run, in 39 minutes on 4
+cores, on the sources of commit 5c75ca2. Three mutations of the sorter survive, since the case files never reach
+the values that they change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mutation
+     - what it changes
+   * - ``compare_good_bad_without_ceiling``
+     - a path whose metric has saturated at its ceiling no longer loses to a bad candidate of another path
+   * - ``compare_metric_sign_bit``
+     - the order of two good candidates is read from bit W-1 of their difference in place of its sign, which
+       differs only where the metrics stand at least 2\ :sup:`W-1` apart
+   * - ``floor_ignores_activity``
+     - the floor's order of two paths ignores which of them is active, which matters only where an inactive path
+       orders before an active one
+
+The testbench is locked, so it cannot gain a case for them. A unit testbench of the sorter catches the second and the
+third, and the first is equivalent to the patch's RTL (section Sorter of the faster grade).
+
 Figures
 -------
 
@@ -310,8 +347,9 @@ drops ``saturates[other]`` from the order of the zero-penalty candidate of path 
 q, which is taken from the sign of the metric of q plus its penalty minus the metric of p, on W + 2 bits. The term is
 1 only when the metric of q plus its penalty reaches 2\ :sup:`W` - 1, and the metric of p never exceeds 2\ :sup:`W` -
 1, so the margin whose sign the order takes is never negative while the term is 1. An equivalence proof of the mutated
-and the unchanged module at these parameters, run by hand with Yosys and kept out of the project, agrees, and the same
-proof fails on ``compare_metric_sign_bit``.
+and the unchanged module at these parameters, which the project does not keep, found them equal, and the same proof
+fails on ``compare_metric_sign_bit``. The term is therefore redundant in the RTL, and the mutation stays in the list as
+a listed miss of both mutation targets.
 
 Mutants that survive
 --------------------

@@ -398,6 +398,52 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      - release_1_4
 
+   * - faster grade, measured run: the ECO revision's RTL at 1.0 ns with the released flow and grid
+     - detailed placement
+     - -142.9
+     - -2,386
+     -
+     - 0
+     -
+     -
+     - fast_grade
+   * - faster grade, measured run, routed, sign-off ``slack``, ``clocks``, ``electrical``
+     - sign-off, three checks
+     - +49.5
+     - 0
+     - +10.7
+     - 0
+     -
+     -
+     - fast_grade
+   * - faster grade, attempt 1: the grade's RTL patch and grid
+     - detailed placement
+     - -34.1
+     - -394
+     -
+     - 0
+     -
+     -
+     - fast_grade
+   * - faster grade, attempt 1, whole sign-off from a clean clone of 5c75ca2, SIGNOFF PASS
+     - sign-off
+     - +43.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,386
+     - fast_grade, release_1_5
+   * - the five released levels rebuilt from a clean clone of 5c75ca2, equal to release 1.4's by SHA-256
+     - GDS
+     - as release 1.4
+     -
+     -
+     -
+     -
+     -
+     - release_1_5
+
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
 sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
 revision's by the runs with spare cells, and the ECO revision's by the first attempt at release 1.2 (run record
@@ -405,4 +451,5 @@ revision's by the runs with spare cells, and the ECO revision's by the first att
 rows; in the release 1.2 run it passed at all three levels, with and without the release bars. The derivative's rows
 were written by its second sign-off run (run record "Derivative at list size 8, first pass") and renewed by its
 release 1.3 sign-off run on its own grid (run record "Release 1.3"). Those of the derivative after its functional ECO
-were written by its first whole sign-off run of release 1.4 (run record "Release 1.4").
+were written by its first whole sign-off run of release 1.4 (run record "Release 1.4"), and the faster grade's by its
+first whole sign-off run of release 1.5 (run record "Release 1.5").
