@@ -946,6 +946,11 @@ doc/layout_l8.png: $(L8_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(L8_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
 	    openroad -exit -no_init flow/picture.tcl > $(L8_BUILD)/logs/layout-picture.log 2>&1
 
+# the routed faster grade, at the same scale
+doc/layout_final_1ghz.png: $(FAST_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FAST_BUILD)/final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/picture.tcl > $(FAST_BUILD)/logs/layout-picture.log 2>&1
+
 # the derivative's congestion at its first global route, which starts from the clock tree's database
 doc/congestion_l8.png: $(L8_BUILD)/cts.odb
 	FLOW_OUT=$(L8_BUILD) FLOW_SETTINGS=flow/setup_l8.tcl REPORT_STAGE=cts QT_QPA_PLATFORM=offscreen \

@@ -1097,3 +1097,10 @@ pair over the centre of each macro column beside the block's pairs, M5 straps ov
 pitch, and M6 straps over each macro joined to M7. The estimate then read 1.47% on VDD and 1.27% on VSS with the
 logic's power taken from the workload at 1.0 ns, and sign-off read 1.47% on VDD and 0.90% on VSS, both at bank 4. ``make fast-check-supply-pins``
 compares the hand-off LEF's supply pins with the ECO revision's, shape for shape.
+
+.. image:: layout_final_1ghz.png
+   :alt: routed faster grade, north at the top
+   :width: 180
+
+The picture of the routed grade is made by ``make doc/layout_final_1ghz.png`` at the scale of the other levels'. Its
+macros, pins and cell rows stand where the final revision's do.
