@@ -985,11 +985,12 @@ Budgets
 ~~~~~~~
 
 At placement, with ideal clocks and before repair, the measured run missed 1.0 ns by 142.9 ps. The port paths came
-first: ``out_ready`` passed six RVT cells into the result unit's counters after its 625 ps budget, and ``in_ready``'s
-register took the port reset term behind the input buffer's state. Then came the leaf loop (-72.7 ps), the prune
-(-53.5 ps, a chain of 13 RVT full adders from the floor into the metrics) and the sorter's comparisons (-46.6 ps).
-Threshold voltage and sizing cannot take six RVT cells or an adder chain under budget, so the port, register,
-prune and comparison classes were given to the RTL, and the leaf and memory read classes to Vt and sizing. The
+first: ``out_ready`` passed six RVT cells into the result unit's counters after its 625 ps budget, and
+``in_ready`` and ``out_valid`` were gated by the core reset through its buffer tree. Then came the input buffer's
+own next state into ``ready`` (-112.9 ps), the leaf loop (-72.7 ps), the prune (-53.5 ps, a chain of 13 RVT full
+adders from the floor into the metrics) and the sorter's comparisons (-46.6 ps). Threshold voltage and sizing cannot
+take six RVT cells or an adder chain under budget, so the port, prune and comparison classes were given to the RTL,
+and the register, leaf and memory read classes to Vt and sizing. The
 leaf loop and the prune stay one cycle each, since the decision feeds the next leaf's g and every prune sits on the
 latency bound. No skew was budgeted: the tree is built for skew, and the clock check bounds it at 50 ps.
 
@@ -1009,7 +1010,8 @@ cycle count unchanged.
    * - port reset
      - A second reset synchronizer, ``u_port_reset_sync``, gives ``port_rst_n``, which alone gates ``in_ready`` and
        ``out_valid``. Each of those ports is an AND of two flops next to its pin.
-     - ``u_in_buf.taken_frozen[7]`` to ``u_in_buf.ready``, -112.9 ps
+     - ``u_core_reset_sync.second_stage`` through the core reset's buffer tree to ``out_valid``, the worst path of
+       the measured run's synthesis estimate
    * - ``out_ready``
      - ``out_ready`` selects between the next word and the held word of the output register, and goes into one
        flop, ``accepted``, from which the spare word, the queue release and the counters are decoded a cycle
@@ -1026,7 +1028,7 @@ cycle count unchanged.
    * - select drivers
      - Four copies of the select and decision registers, one each for the LLR store, partial sum stages 0 to 7,
        stage 8 and the parity, kept apart from synthesis by ``dont_touch``, with the partial sums' ports widened.
-     - ``u_sorter.precedes`` to the partial sums, +1.9 ps, which the faster prune would have taken below zero
+     - ``u_sorter.precedes`` to the partial sums' stage bits, +1.9 ps, the prune copy class
 
 The locked testbench passes on the grade's RTL and netlists, with coverage and mutants at its bars. ``make
 fast-mutate-changes`` runs it on each of 23 mutations of the changed lines (Midge-PDEC verification, section

@@ -77,11 +77,13 @@ for skew and the measured run already used 31.4 ps of the clock check's 50 ps.
    * - port
      - 143 ps
      - RTL. ``out_ready`` goes into the output register's select and one flop alone, and ``in_ready`` and
-       ``out_valid`` come from flops, each gated only by a second reset synchronizer's output. Six RVT cells
-       after a 625 ps budget cannot be made fast by Vt.
+       ``out_valid`` come from flops, each gated only by a second reset synchronizer's output in place of the core
+       reset's buffer tree (``u_core_reset_sync.second_stage`` to ``out_valid`` was the synthesis estimate's worst
+       path). Six RVT cells after a 625 ps budget cannot be made fast by Vt.
    * - register
      - 113 ps
-     - RTL first, since the port reset term leaves ``ready``'s cone. Vt and sizing for the rest.
+     - Vt and sizing. The path is the input buffer's own next state into ``ready``, which the port change leaves as
+       it is.
    * - leaf
      - 73 ps
      - Vt and sizing. The decision feedback cannot be pipelined, and the loop stays one cycle.
@@ -176,9 +178,10 @@ um² less than the measured run. At placement:
      -
      -
 
-The RTL met its budget on the port, the comparisons and the prune within 6 ps. The leaf and the memory read gained
-without an RTL change, from a smaller and less crowded netlist around the LLR store. The register, leaf and prune
-classes were left to Vt and sizing. The prune's worst path still has 12 RVT cells and the leaf's 20 LVT cells, so the
+The RTL met its budget on the port and the comparisons, and on the prune within 6 ps. The register, leaf and memory
+read classes gained 39 to 89 ps without an RTL change on their paths. The netlist and its placement differ, and the
+report does not separate the causes. What the register, leaf and prune classes still missed was left to Vt and
+sizing in the repair. The prune's worst path still has 12 RVT cells and the leaf's 20 LVT cells, so the
 repair had room there. With propagated clocks the clock tree stage read -74.8 ps of setup and -44.9 ps of hold before
 repair. The repair resized 15,140 cells (2,521 up, 1,300 down, 11,319 in Vt alone), rebuilt 520 cones and added 2,060
 hold buffers, and gave +30.3 ps. The route gave +29.1 ps with no overflow (4 edges of the global route over by one
