@@ -1097,8 +1097,8 @@ At 1.0 GHz the macros set the drop, and on the block's grid the placed estimate 
 and the M9 straps are the block's supply pins, so ``flow/grid_1ghz.tcl`` strengthens the grid below them only: an M7
 pair over the centre of each macro column beside the block's pairs, M5 straps over each macro at half the block's
 pitch, and M6 straps over each macro joined to M7. The estimate then read 1.47% on VDD and 1.27% on VSS with the
-logic's power taken from the workload at 1.0 ns, and sign-off read 1.47% on VDD and 0.90% on VSS, both at bank 4. ``make fast-check-supply-pins``
-compares the hand-off LEF's supply pins with the ECO revision's, shape for shape.
+logic's power taken from the workload at 1.0 ns, and sign-off read 1.47% on VDD and 0.90% on VSS, both at bank 4.
+``make fast-check-supply-pins`` compares the hand-off LEF's supply pins with the ECO revision's, shape for shape.
 
 .. image:: layout_final_1ghz.png
    :alt: routed faster grade, north at the top

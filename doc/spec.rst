@@ -1032,6 +1032,11 @@ layout under ``[frozen]``.
      - the static drop estimate of the placed grid
    * - ``make fast-bench``
      - the testbench at 1.0 ns with coverage and mutants
+   * - ``make fast-mutate-changes``
+     - the testbench against mutations of the lines that the grade's patch changed
+   * - ``make fast-sorter-test``, ``fast-sorter-test-mutants``
+     - the grade's sorter beside the ECO revision's, every output compared in every cycle, and against the sorter's
+       mutations
    * - ``make fast-signoff``, ``fast-release``
      - the sign-off command on the grade with the block's own checks, and the release bars
 
