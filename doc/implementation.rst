@@ -1085,8 +1085,9 @@ Utilization and Vt
 The first attempt's area budget was the 48% utilization limit: 10,075 um² of netlist cells and macros on the block's
 core of 20,990 um², of which the macros take 2,036 um², so at most 432 um² of cells more than the measured run's
 7,607 um² (45.94%). Attempt 1's netlist has 7,524 um² of cells (45.55%), since the comparisons from one difference
-take fewer adders than the duplicated select drivers add. The floorplan check reads the synthesized netlist against
-the core, so it gives the same figure at placement and on the routed grade. SLVT took 4.1% of the cells at placement
+take fewer adders than the duplicated select drivers add. The floorplan stage's outline report and the floorplan
+check read the synthesized netlist against the core, so they give the same figure at the floorplan, at placement
+and on the routed grade. SLVT took 4.1% of the cells at placement
 and 4.4% at sign-off (2,488 of 56,761, with 14,338 LVT and 39,935 RVT), against 35% allowed. The leakage at TT is
 1.10 mW of the workload run's 72.60 mW.
 

@@ -111,7 +111,8 @@ Attempt 1
 
 Attempt 1 carries the grade's whole patch (``eco/final_1ghz_rtl.patch``) and the strengthened grid
 (``flow/grid_1ghz.tcl``). Synthesis gave 48,022 cells, whose 7,524 um² take 45.55% of the core with the macros, 83
-um² less than the measured run. At placement:
+um² less than the measured run. The floorplan stage's outline report (``reports/outline.rpt``) read the same
+45.55%. At placement:
 
 .. code-block:: text
 
