@@ -398,8 +398,9 @@ period is 0.157 ns; and that a list size 6 sign-off run beside one other took at
      - medium
      - Targets timed from a clean clone before the grade's land, and room made by running independent targets
        side by side and by sharing built sources, with no check dropped.
-     - ``.ci/run`` with an empty HOME on a clean clone of release 1.4: 681 s; with the grade's targets, run record
-       "Release 1.5"
+     - ``.ci/run`` with an empty HOME on a clean clone of release 1.4: 681 s, with 7 targets failing at the lock
+       item, so not a full measure; with the grade's targets, 43 of 43 passed in 1,148 s (run record "Release
+       1.5")
    * - S5
      - The ECO revision's netlist is at 45.34%, so 48% leaves about 558 um², 7.5% of its cell area, for
        upsizing at 1.0 ns, duplicated select drivers, restructuring and hold buffers. The plan read it only at
