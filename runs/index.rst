@@ -434,6 +434,24 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      - 0
      - 10,386
      - fast_grade, release_1_5
+   * - faster grade with the release bars, ``make fast-release`` on e7905d9, SIGNOFF PASS
+     - sign-off
+     - +43.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,386
+     - release_1_5
+   * - ``make ci`` from a clean clone of d02e11f (19 minutes)
+     - CI, through detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5
    * - the five released levels rebuilt from a clean clone of 5c75ca2, equal to release 1.4's by SHA-256
      - GDS
      - as release 1.4

@@ -38,7 +38,15 @@ Sign-off runs
    PASS  sdc          21 of 21 items passed, 2208 s
    SIGNOFF PASS midge_pdec_final_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-RELEASE_RUN_BLOCK
+The release run gave the same checks and figures, with the release bars and the record check:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 2231 s
+   PASS  sdc          21 of 21 items passed, 2232 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS midge_pdec_final_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +59,7 @@ RELEASE_RUN_BLOCK
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed
-     - RELEASE_VERDICT
+     - SIGNOFF PASS with the release bars, 30 passed
    * - clock period
      - 1.25 ns
      - 1.000 ns
@@ -59,39 +67,39 @@ RELEASE_RUN_BLOCK
    * - setup WNS at SS, ``func``
      - +58.8 ps
      - +43.0 ps
-     - RELEASE_SETUP
+     - +43.0 ps
    * - hold WNS at SS and FF
      - +33.3 ps, +9.7 ps
      - +32.2 ps, +12.1 ps
-     - RELEASE_HOLD
+     - +32.2 ps, +12.1 ps
    * - latency and interval, N = 512, K = 164
      - 2,048, 2,043 cycles
      - 2,048, 2,043 cycles
-     - RELEASE_LATENCY
+     - 2,048, 2,043 cycles
    * - placed standard cells; cell area
      - 56,316; 8,308.7 um²
      - 56,761; 8,349.8 um²
-     - RELEASE_CELLS
+     - 56,761; 8,349.8 um²
    * - static IR drop, VDD and VSS (estimate)
      - 1.61%, 1.43%
      - 1.47%, 0.90% (bank 4)
-     - RELEASE_IR
+     - 1.47%, 0.90% (bank 4)
    * - DRC and router violations
      - 0, 0
      - 0, 0
-     - RELEASE_DRC
+     - 0, 0
    * - coverage, lines and branches; mutants, all and control
      - 100%, 99.8%; 28 of 30, 18 of 20
      - 100%, 99.8%; 26 of 30, 18 of 20
-     - RELEASE_COVERAGE
+     - 100%, 99.8%; 26 of 30, 18 of 20
    * - power on the workload run, TT; leakage (estimate)
      - 58.27 mW
      - 72.60 mW; 1.10 mW
-     - RELEASE_POWER
+     - 72.60 mW; 1.10 mW
    * - wall time; memory in use at most
      -
      - 37 minutes; 28.9 GB
-     - RELEASE_TIME
+     - 37 minutes; 24.2 GB
 
 The memory figures are the machine's, read every 30 s. The first run's includes the mutation run of the grade's
 changed lines on 4 cores and a second build of the grade in the working copy for its reports. The release run
