@@ -62,10 +62,10 @@ read 2.01% on VDD at bank 3, over the 2% limit, and 1.78% on VSS.
 Budgets
 -------
 
-From the measured run each class was given what it must lose at placement, before repair, and the lever that is
-to give it. Repair at the clock tree gained about 180 ps on the measured run, so a class at or just below zero at
-placement closes, but the flow's repair is not budgeted. Clock skew is budgeted at zero, since the tree is built
-for skew and the measured run already used 31.4 ps of the clock check's 50 ps.
+From the measured run each class was given what it must lose to reach zero at placement, before repair, and the
+lever that is to give it. The repair at the clock tree gained about 180 ps on the measured run, and that gain is
+left as margin for the tree, the route and extraction, not budgeted. Clock skew is budgeted at zero, since the tree
+is built for skew and the measured run already had 31.4 ps of the clock check's 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,8 @@ for skew and the measured run already used 31.4 ps of the clock check's 50 ps.
      - Vt and sizing. The decision feedback cannot be pipelined, and the loop stays one cycle.
    * - prune
      - 54 ps
-     - RTL. The floor comes from the good-good order bits, so the chain of 13 full adders goes. Vt for the rest.
+     - RTL. The floor is chosen from the good-good order bits, so its choice no longer waits for an add and a
+       compare of the metrics. The subtraction of the floor from each metric stays, and Vt is for the rest.
    * - sorter compare
      - 47 ps
      - RTL. Each order test is formed from one metric difference per pair and the leaf magnitudes, without the
@@ -103,8 +104,8 @@ for skew and the measured run already used 31.4 ps of the clock check's 50 ps.
 
 The area budget of the first attempt was the 48% utilization limit, 10,075 um² of netlist cells and macros on the
 block's core of 20,990 um². The macros take 2,036 um², and the measured run's cells 7,607 um², so the attempt could
-add at most 432 um² of cells. The sorter's restructuring was estimated
-at 80 to 107 um² less, and the port registers at a few um² more.
+add at most 432 um² of cells. The sorter's restructuring was estimated at 80 to 107 um² less, and the port
+registers at a few um² more.
 
 Attempt 1
 ---------
