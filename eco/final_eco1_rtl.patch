@@ -45,7 +45,7 @@ diff -ruN final/rtl/pdec_apb.v final-eco1/rtl/pdec_apb.v
  
    reg enable;
    reg early_stop;
-@@ -41,6 +42,7 @@
+@@ -42,6 +43,7 @@
    wire snapshot_ack;
    wire config_ack_seen;
    wire snapshot_ack_seen;
@@ -53,7 +53,7 @@ diff -ruN final/rtl/pdec_apb.v final-eco1/rtl/pdec_apb.v
    wire [31:0] snapshot_value;
    wire core_released;
    wire core_running;
-@@ -68,6 +70,13 @@
+@@ -70,6 +72,13 @@
      .q({snapshot_ack_seen, config_ack_seen})
    );
  
@@ -64,17 +64,17 @@ diff -ruN final/rtl/pdec_apb.v final-eco1/rtl/pdec_apb.v
 +    .q(busy_seen)
 +  );
 +
-   // address decode
-   wire select_id = apb_paddr == 12'h000;
-   wire select_ctrl = apb_paddr == 12'h004;
-@@ -104,7 +113,7 @@
+   // handshakes start four edges after the apb reset ends
+   // The core has then seen the reset end at any clk period up to apb_pclk's, so that a new request is not taken
+   // for one left over from before the reset, and no acknowledge from before it is still up.
+@@ -120,7 +129,7 @@
        end else if (select_ctrl) begin
          apb_prdata <= {30'd0, early_stop, enable};
        end else if (select_status) begin
 -        apb_prdata <= {30'd0, config_busy, core_down};
 +        apb_prdata <= {29'd0, busy_seen, config_busy, core_down};
        end else if (select_counter & ~core_down) begin
-         apb_pready <= 1'b0;
+         response_ready <= 1'b0;
          reading <= 1'b1;
 diff -ruN final/rtl/pdec_in_buf.v final-eco1/rtl/pdec_in_buf.v
 --- final/rtl/pdec_in_buf.v	2026-12-21 06:03:49.318701845 +0000

@@ -116,10 +116,10 @@ diff -ruN main/rtl/pdec_apb.v final-rtl/rtl/pdec_apb.v
    reg config_request;
 -  reg config_value;
 +  reg [1:0] config_value;
+   reg response_ready;
    reg reading;
    reg snapshot_request;
-   reg [2:0] snapshot_select;
-@@ -100,7 +102,7 @@
+@@ -116,7 +118,7 @@
        end else if (select_id) begin
          apb_prdata <= BLOCK_ID;
        end else if (select_ctrl) begin
@@ -128,7 +128,7 @@ diff -ruN main/rtl/pdec_apb.v final-rtl/rtl/pdec_apb.v
        end else if (select_status) begin
          apb_prdata <= {30'd0, config_busy, core_down};
        end else if (select_counter & ~core_down) begin
-@@ -138,6 +140,7 @@
+@@ -157,6 +159,7 @@
    always @(posedge apb_pclk) begin
      if (!apb_rst_n) begin
        enable <= 1'b1;
@@ -136,7 +136,7 @@ diff -ruN main/rtl/pdec_apb.v final-rtl/rtl/pdec_apb.v
        config_pending <= 1'b1;
        config_request <= 1'b0;
      end else begin
-@@ -153,6 +156,7 @@
+@@ -172,6 +175,7 @@
        end
        if (ctrl_write) begin
          enable <= apb_pwdata[0];
@@ -144,16 +144,16 @@ diff -ruN main/rtl/pdec_apb.v final-rtl/rtl/pdec_apb.v
          config_pending <= 1'b1;
        end
      end
-@@ -160,7 +164,7 @@
+@@ -179,7 +183,7 @@
  
    always @(posedge apb_pclk) begin
-     if (~core_down & ~config_request & config_pending & ~config_ack_seen)
+     if (~core_down & ~config_request & config_pending & ~config_ack_seen & handshake_ready)
 -      config_value <= enable;
 +      config_value <= {early_stop, enable};
    end
  
    pdec_apb_core u_core_side (
-@@ -173,6 +177,7 @@
+@@ -192,6 +196,7 @@
      .config_ack(config_ack),
      .config_arrived(config_arrived),
      .config_enable(config_enable),

@@ -75,10 +75,10 @@ diff -ruN a/rtl/pdec_apb.v b/rtl/pdec_apb.v
    reg config_request;
 -  reg [1:0] config_value;
 +  reg [11:0] config_value;
+   reg response_ready;
    reg reading;
    reg snapshot_request;
-   reg [2:0] snapshot_select;
-@@ -81,6 +84,7 @@
+@@ -97,6 +100,7 @@
    wire select_id = apb_paddr == 12'h000;
    wire select_ctrl = apb_paddr == 12'h004;
    wire select_status = apb_paddr == 12'h008;
@@ -86,15 +86,15 @@ diff -ruN a/rtl/pdec_apb.v b/rtl/pdec_apb.v
    wire select_counter = (apb_paddr == 12'h010) | (apb_paddr == 12'h014) | (apb_paddr == 12'h018) |
                          (apb_paddr == 12'h01C) | (apb_paddr == 12'h020);
    wire [2:0] counter_index = apb_paddr[5] ? 3'd4 : {1'b0, apb_paddr[3:2]};
-@@ -91,6 +95,7 @@
+@@ -107,6 +111,7 @@
    wire decode = setup | unanswered;
-   wire complete = apb_psel & apb_penable & apb_pready;
+   wire complete = apb_psel & apb_penable & response_ready;
    wire ctrl_write = complete & apb_pwrite & select_ctrl;
 +  wire gap_limit_write = complete & apb_pwrite & select_gap_limit;
    wire config_busy = config_pending | config_request;
  
    // responses, registered and presented in the access phase
-@@ -106,7 +111,7 @@
+@@ -122,7 +127,7 @@
        apb_pslverr <= 1'b0;
        apb_prdata <= 32'd0;
        if (apb_pwrite) begin
@@ -103,16 +103,16 @@ diff -ruN a/rtl/pdec_apb.v b/rtl/pdec_apb.v
            apb_pslverr <= 1'b1;
        end else if (select_id) begin
          apb_prdata <= BLOCK_ID;
-@@ -114,6 +119,8 @@
+@@ -130,6 +135,8 @@
          apb_prdata <= {30'd0, early_stop, enable};
        end else if (select_status) begin
          apb_prdata <= {29'd0, busy_seen, config_busy, core_down};
 +      end else if (select_gap_limit) begin
 +        apb_prdata <= {22'd0, gap_limit};
        end else if (select_counter & ~core_down) begin
-         apb_pready <= 1'b0;
+         response_ready <= 1'b0;
          reading <= 1'b1;
-@@ -145,11 +152,12 @@
+@@ -164,11 +171,12 @@
        snapshot_select <= counter_index;
    end
  
@@ -126,7 +126,7 @@ diff -ruN a/rtl/pdec_apb.v b/rtl/pdec_apb.v
        config_pending <= 1'b1;
        config_request <= 1'b0;
      end else begin
-@@ -168,12 +176,16 @@
+@@ -187,12 +195,16 @@
          early_stop <= apb_pwdata[1];
          config_pending <= 1'b1;
        end
@@ -138,13 +138,13 @@ diff -ruN a/rtl/pdec_apb.v b/rtl/pdec_apb.v
    end
  
    always @(posedge apb_pclk) begin
-     if (~core_down & ~config_request & config_pending & ~config_ack_seen)
+     if (~core_down & ~config_request & config_pending & ~config_ack_seen & handshake_ready)
 -      config_value <= {early_stop, enable};
 +      config_value <= {gap_limit, early_stop, enable};
    end
  
    pdec_apb_core u_core_side (
-@@ -187,6 +199,7 @@
+@@ -206,6 +218,7 @@
      .config_arrived(config_arrived),
      .config_enable(config_enable),
      .config_early_stop(config_early_stop),

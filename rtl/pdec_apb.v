@@ -13,7 +13,7 @@ module pdec_apb (
   input [11:0] apb_paddr,
   input [31:0] apb_pwdata,
   output reg [31:0] apb_prdata,
-  output reg apb_pready,
+  output apb_pready,
   output reg apb_pslverr,
 
   input count_decoded,
@@ -31,6 +31,7 @@ module pdec_apb (
   reg config_pending;
   reg config_request;
   reg config_value;
+  reg response_ready;
   reg reading;
   reg snapshot_request;
   reg [2:0] snapshot_select;
@@ -52,9 +53,10 @@ module pdec_apb (
     .rst_n_out(core_released)
   );
 
+  // The apb reset leaves this synchronizer alone, as the core runs on through it.
   pdec_sync u_core_state_sync (
     .clk(apb_pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d(core_released),
     .q(core_running)
   );
@@ -66,6 +68,20 @@ module pdec_apb (
     .q({snapshot_ack_seen, config_ack_seen})
   );
 
+  // handshakes start four edges after the apb reset ends
+  // The core has then seen the reset end at any clk period up to apb_pclk's, so that a new request is not taken
+  // for one left over from before the reset, and no acknowledge from before it is still up.
+  reg [3:0] release_delay;
+
+  always @(posedge apb_pclk) begin
+    if (!apb_rst_n)
+      release_delay <= 4'd0;
+    else
+      release_delay <= {release_delay[2:0], 1'b1};
+  end
+
+  wire handshake_ready = release_delay[3];
+
   // address decode
   wire select_id = apb_paddr == 12'h000;
   wire select_ctrl = apb_paddr == 12'h004;
@@ -76,9 +92,9 @@ module pdec_apb (
 
   // an access phase whose setup fell in the reset release is answered late, with one wait state
   wire setup = apb_psel & ~apb_penable;
-  wire unanswered = apb_psel & apb_penable & ~apb_pready & ~reading;
+  wire unanswered = apb_psel & apb_penable & ~response_ready & ~reading;
   wire decode = setup | unanswered;
-  wire complete = apb_psel & apb_penable & apb_pready;
+  wire complete = apb_psel & apb_penable & response_ready;
   wire ctrl_write = complete & apb_pwrite & select_ctrl;
   wire config_busy = config_pending | config_request;
 
@@ -86,12 +102,12 @@ module pdec_apb (
   always @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       apb_prdata <= 32'd0;
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
       apb_pslverr <= 1'b0;
       reading <= 1'b0;
       snapshot_request <= 1'b0;
     end else if (decode) begin
-      apb_pready <= 1'b1;
+      response_ready <= 1'b1;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
       if (apb_pwrite) begin
@@ -104,30 +120,33 @@ module pdec_apb (
       end else if (select_status) begin
         apb_prdata <= {30'd0, config_busy, core_down};
       end else if (select_counter & ~core_down) begin
-        apb_pready <= 1'b0;
+        response_ready <= 1'b0;
         reading <= 1'b1;
       end else begin
         apb_pslverr <= 1'b1;
       end
     end else if (reading) begin
       if (core_down) begin
-        apb_pready <= 1'b1;
+        response_ready <= 1'b1;
         apb_pslverr <= 1'b1;
         reading <= 1'b0;
         snapshot_request <= 1'b0;
       end else if (snapshot_request & snapshot_ack_seen) begin
         // snapshot_value crosses unsynchronized, as the core holds it while its acknowledge is up
         apb_prdata <= snapshot_value;
-        apb_pready <= 1'b1;
+        response_ready <= 1'b1;
         reading <= 1'b0;
         snapshot_request <= 1'b0;
-      end else if (~snapshot_request & ~snapshot_ack_seen) begin
+      end else if (~snapshot_request & ~snapshot_ack_seen & handshake_ready) begin
         snapshot_request <= 1'b1;
       end
     end else if (complete) begin
-      apb_pready <= 1'b0;
+      response_ready <= 1'b0;
     end
   end
+
+  // the port falls as the reset is asserted, so that no access completes at the edge where it arrives
+  assign apb_pready = response_ready & apb_rst_n;
 
   always @(posedge apb_pclk) begin
     if (decode & ~apb_pwrite & select_counter)
@@ -147,7 +166,7 @@ module pdec_apb (
       end else if (config_request) begin
         if (config_ack_seen)
           config_request <= 1'b0;
-      end else if (config_pending & ~config_ack_seen) begin
+      end else if (config_pending & ~config_ack_seen & handshake_ready) begin
         config_request <= 1'b1;
         config_pending <= 1'b0;
       end
@@ -159,7 +178,7 @@ module pdec_apb (
   end
 
   always @(posedge apb_pclk) begin
-    if (~core_down & ~config_request & config_pending & ~config_ack_seen)
+    if (~core_down & ~config_request & config_pending & ~config_ack_seen & handshake_ready)
       config_value <= enable;
   end
 
