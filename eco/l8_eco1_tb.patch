@@ -1,6 +1,6 @@
 diff -ruN l8/tb/midge_pdec_tb.sv l8_eco1/tb/midge_pdec_tb.sv
---- l8/tb/midge_pdec_tb.sv	2026-12-22 02:30:21.117957083 +0000
-+++ l8_eco1/tb/midge_pdec_tb.sv	2026-12-22 02:32:34.730063634 +0000
+--- l8/tb/midge_pdec_tb.sv	2026-12-23 04:12:00.519034790 +0000
++++ l8_eco1/tb/midge_pdec_tb.sv	2026-12-23 04:12:00.523224979 +0000
 @@ -46,5 +46,6 @@
    `include "midge_pdec_tb_runs.svh"
    `include "midge_pdec_tb_early.svh"
@@ -9,8 +9,8 @@ diff -ruN l8/tb/midge_pdec_tb.sv l8_eco1/tb/midge_pdec_tb.sv
  
  endmodule
 diff -ruN l8/tb/midge_pdec_tb_apb.svh l8_eco1/tb/midge_pdec_tb_apb.svh
---- l8/tb/midge_pdec_tb_apb.svh	2026-12-22 02:30:21.117846772 +0000
-+++ l8_eco1/tb/midge_pdec_tb_apb.svh	2026-12-22 03:56:52.101321958 +0000
+--- l8/tb/midge_pdec_tb_apb.svh	2026-12-23 04:12:00.518922480 +0000
++++ l8_eco1/tb/midge_pdec_tb_apb.svh	2026-12-23 04:12:00.523176779 +0000
 @@ -1,9 +1,11 @@
  localparam logic [11:0] ADDR_ID = 12'h000;
  localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -34,8 +34,8 @@ diff -ruN l8/tb/midge_pdec_tb_apb.svh l8_eco1/tb/midge_pdec_tb_apb.svh
  
  task automatic apb_idle();
 diff -ruN l8/tb/midge_pdec_tb_cases.svh l8_eco1/tb/midge_pdec_tb_cases.svh
---- l8/tb/midge_pdec_tb_cases.svh	2026-12-22 02:30:21.118015358 +0000
-+++ l8_eco1/tb/midge_pdec_tb_cases.svh	2026-12-22 02:31:13.859618210 +0000
+--- l8/tb/midge_pdec_tb_cases.svh	2026-12-23 04:12:00.519078693 +0000
++++ l8_eco1/tb/midge_pdec_tb_cases.svh	2026-12-23 04:12:00.523058677 +0000
 @@ -19,6 +19,11 @@
  // EARLY_STOP_EN that a record was computed with, -1 where the file has no X line
  int item_early_stop[MAX_CODEWORDS];
@@ -93,8 +93,8 @@ diff -ruN l8/tb/midge_pdec_tb_cases.svh l8_eco1/tb/midge_pdec_tb_cases.svh
          beat_llr[beat_count] = value[0][47:0];
          beat_frozen[beat_count] = value[1][7:0];
 diff -ruN l8/tb/midge_pdec_tb_drive.svh l8_eco1/tb/midge_pdec_tb_drive.svh
---- l8/tb/midge_pdec_tb_drive.svh	2026-12-22 02:30:21.118551096 +0000
-+++ l8_eco1/tb/midge_pdec_tb_drive.svh	2026-12-22 02:31:27.480857796 +0000
+--- l8/tb/midge_pdec_tb_drive.svh	2026-12-23 04:12:00.519398573 +0000
++++ l8_eco1/tb/midge_pdec_tb_drive.svh	2026-12-23 04:12:00.523650166 +0000
 @@ -5,7 +5,7 @@
  bit input_busy = 1'b0;
  
@@ -105,8 +105,8 @@ diff -ruN l8/tb/midge_pdec_tb_drive.svh l8_eco1/tb/midge_pdec_tb_drive.svh
  bit switch_while_decoding = 1'b0;
  
 diff -ruN l8/tb/midge_pdec_tb_early.svh l8_eco1/tb/midge_pdec_tb_early.svh
---- l8/tb/midge_pdec_tb_early.svh	2026-12-22 02:30:21.118400462 +0000
-+++ l8_eco1/tb/midge_pdec_tb_early.svh	2026-12-22 04:06:50.153325396 +0000
+--- l8/tb/midge_pdec_tb_early.svh	2026-12-23 04:12:00.519131141 +0000
++++ l8_eco1/tb/midge_pdec_tb_early.svh	2026-12-23 04:12:00.523854630 +0000
 @@ -1,8 +1,8 @@
  localparam logic [11:0] ADDR_CNT_EARLY_STOP = 12'h018;
  
@@ -280,7 +280,7 @@ diff -ruN l8/tb/midge_pdec_tb_early.svh l8_eco1/tb/midge_pdec_tb_early.svh
  endtask
 diff -ruN l8/tb/midge_pdec_tb_gap.svh l8_eco1/tb/midge_pdec_tb_gap.svh
 --- l8/tb/midge_pdec_tb_gap.svh	1970-01-01 00:00:00.000000000 +0000
-+++ l8_eco1/tb/midge_pdec_tb_gap.svh	2026-12-22 04:09:26.437834248 +0000
++++ l8_eco1/tb/midge_pdec_tb_gap.svh	2026-12-23 04:12:00.523709938 +0000
 @@ -0,0 +1,398 @@
 +string gap_files[] = '{"near_rnti", "other_slot", "boundary", "unchanged", "back_to_back"};
 +
@@ -681,8 +681,8 @@ diff -ruN l8/tb/midge_pdec_tb_gap.svh l8_eco1/tb/midge_pdec_tb_gap.svh
 +  check_counters();
 +endtask
 diff -ruN l8/tb/midge_pdec_tb_monitor.svh l8_eco1/tb/midge_pdec_tb_monitor.svh
---- l8/tb/midge_pdec_tb_monitor.svh	2026-12-22 02:30:21.118699673 +0000
-+++ l8_eco1/tb/midge_pdec_tb_monitor.svh	2026-12-22 03:22:15.986921718 +0000
+--- l8/tb/midge_pdec_tb_monitor.svh	2026-12-23 04:12:00.519554305 +0000
++++ l8_eco1/tb/midge_pdec_tb_monitor.svh	2026-12-23 04:12:00.524028185 +0000
 @@ -1,4 +1,5 @@
  localparam int LATENCY_BOUND = 2300;
 +localparam int LATENCY_CYCLES = 2048;
@@ -731,9 +731,9 @@ diff -ruN l8/tb/midge_pdec_tb_monitor.svh l8_eco1/tb/midge_pdec_tb_monitor.svh
    interval = cycle - previous_status_cycle;
    if (previous_status_cycle >= 0 && interval > worst_interval) worst_interval = interval;
 diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
---- l8/tb/midge_pdec_tb_runs.svh	2026-12-22 02:30:21.118642565 +0000
-+++ l8_eco1/tb/midge_pdec_tb_runs.svh	2026-12-22 02:31:48.016232370 +0000
-@@ -247,13 +247,15 @@
+--- l8/tb/midge_pdec_tb_runs.svh	2026-12-23 04:12:00.519497618 +0000
++++ l8_eco1/tb/midge_pdec_tb_runs.svh	2026-12-23 04:12:00.523952594 +0000
+@@ -245,13 +245,15 @@
    out_ready_hold = 1'b0;
    wait_cycles(6);
  
@@ -750,7 +750,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
    fork
      send_items(3, 3);
      begin
-@@ -265,6 +267,8 @@
+@@ -263,6 +265,8 @@
        apb_complete();
        if (apb_error !== 1'b0 || apb_data !== ID_VALUE) fail("ID read in the first cycle after an APB reset");
        if (apb_waits == 0) fail("an access completed before the APB logic left reset");
@@ -759,7 +759,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
      end
    join
    finish_traffic();
-@@ -314,6 +318,7 @@
+@@ -312,6 +316,7 @@
      send_items(5, 6);
      begin
        while (last_beat_cycle[5] < 0 || drive_item != 6 || drive_beat < 2) @(negedge clk);
@@ -767,7 +767,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
        apb_expect_write(ADDR_CTRL, 32'h0);
        wait_update_done();
        enable_low = 1'b1;
-@@ -327,6 +332,8 @@
+@@ -325,6 +330,8 @@
        apb_setup(1'b0, ADDR_CTRL, 32'h0);
        apb_complete();
        if (apb_error !== 1'b0 || apb_data !== 32'h1) fail("CTRL not back at its default after an APB reset");
@@ -776,7 +776,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
      end
    join
    input_gap_percent = 0;
-@@ -347,6 +354,7 @@
+@@ -345,6 +352,7 @@
    between_edges();
    rst_n = 1'b1;
    wait_in_ready(1000);
@@ -784,7 +784,15 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
    send_items(1, 1);
    finish_traffic();
  
-@@ -386,16 +394,17 @@
+@@ -462,6 +470,7 @@
+   wait_cycles(16);
+   release_resets();
+   wait_in_ready(1000);
++  settle_config(-1, GAP_LIMIT_MAX);
+   @(negedge clk);
+   run_resets_at_clock();
+ endtask
+@@ -491,16 +500,17 @@
    apb_expect_burst('{ADDR_CTRL, ADDR_STATUS, ADDR_CTRL, ADDR_CTRL}, '{1'b1, 1'b0, 1'b1, 1'b0},
                     '{32'h1, 32'h2, 32'h1, 32'h1});
  
@@ -804,7 +812,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
    apb_expect_read(ADDR_ID, ID_VALUE);
    apb_expect_read(ADDR_CTRL, 32'h1);
    check_counters();
-@@ -528,6 +537,10 @@
+@@ -633,6 +643,10 @@
    wait_cycles(16);
    release_resets();
    wait_in_ready(1000);
@@ -815,7 +823,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
    @(negedge clk);
  
    case (test_name)
-@@ -553,7 +566,12 @@
+@@ -658,7 +672,12 @@
        run_header_errors();
        busy_header_errors();
      end
@@ -829,7 +837,7 @@ diff -ruN l8/tb/midge_pdec_tb_runs.svh l8_eco1/tb/midge_pdec_tb_runs.svh
      "backpressure": begin
        run_backpressure();
        busy_stalled_result(0);
-@@ -562,13 +580,9 @@
+@@ -667,13 +686,9 @@
        watchdog_cycles = 150000;
        run_apb();
      end

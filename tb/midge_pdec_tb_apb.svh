@@ -109,8 +109,8 @@ task automatic check_counters();
   for (int i = 0; i < 5; i++) apb_expect_read(ADDR_CNT_DECODED + 12'(4 * i), count[i]);
 endtask
 
-// apb_pready is a flop, so it is checked from the first edge inside an APB reset until the logic
-// has left reset, which takes two edges after the pin rises, or one in test mode
+// apb_pready is checked at every edge from the fall of apb_presetn until the logic has left reset,
+// which takes two edges after the pin rises, or one in test mode
 int apb_reset_samples = 0;
 int apb_release_samples = 0;
 bit apb_reset_done = 1'b0;
@@ -119,7 +119,7 @@ always @(apb_sample) begin
   if (apb_presetn !== 1'b1) begin
     apb_reset_samples++;
     apb_release_samples = 0;
-    if (apb_reset_samples > 1 && apb_pready !== 1'b0) fail("apb_pready high while apb_presetn is low");
+    if (apb_pready !== 1'b0) fail("apb_pready high while apb_presetn is low");
   end else if (apb_reset_samples > 0 || apb_release_samples > 0) begin
     apb_reset_samples = 0;
     apb_release_samples++;
@@ -130,3 +130,54 @@ always @(apb_sample) begin
       fail("apb_pready or apb_pslverr unknown after reset");
   end
 end
+
+// an APB reset from 0.3 of a cycle after the next falling edge of apb_pclk, so that it falls and rises
+// between rising edges. Returns as the pin rises.
+task automatic pulse_apb_reset(int cycles);
+  @(negedge apb_pclk);
+  #(apb_period_ns * 0.3);
+  apb_presetn = 1'b0;
+  #(apb_period_ns * cycles);
+  apb_presetn = 1'b1;
+endtask
+
+task automatic check_status_running(string what);
+  if (apb_error !== 1'b0 || apb_data[0] !== 1'b0 || apb_data[31:3] !== 29'h0)
+    fail($sformatf("%s: STATUS read %08h (pslverr %b), expected bit 0 clear with the core running", what,
+                   apb_data, apb_error));
+endtask
+
+// An access phase that an APB reset cuts, from a setup phase at the next rising edge of apb_pclk. The
+// master is not on the APB reset, so apb_psel and apb_penable stay high up to the edge after the setup's.
+// The pin rises after the given number of cycles, or before that edge for 0, and apb_pready must stay low
+// from the fall until the APB logic has left reset.
+task automatic apb_cut_access(bit write, logic [11:0] address, int cycles);
+  string access = write ? "write" : "read";
+  string what = $sformatf("APB %s of %03h cut by an APB reset of %0d cycles", access, address, cycles);
+
+  @(negedge apb_pclk);
+  apb_setup(write, address, 32'h0);
+  @(negedge apb_pclk);
+  apb_penable = 1'b1;
+  #(apb_period_ns * 0.1);
+  apb_presetn = 1'b0;
+  fork
+    begin
+      #(apb_period_ns * (cycles == 0 ? 0.2 : cycles));
+      apb_presetn = 1'b1;
+    end
+    begin
+      #(apb_period_ns * 0.05);
+      if (apb_pready !== 1'b0) fail({what, ": apb_pready high once apb_presetn fell"});
+      @(apb_sample);
+      if (apb_pready !== 1'b0) fail({what, ": the access completed at the next edge"});
+      @(negedge apb_pclk);
+      apb_idle();
+    end
+  join
+
+  repeat (cycles == 0 ? 1 : 2) begin
+    @(apb_sample);
+    if (apb_pready !== 1'b0) fail({what, ": apb_pready high before the APB logic left reset"});
+  end
+endtask

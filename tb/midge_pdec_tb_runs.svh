@@ -200,9 +200,7 @@ task automatic wait_update_done();
   end while (apb_data[1]);
 endtask
 
-task automatic run_resets();
-  load_cases("resets");
-
+task automatic reset_sequence();
   // core reset between edges while a beat is offered
   fork
     send_items(0, 0);
@@ -359,6 +357,113 @@ task automatic run_resets();
   wait_cycles(16);
   release_resets();
   wait_in_ready(1000);
+endtask
+
+// Reads set up at the first to fourth apb_pclk edge after an APB reset alone, after a power-up and one
+// stray beat. The core stays out of reset, so STATUS bit 0 reads 0 and the counters answer without an error.
+task automatic apb_reset_reads(int stray);
+  logic [11:0] address[3] = '{ADDR_STATUS, ADDR_CNT_DECODED, ADDR_CNT_STRAY};
+  logic [31:0] expected;
+  string what;
+
+  wait_update_done();
+  apb_expect_read(ADDR_STATUS, 32'h0);
+  while (in_ready !== 1'b1) @(negedge clk);
+  drive_beat_of(stray, 0);
+  wait_input_taken(stray, 0);
+  drive_input_idle();
+  if (count[4] != 1) fail($sformatf("%0d stray beats counted after a power-up and one beat", count[4]));
+  apb_expect_read(ADDR_CNT_STRAY, 32'h1);
+
+  for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+    foreach (address[i]) begin
+      what = $sformatf("read of %03h set up at edge %0d after an APB reset", address[i], edge_number);
+      pulse_apb_reset(1);
+      repeat (edge_number - 1) @(negedge apb_pclk);
+      apb_setup(1'b0, address[i], 32'h0);
+      apb_complete();
+      if (edge_number == 1 && apb_waits == 0) fail({what, ": completed before the APB logic left reset"});
+      if (address[i] == ADDR_STATUS) begin
+        check_status_running(what);
+      end else begin
+        expected = address[i] == ADDR_CNT_STRAY ? count[4] : count[0];
+        if (apb_error !== 1'b0 || apb_data !== expected)
+          fail($sformatf("%s: %08h (pslverr %b), expected %08h", what, apb_data, apb_error, expected));
+      end
+
+      // the configuration is sent again, and the core keeps ENABLE meanwhile
+      wait_update_done();
+      check_status_running("after the resend of the configuration");
+      @(clk_sample);
+      if (in_ready !== 1'b1) fail("in_ready low after an APB reset alone");
+    end
+  end
+endtask
+
+// every register access cut by an APB reset, with each length of reset
+task automatic apb_reset_in_access();
+  logic [11:0] address[4] = '{ADDR_ID, ADDR_STATUS, ADDR_CTRL, ADDR_CTRL};
+  bit write[4] = '{1'b0, 1'b0, 1'b0, 1'b1};
+
+  for (int cycles = 0; cycles <= 3; cycles++) begin
+    for (int i = 0; i < 4; i++) begin
+      apb_cut_access(write[i], address[i], cycles);
+      wait_update_done();
+      apb_expect_read(ADDR_ID, ID_VALUE);
+      apb_expect_read(ADDR_CTRL, 32'h1);
+      apb_access(1'b0, ADDR_STATUS, 32'h0);
+      check_status_running("after an access cut by an APB reset");
+      @(clk_sample);
+      if (in_ready !== 1'b1) fail("in_ready low after an access cut by an APB reset");
+    end
+  end
+endtask
+
+// clk at a new period, with its rising edges about 0.4 of an apb_pclk cycle after apb_pclk's. The clock reads
+// period_ns at each half cycle, so the change takes effect after the rising edge that follows this one.
+real apb_last_rise = 0.0;
+
+always @(posedge apb_pclk) apb_last_rise = $realtime;
+
+task automatic change_clk_period(real period);
+  real offset;
+
+  forever begin
+    @(negedge clk);
+    offset = $realtime + period_ns / 2.0 - apb_last_rise;
+    offset = offset - apb_period_ns * $floor(offset / apb_period_ns);
+    if (offset >= 0.4 * apb_period_ns && offset < 0.4 * apb_period_ns + period_ns) break;
+  end
+  period_ns = period;
+endtask
+
+task automatic run_resets_at_clock();
+  int stray = -1;
+
+  reset_sequence();
+  for (int item = 0; item < item_count && stray < 0; item++) begin
+    if (item_stray[item]) stray = item;
+  end
+  apb_reset_reads(stray);
+  apb_reset_in_access();
+endtask
+
+task automatic run_resets();
+  load_cases("resets");
+  load_cases("header_errors");
+  run_resets_at_clock();
+
+  // again from a power-up with clk as slow as the block allows, at the period of apb_pclk
+  between_edges();
+  rst_n = 1'b0;
+  @(negedge apb_pclk);
+  apb_presetn = 1'b0;
+  change_clk_period(apb_period_ns);
+  wait_cycles(16);
+  release_resets();
+  wait_in_ready(1000);
+  @(negedge clk);
+  run_resets_at_clock();
 endtask
 
 task automatic run_apb();
