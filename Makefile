@@ -689,7 +689,7 @@ l8-eco1-signoff-run:
 	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(L8ECO_CONFIG),$(L8ECO_TOP))
 
 l8-eco1-release: $(L8ECO_BUILD)/final.odb
-	$(call l8_run,--release --out build/release/$(L8ECO_TOP),release,$(L8ECO_CONFIG),$(L8ECO_TOP))
+	$(call l8_run,--release $(RELEASE_FLAGS) --out build/release/$(L8ECO_TOP),release,$(L8ECO_CONFIG),$(L8ECO_TOP))
 
 # the bad input: a mutation that changes nothing must be reported as surviving, with exit 1
 eco1-mutate-changes-fails: $(ECO1_SRC)/rtl/files.f
@@ -900,7 +900,7 @@ fast-signoff-run:
 	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(FAST_CONFIG),$(FAST_TOP))
 
 fast-release: $(FAST_BUILD)/final.odb $(BUILD)/final.odb
-	$(call l8_run,--release --out build/release/$(FAST_TOP),release,$(FAST_CONFIG),$(FAST_TOP))
+	$(call l8_run,--release $(RELEASE_FLAGS) --out build/release/$(FAST_TOP),release,$(FAST_CONFIG),$(FAST_TOP))
 
 # the placed grade's worst setup paths at SS, the worst of each class in full with its cells by threshold voltage
 .PHONY: fast-place-report
@@ -1015,9 +1015,10 @@ ci:
 SIGNOFF_CHECKS := check-scan check-known-netlist check-slvt check-passthru check-pins check-spares check-clock \
     check-views check-models check-models-fails
 SIGNOFF_FLAGS ?=
+RELEASE_FLAGS ?=
 SIGNOFF_CORES ?= 6
 SIGNOFF_PARALLEL ?= 2
-LEVELS := $(TOP) $(FINAL_TOP) $(ECO1_TOP)
+LEVELS ?= $(TOP) $(FINAL_TOP) $(ECO1_TOP)
 
 # $(call each_level,OPTIONS,LOG PREFIX): the sign-off command on the three levels, SIGNOFF_PARALLEL at a time, in the
 # order of LEVELS. OPTIONS may name the level as $$level. xargs exits non-zero when any run does.
@@ -1042,9 +1043,11 @@ signoff: $(BUILD)/final.odb views $(FINAL_BUILD)/final.odb final-views $(ECO1_BU
 signoff-runs:
 	$(call each_level,$(SIGNOFF_FLAGS),signoff)
 
-# the release bars on the three levels, once make signoff has built them
+# the release bars on the three levels, once make signoff has built them. RELEASE_FLAGS passes --record, which lets
+# one run both apply the bars and renew the level's rows in runs/signoff.csv. LEVELS may add the faster grade, which
+# then runs beside them on SIGNOFF_CORES.
 release: $(BUILD)/final.odb $(FINAL_BUILD)/final.odb $(ECO1_BUILD)/final.odb
-	$(call each_level,--release --out build/release/$$level,release)
+	$(call each_level,--release $(RELEASE_FLAGS) --out build/release/$$level,release)
 
 # The derivative's sign-off run goes alone, on at most 8 cores: its size leaves no room for another level's run on the
 # machine's 47 GB. The memory in use is read every 30 s into build/LOG-memory.txt, and its peak printed at the end.
@@ -1076,7 +1079,7 @@ l8-signoff-run:
 	$(call l8_run,$(SIGNOFF_FLAGS),signoff,$(L8_CONFIG),$(L8_TOP))
 
 l8-release: $(L8_BUILD)/final.odb $(BUILD)/final.odb
-	$(call l8_run,--release --out build/release/$(L8_TOP),release,$(L8_CONFIG),$(L8_TOP))
+	$(call l8_run,--release $(RELEASE_FLAGS) --out build/release/$(L8_TOP),release,$(L8_CONFIG),$(L8_TOP))
 
 clean:
 	rm -rf $(BUILD) $(FINAL_BUILD) $(ECO1_BUILD) $(L8_BUILD) $(L8ECO_BUILD) $(FAST_BUILD) build/signoff-bench \

@@ -11,22 +11,19 @@ gds = "build/midge_pdec_l8_eco1/final.gds"
 
 [frozen]
 start = "build/midge_pdec_l8/final.def"
-# The change removed 4330 start cells: 4285 fillers under new or changed cells and 45 gates of the old cones that
-# drove nothing. The gates are listed, 45 in all, since the placement check compares no fill. The list is written by
+# The change removed 4379 start cells: 4343 fillers under new or changed cells and 36 gates of the old cones that
+# drove nothing. The gates are listed, 36 in all, since the placement check compares no fill. The list is written by
 # scripts/frozen_except.py from the ECO's finish stage (reports/frozen_except.txt).
 except = [
-    "_077764_", "_077780_", "_077783_", "_077786_",
-    "_077787_", "_077788_", "_077789_", "_077791_",
-    "_077792_", "_077793_", "_078229_", "_078266_",
-    "_087573_", "_081447_", "_081679_", "_077763_",
-    "_077779_", "_077782_", "rebuffer1376", "rebuffer1377",
-    "rebuffer1378", "rebuffer1379", "rebuffer1380", "_078204_",
-    "_078228_", "_078265_", "_078189_", "_081446_",
-    "_077745_", "_077778_", "_077744_", "_077781_",
-    "_078203_", "_078227_", "_078264_", "_078021_",
-    "_074513_", "_074668_", "_077777_", "_077762_",
-    "_077718_", "rebuffer1375", "_078263_", "_078188_",
-    "_077776_",
+    "_088807_", "_088859_", "_088824_", "_088756_",
+    "_088757_", "_088758_", "_088759_", "_088779_",
+    "_088780_", "_088781_", "_088855_", "_082904_",
+    "_082903_", "_083469_", "_088648_", "_088808_",
+    "_088649_", "_088754_", "rebuffer1372", "rebuffer1373",
+    "rebuffer1374", "_088795_", "_088790_", "_088787_",
+    "_073983_", "_088647_", "rebuffer1370", "_088777_",
+    "_083755_", "_076139_", "_073540_", "_083754_",
+    "_073980_", "_083923_", "_082759_", "_075681_",
 ]
 
 # the kit's fakeregfile models have other ports, so the project's own models stand in for all three.
