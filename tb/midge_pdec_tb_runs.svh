@@ -448,22 +448,29 @@ task automatic run_resets_at_clock();
   apb_reset_in_access();
 endtask
 
-task automatic run_resets();
-  load_cases("resets");
-  load_cases("header_errors");
-  run_resets_at_clock();
-
-  // again from a power-up with clk as slow as the block allows, at the period of apb_pclk
+task automatic run_resets_from_power_up(real period);
   between_edges();
   rst_n = 1'b0;
   @(negedge apb_pclk);
   apb_presetn = 1'b0;
-  change_clk_period(apb_period_ns);
+  change_clk_period(period);
   wait_cycles(16);
   release_resets();
   wait_in_ready(1000);
   @(negedge clk);
   run_resets_at_clock();
+endtask
+
+task automatic run_resets();
+  load_cases("resets");
+  load_cases("header_errors");
+  run_resets_at_clock();
+
+  // slowest clk allowed
+  run_resets_from_power_up(0.8 * apb_period_ns);
+
+  // clk at the apb_pclk period, beyond that bound, to show the handshakes' margin
+  run_resets_from_power_up(apb_period_ns);
 endtask
 
 task automatic run_apb();
