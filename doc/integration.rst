@@ -207,7 +207,13 @@ netlist and SPEF.
 ``rst_n`` and ``apb_presetn`` are active low, asserted asynchronously and released through two flops of their own
 domain inside the block, so the parent needs no synchronizer. Either may be asserted alone, and what each does is
 given in the interface document, section Resets. The consumer of the results must share ``rst_n``, since a result
-cut short by a core reset loses its remaining words. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls.
+cut short by a core reset loses its remaining words. ``in_ready`` and ``out_valid`` fall as soon as ``rst_n`` falls,
+and ``apb_pready`` as soon as ``apb_presetn`` falls.
+
+In ``func`` the ``clk`` period must be at most four fifths of the ``apb_pclk`` period (8 ns against 10 ns) whenever a
+reset is released, power-up included. A ``clk`` still running from a slow reference when the block leaves reset can
+deadlock the configuration handshake, with ``STATUS`` reading 0x2 and ``in_ready`` low for good (specification,
+section Clocks, resets and modes).
 
 Port budgets
 ------------

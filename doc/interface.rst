@@ -14,7 +14,8 @@ Ports
 The module is ``midge_pdec`` with the parameters ``LIST_SIZE`` (6 to 8) and ``METRIC_WIDTH`` (default 10). The
 default of ``LIST_SIZE`` is 6 in the three released levels and 8 in the derivative at list size 8, whose hand-off
 views name the module ``midge_pdec_l8`` (section Derivative at list size 8). Every output comes straight from a flop,
-except ``in_ready`` and ``out_valid``, which are flops gated by the core reset.
+except ``in_ready`` and ``out_valid``, which are flops gated by the core reset, and ``apb_pready``, a flop gated by
+the APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -239,6 +240,12 @@ The last rule holds a codeword's last beat back until its decoding can start at 
 from every last beat whatever the traffic. It applies by beat position, also to a codeword whose unfrozen count will
 turn out wrong, and also when the beat that then arrives has ``in_first`` high.
 
+``in_ready`` is also low for one cycle after an edge that takes a first beat while two entries of the result queue
+are in use, counting the entry of a codeword that the beat cuts short, since the new header is checked only in the
+next cycle and may take an entry. Likewise after an edge that takes a codeword's last beat while two entries are in
+use, since a status word taken at that edge frees its entry only at the next. ``in_ready`` is high in every other
+cycle.
+
 Results
 -------
 
@@ -311,7 +318,8 @@ last beat is taken, whether it is later decoded or stopped early, and a header e
 beat is taken. An entry is freed when its status word is taken.
 
 For N = 512 and K = 164, the status word is offered at most 2,300 ``clk`` cycles after the codeword's last beat is
-taken, if ``out_ready`` stays high. Back to back, such codewords follow each other at the decoding time, which
+taken, if ``out_ready`` stays high. The cycles are counted from the edge that takes the last beat to the first edge
+at which the status word can be taken, as the testbench counts them. Back to back, such codewords follow each other at the decoding time, which
 the base's workload run measures as 2,043 cycles.
 
 APB registers
@@ -375,10 +383,17 @@ The APB port follows AMBA APB with ``apb_pready`` and ``apb_pslverr``. Every acc
 Every access other than a counter read has no wait states, so ``apb_pready`` is high in the first cycle of the
 access phase. A write to ``CTRL`` changes the APB register at that edge, and a read returns the APB register.
 
+``STATUS`` bit 0 is ``rst_n`` passed through two flops on ``apb_pclk`` when ``rst_n`` falls, and through four when it
+rises, since the rise also passes the APB side's reset synchronizer. A read registered at the third rising
+``apb_pclk`` edge after ``rst_n`` falls shows 1, and one registered at the fifth edge after it rises shows 0. A
+synchronizer's first flop that goes metastable can add one edge to either.
+
 The counters are 32 bits wide, wrap, live in the core and are cleared by a core reset alone. A status word is counted
 when it is taken at the output, and a stray beat when it is dropped. A counter read holds ``apb_pready`` low while a
 snapshot request crosses to the core and the value crosses back, and returns the counter as it stood before the
-``clk`` edge at which the core took the request.
+``clk`` edge at which the core took the request. A counter read completes within 16 ``apb_pclk`` cycles of its setup
+phase at any ``clk`` period that the specification allows, and within 12 with ``clk`` at 1.25 ns, a read set up in
+the first cycle after an APB reset included.
 
 An access ends with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect in each of these cases.
 
@@ -400,9 +415,16 @@ value can be skipped. The core applies ``ENABLE`` as soon as the value arrives. 
 next codeword that starts decoding. A codeword already decoding, and the results already queued, are completed
 whatever the value of ``ENABLE``.
 
+With no other update in flight, the core holds the value written to ``CTRL``, or to ``GAP_LIMIT`` in the derivative
+after its functional ECO, within 5 ``apb_pclk`` cycles of the edge that completes the write, and every read
+registered 9 or more edges after that edge shows bit 1 at 0, at any ``clk`` period that the specification allows.
+With ``clk`` at 1.25 ns the figures are 2 cycles and 6 edges.
+
 After either reset ends, the APB side sends the whole configuration again, so that both sides agree. If the APB
 side is still in reset when the core leaves reset, ``in_ready`` stays low until the APB side has left reset and sent
-its default values.
+its default values. After either reset, bits 1:0 read as 0 confirm that the core holds the configuration only in a
+read registered at least four rising ``apb_pclk`` edges after the reset ends. An earlier read can return 0 in both
+bits after a core reset shorter than one ``apb_pclk`` cycle, before the APB side has seen it.
 
 Resets
 ------
@@ -419,8 +441,9 @@ the core leaves reset, ``in_ready`` stays low until the configuration has arrive
 result has sequence number 0.
 
 While ``apb_presetn`` is low, and until the APB logic has left reset, no access completes, and ``apb_pready``
-stays low. An access that starts in the first cycle after ``apb_presetn`` rises waits with ``apb_pready`` low until
-the APB logic is out of reset and then completes normally. An APB reset returns ``CTRL`` to its defaults and
+stays low. An access whose setup phase is registered at the first or second rising ``apb_pclk`` edge after
+``apb_presetn`` rises waits with ``apb_pready`` low and completes at the fourth edge, or later for a counter read
+(section APB registers). An APB reset returns ``CTRL`` to its defaults and
 abandons a pending counter read. It leaves the core running, and a codeword in flight is decoded and sent undisturbed.
 The core keeps its received configuration until the defaults arrive after the APB reset ends.
 
@@ -509,8 +532,9 @@ The held state is a register in the core, which changes at these ``clk`` edges.
 
 * It rises at the first edge after the edge at which a codeword's first beat is taken.
 * It falls at the second edge after the edge at which a status word is taken, unless the core then still holds
-  another codeword.
-* It falls at the first edge at which ``rst_n`` is low.
+  another codeword. A first beat taken at that second edge is not yet held there, so the register falls and rises
+  again at the next edge.
+* It falls at the first edge at which the core is in reset.
 
 ``BUSY`` is that register passed through two flops on ``apb_pclk``. A read whose setup phase is registered at an
 ``apb_pclk`` edge returns the register as it stood at the ``apb_pclk`` edge two cycles earlier. A change of the
@@ -544,8 +568,8 @@ at once is held for about five ``clk`` cycles, for example. Two holds less than 
 likewise read as one.
 
 An APB reset clears both flops and leaves the core's register as it is. Reads registered at the third and fourth
-rising ``apb_pclk`` edges after ``apb_presetn`` rises, the first two at which an access can complete, return
-``BUSY`` 0. From the fifth edge on, ``BUSY`` follows the register as above.
+rising ``apb_pclk`` edges after ``apb_presetn`` rises, which complete at the fourth and fifth, the first two edges at
+which an access can complete, return ``BUSY`` 0. From the fifth edge on, ``BUSY`` follows the register as above.
 
 Derivative at list size 8
 -------------------------

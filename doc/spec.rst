@@ -286,6 +286,9 @@ The margin is 103 cycles (4.5%). ``python3 model/pdec_model.py cycles --log2n N 
 any size. A second prune cycle for each information bit would take the total to 2,361 and break the bound, so the
 prune must fit one cycle. The latency does not depend on ``LIST_SIZE``.
 
+The budget of other sizes counts every stall at its longest, as above, so each figure is a bound that every
+codeword of that size and payload meets with the early stop off.
+
 .. list-table:: Budget of other sizes
    :header-rows: 1
    :widths: 40 20
@@ -334,8 +337,17 @@ APB side as a level. Every crossing is a single bit through ``pdec_sync``
 (two flops) or a data bus that is held stable while its request crosses. Each reset is asserted asynchronously and
 released through ``pdec_reset_sync`` in its own domain. All other flops reset synchronously, since ASAP7 scan flops
 have no asynchronous reset. Each reset is also synchronized into the other domain, so that either side knows when
-the other is in reset. ``in_ready`` and ``out_valid`` are flops ANDed with the core reset as it is asserted, so that
-no beat or word is taken at the edge where the reset arrives. The pass-through flops have no reset.
+the other is in reset. ``in_ready`` and ``out_valid`` are flops ANDed with the core reset as it is asserted, and
+``apb_pready`` a flop ANDed with the APB reset, so that no beat, word or access is taken at the edge where a reset
+arrives. The pass-through flops have no reset.
+
+In ``func`` the ``clk`` period must be at most four fifths of the ``apb_pclk`` period, 8 ns against 10 ns. The receiver
+of either handshake ignores a request that is already up when it leaves reset, since its sender may be about to
+abandon it, so the core must leave reset before the APB side raises its first request. After a core reset the APB
+side raises it at the fifth ``apb_pclk`` edge after ``rst_n`` rises, and the core's receiver first samples the request
+at the third ``clk`` edge, or the fourth where the reset synchronizer's first flop goes metastable. The configuration therefore
+deadlocks only with ``clk`` slower than 13.3 ns, or 10 ns in that case. After an APB reset the requests wait four
+more ``apb_pclk`` edges, so that the core has seen the reset end and no acknowledge from before it is still up.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. The clock gates (ICGx1 with SE on ``scan_en``) are then
 transparent, and ``test_mode`` hands both resets to their pins. There are 16 scan chains, each in one clock domain,
@@ -585,7 +597,8 @@ traceback are skipped, and its result is the status word alone, with code 2 (``E
 ``out_last``, counted in ``CNT_EARLY_STOP``. The result joins the result queue as any other result, and results
 leave in arrival order. The stop is decided from the registered flags in the cycle after the prune, and the work
 that the engine issued in that cycle is dropped. The stop also ends the walk of the interleaver table, and the
-decoder is free for the next codeword within a few cycles, as the run records give.
+next codeword's last beat can be taken one ``clk`` cycle after the edge at which the early stop's status word is
+offered, unless the result queue holds it back.
 
 A slot that is active and alive after the last information bit has agreed at all 24 CRC bits, so it passes the
 traceback's CRC. A checked codeword that is not stopped therefore ends ``DECODED``, with the base's payload and slot,

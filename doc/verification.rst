@@ -44,7 +44,15 @@ size 8 runs the ECO revision's twelve on case files of its own (section The deri
      - ``rst_n`` between edges in mid-codeword and in mid-result; a counter read pending across a core reset;
        ``apb_presetn`` alone in mid-traffic; a beat and an access in the first cycle after each reset; ``in_ready``
        held after a core reset until the configuration has arrived; in ``test_mode``, an access in the first cycle
-       after ``apb_presetn`` rises answered without wait states, and a codeword decoded after both resets
+       after ``apb_presetn`` rises answered without wait states, and a codeword decoded after both resets. Then,
+       after one stray beat, ``apb_presetn`` alone followed by a read of ``STATUS``, ``CNT_DECODED`` or ``CNT_STRAY``
+       set up at the first to fourth ``apb_pclk`` edge after it rises, which must show bit 0 clear and return the
+       count without an error, and reads of ``ID``, ``STATUS`` and ``CTRL`` and a write of 0 to ``CTRL`` whose access
+       phase an APB reset cuts with ``apb_psel`` and ``apb_penable`` held up to the next edge, for resets that rise
+       before that edge or after 1 to 3 cycles: ``apb_pready`` must be low from the fall and at every edge until the
+       APB logic has left reset. The whole run is repeated from a power-up with ``clk`` at 8 ns, the slowest that the
+       specification allows, so that both handshakes are seen to complete after each reset alone at that clock, and
+       once more at 10 ns, the period of ``apb_pclk``, beyond the bound
    * - backpressure
      - ``out_ready`` held low for thousands of cycles while input keeps arriving
    * - apb
