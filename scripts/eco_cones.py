@@ -72,11 +72,13 @@ def read_functions(paths):
     return functions
 
 
-# leaf values: the same bits for the same leaf in both netlists. Most vectors take each bit at random, with a share
-# at densities of 0.1 and 0.9. In the rest every bus (the bits of one port or register vector) takes a small value,
-# the same for all its bits, so that a decode of one address or count is met in some vectors.
-WIDTH = 16384
-SEGMENTS = ((8192, 0.5), (2048, 0.1), (2048, 0.9))
+# leaf values: the same bits for the same leaf in both netlists. A quarter of the vectors take each bit at random,
+# with a share at densities of 0.1 and 0.9. In the rest every bus (the bits of one port or register vector) takes a
+# small value, the same for all its bits, so that a decode of one address or count is met in some vectors. A write of
+# one APB address under four control bits comes about once in 8,000 of those vectors, so they must be many: with
+# 4,096 of them the cone of a register that only such a write changes was once taken as unchanged.
+WIDTH = 65536
+SEGMENTS = ((16384, 0.5), (4096, 0.1), (4096, 0.9))
 SMALL = 64
 MASK = (1 << WIDTH) - 1
 
