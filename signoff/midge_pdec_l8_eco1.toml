@@ -11,19 +11,20 @@ gds = "build/midge_pdec_l8_eco1/final.gds"
 
 [frozen]
 start = "build/midge_pdec_l8/final.def"
-# The change removed 4379 start cells: 4343 fillers under new or changed cells and 36 gates of the old cones that
-# drove nothing. The gates are listed, 36 in all, since the placement check compares no fill. The list is written by
+# The change removed 4388 start cells: 4348 fillers under new or changed cells and 40 gates of the old cones that
+# drove nothing. The gates are listed, 40 in all, since the placement check compares no fill. The list is written by
 # scripts/frozen_except.py from the ECO's finish stage (reports/frozen_except.txt).
 except = [
     "_088807_", "_088859_", "_088824_", "_088756_",
     "_088757_", "_088758_", "_088759_", "_088779_",
-    "_088780_", "_088781_", "_088855_", "_082904_",
-    "_082903_", "_083469_", "_088648_", "_088808_",
-    "_088649_", "_088754_", "rebuffer1372", "rebuffer1373",
-    "rebuffer1374", "_088795_", "_088790_", "_088787_",
-    "_073983_", "_088647_", "rebuffer1370", "_088777_",
-    "_083755_", "_076139_", "_073540_", "_083754_",
-    "_073980_", "_083923_", "_082759_", "_075681_",
+    "_088780_", "_088781_", "_088855_", "_088410_",
+    "_082904_", "_082903_", "_083469_", "_088648_",
+    "_088808_", "_088649_", "_088754_", "rebuffer1372",
+    "rebuffer1373", "rebuffer1374", "_088795_", "_088790_",
+    "_088787_", "_088409_", "_073983_", "_088647_",
+    "rebuffer1370", "_088777_", "_083755_", "_076139_",
+    "_073540_", "_083754_", "_083475_", "_073980_",
+    "_083923_", "_082759_", "_075681_", "_083474_",
 ]
 
 # the kit's fakeregfile models have other ports, so the project's own models stand in for all three.
