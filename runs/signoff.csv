@@ -1,34 +1,34 @@
 name,figure,value
 midge_pdec,bench_interval_cycles,2043
 midge_pdec,bench_latency_cycles,2048
-midge_pdec,cell_area_um2,8011.81
+midge_pdec,cell_area_um2,8050.96
 midge_pdec,core_area_um2,20990.2
 midge_pdec,die_area_um2,22335.7
-midge_pdec,excepted_endpoints,1522
+midge_pdec,excepted_endpoints,1528
 midge_pdec,exceptions,10
-midge_pdec,hold_slack_ns,0.011705
+midge_pdec,hold_slack_ns,0.01069
 midge_pdec,max_delays_ns,11.25
 midge_pdec,period_ns,1.25
-midge_pdec,power_mw,58.0187
-midge_pdec,setup_slack_ns,0.062914
-midge_pdec,synth_cells,45511
-midge_pdec,timed_endpoints,32448
-midge_pdec,wire_length_um,417524
+midge_pdec,power_mw,58.1608
+midge_pdec,setup_slack_ns,0.079047
+midge_pdec,synth_cells,46482
+midge_pdec,timed_endpoints,32464
+midge_pdec,wire_length_um,416750
 midge_pdec_final,bench_interval_cycles,2043
 midge_pdec_final,bench_latency_cycles,2048
-midge_pdec_final,cell_area_um2,8308.68
+midge_pdec_final,cell_area_um2,8348.67
 midge_pdec_final,core_area_um2,20990.2
 midge_pdec_final,die_area_um2,22335.7
-midge_pdec_final,excepted_endpoints,1580
+midge_pdec_final,excepted_endpoints,1586
 midge_pdec_final,exceptions,10
-midge_pdec_final,hold_slack_ns,0.011009
+midge_pdec_final,hold_slack_ns,0.01149
 midge_pdec_final,max_delays_ns,11.25
 midge_pdec_final,period_ns,1.25
-midge_pdec_final,power_mw,58.2644
-midge_pdec_final,setup_slack_ns,0.058758
-midge_pdec_final,synth_cells,47435
-midge_pdec_final,timed_endpoints,33812
-midge_pdec_final,wire_length_um,435334
+midge_pdec_final,power_mw,58.3569
+midge_pdec_final,setup_slack_ns,0.058983
+midge_pdec_final,synth_cells,48046
+midge_pdec_final,timed_endpoints,33828
+midge_pdec_final,wire_length_um,439529
 midge_pdec_final_1ghz,bench_interval_cycles,2043
 midge_pdec_final_1ghz,bench_latency_cycles,2048
 midge_pdec_final_1ghz,cell_area_um2,8349.76
