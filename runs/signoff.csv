@@ -61,19 +61,19 @@ midge_pdec_final_eco1,timed_endpoints,33824
 midge_pdec_final_eco1,wire_length_um,435760
 midge_pdec_l8,bench_interval_cycles,2043
 midge_pdec_l8,bench_latency_cycles,2048
-midge_pdec_l8,cell_area_um2,11797.4
+midge_pdec_l8,cell_area_um2,11784.7
 midge_pdec_l8,core_area_um2,29831.2
 midge_pdec_l8,die_area_um2,31417.2
-midge_pdec_l8,excepted_endpoints,1666
+midge_pdec_l8,excepted_endpoints,1672
 midge_pdec_l8,exceptions,10
-midge_pdec_l8,hold_slack_ns,0.012576
+midge_pdec_l8,hold_slack_ns,0.009799
 midge_pdec_l8,max_delays_ns,11.25
 midge_pdec_l8,period_ns,1.25
-midge_pdec_l8,power_mw,73.2627
-midge_pdec_l8,setup_slack_ns,0.066081
-midge_pdec_l8,synth_cells,69361
+midge_pdec_l8,power_mw,73.167
+midge_pdec_l8,setup_slack_ns,0.071767
+midge_pdec_l8,synth_cells,68410
 midge_pdec_l8,timed_endpoints,42032
-midge_pdec_l8,wire_length_um,709957
+midge_pdec_l8,wire_length_um,694323
 midge_pdec_l8_eco1,bench_interval_cycles,2043
 midge_pdec_l8_eco1,bench_latency_cycles,2048
 midge_pdec_l8_eco1,cell_area_um2,11901.7
