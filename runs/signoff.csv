@@ -46,19 +46,19 @@ midge_pdec_final_1ghz,timed_endpoints,33831
 midge_pdec_final_1ghz,wire_length_um,431336
 midge_pdec_final_eco1,bench_interval_cycles,2043
 midge_pdec_final_eco1,bench_latency_cycles,2048
-midge_pdec_final_eco1,cell_area_um2,8308.68
+midge_pdec_final_eco1,cell_area_um2,8348.67
 midge_pdec_final_eco1,core_area_um2,20990.2
 midge_pdec_final_eco1,die_area_um2,22335.7
-midge_pdec_final_eco1,excepted_endpoints,1590
+midge_pdec_final_eco1,excepted_endpoints,1596
 midge_pdec_final_eco1,exceptions,10
-midge_pdec_final_eco1,hold_slack_ns,0.00973
+midge_pdec_final_eco1,hold_slack_ns,0.01149
 midge_pdec_final_eco1,max_delays_ns,11.25
 midge_pdec_final_eco1,period_ns,1.25
-midge_pdec_final_eco1,power_mw,58.2667
-midge_pdec_final_eco1,setup_slack_ns,0.058758
-midge_pdec_final_eco1,synth_cells,47417
+midge_pdec_final_eco1,power_mw,58.3587
+midge_pdec_final_eco1,setup_slack_ns,0.058983
+midge_pdec_final_eco1,synth_cells,48238
 midge_pdec_final_eco1,timed_endpoints,33824
-midge_pdec_final_eco1,wire_length_um,435760
+midge_pdec_final_eco1,wire_length_um,439927
 midge_pdec_l8,bench_interval_cycles,2043
 midge_pdec_l8,bench_latency_cycles,2048
 midge_pdec_l8,cell_area_um2,11784.7
