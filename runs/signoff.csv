@@ -76,16 +76,16 @@ midge_pdec_l8,timed_endpoints,42032
 midge_pdec_l8,wire_length_um,694323
 midge_pdec_l8_eco1,bench_interval_cycles,2043
 midge_pdec_l8_eco1,bench_latency_cycles,2048
-midge_pdec_l8_eco1,cell_area_um2,11901.7
+midge_pdec_l8_eco1,cell_area_um2,11891.4
 midge_pdec_l8_eco1,core_area_um2,29831.2
 midge_pdec_l8_eco1,die_area_um2,31417.2
-midge_pdec_l8_eco1,excepted_endpoints,1732
+midge_pdec_l8_eco1,excepted_endpoints,1738
 midge_pdec_l8_eco1,exceptions,10
-midge_pdec_l8_eco1,hold_slack_ns,0.011238
+midge_pdec_l8_eco1,hold_slack_ns,0.009796
 midge_pdec_l8_eco1,max_delays_ns,11.25
 midge_pdec_l8_eco1,period_ns,1.25
-midge_pdec_l8_eco1,power_mw,73.3949
-midge_pdec_l8_eco1,setup_slack_ns,0.054995
-midge_pdec_l8_eco1,synth_cells,69109
+midge_pdec_l8_eco1,power_mw,73.2918
+midge_pdec_l8_eco1,setup_slack_ns,0.062329
+midge_pdec_l8_eco1,synth_cells,69648
 midge_pdec_l8_eco1,timed_endpoints,42350
-midge_pdec_l8_eco1,wire_length_um,728366
+midge_pdec_l8_eco1,wire_length_um,712526
