@@ -255,30 +255,30 @@ of the interface's paths inside the block at each corner, with the budget applie
      - ECO
      - derivative
    * - ``in_*``
-     - 326.6 / 342.0
-     - 359.3 / 140.2
-     - 358.8 / 140.2
-     - 286.1 / 376.6
+     - 318.9 / 331.5
+     - 251.6 / 459.2
+     - 251.7 / 459.2
+     - 266.2 / 417.9
    * - ``out_*``
-     - 161.4 / 222.4
-     - 243.0 / 289.4
-     - 242.9 / 289.4
-     - 128.9 / 358.8
+     - 260.5 / 281.1
+     - 239.4 / 254.0
+     - 239.4 / 253.9
+     - 129.3 / 350.9
    * - ``pt_*``
-     - 309.7 / 328.0
-     - 342.1 / 293.7
-     - 342.0 / 293.7
-     - 323.4 / 376.0
+     - 338.0 / 325.2
+     - 328.6 / 378.0
+     - 328.6 / 378.0
+     - 318.5 / 385.1
    * - ``apb_*``
-     - 4,352.2 / 4,788.2
-     - 4,517.7 / 4,786.2
-     - 4,452.3 / 4,786.0
-     - 4,430.2 / 4,791.6
+     - 4,494.1 / 4,686.5
+     - 4,513.2 / 4,709.3
+     - 4,419.7 / 4,689.2
+     - 4,534.8 / 4,615.9
    * - ``scan_in``
-     - 306.4
-     - 318.3
-     - 318.3
-     - 278.4
+     - 329.2
+     - 254.6
+     - 254.4
+     - 277.0
 
 .. list-table:: Worst hold slack at FF in ps, inputs (port to register) / outputs (register to port)
    :header-rows: 1
@@ -290,46 +290,44 @@ of the interface's paths inside the block at each corner, with the budget applie
      - ECO
      - derivative
    * - ``in_*``
-     - 24.0 / 89.0
-     - 16.3 / 95.6
-     - 16.2 / 95.6
-     - 22.6 / 92.4
+     - 11.1 / 108.9
+     - 19.9 / 73.4
+     - 19.9 / 73.4
+     - 25.7 / 84.2
    * - ``out_*``
-     - 44.9 / 45.8
-     - 24.0 / 34.0
-     - 23.9 / 34.0
-     - 29.0 / 24.8
+     - 31.0 / 38.9
+     - 28.0 / 26.1
+     - 28.0 / 26.2
+     - 39.0 / 31.9
    * - ``pt_*``
-     - 30.1 / 41.8
-     - 10.9 / 37.3
-     - 10.8 / 37.3
-     - 16.7 / 28.2
+     - 11.4 / 53.0
+     - 18.7 / 44.5
+     - 18.7 / 44.5
+     - 24.5 / 30.8
    * - ``apb_*``
-     - 17.5 / 48.0
-     - 11.1 / 45.4
-     - 10.0 / 44.8
-     - 14.8 / 43.9
+     - 12.6 / 46.6
+     - 13.7 / 44.8
+     - 13.6 / 43.8
+     - 14.0 / 44.9
    * - ``scan_in``
-     - 31.8
-     - 18.6
-     - 18.5
-     - 24.7
+     - 17.2
+     - 21.8
+     - 21.8
+     - 25.5
 
-The derivative meets the same budgets. Its margins come from the setup and hold sessions of ``make reports
-REPORT_LEVEL=midge_pdec_l8`` on its release 1.3 layout (commit 7fbc1a9), in the same way. Its smallest margin is the
-hold of ``apb_paddr`` at FF, 14.8 ps, with ``pt_in_data`` next at 16.7 ps, and in setup ``out_ready``, 128.9 ps. On
-the layout of its second sign-off run these were 13.6, 13.7 and 210.3 ps. A new layout of the derivative changes
-these margins, and the reports must then be made again.
+The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from the setup
+and hold sessions of ``make reports`` on the release 1.6 layouts of the four levels, with the flow's extraction, one
+corner a session (port section of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0
+in ``func`` and is timed in ``shift`` only, with half the 10 ns period. A new layout of a level changes its margins,
+and the reports must then be made again.
 
-The output of ``in_*`` is ``in_ready`` and the input of ``out_*`` is ``out_ready``. The margins come from ``make
-reports`` on the routed blocks of the three levels, with the flow's extraction, one corner a session (port section
-of ``reports/final.port_setup.rpt`` and ``final.port_hold.rpt``). ``scan_out`` is 0 in ``func`` and is timed in
-``shift`` only, with half the 10 ns period.
+The smallest margin is the base's hold of ``in_llr`` at FF, 11.1 ps, into the input buffer's register, with its
+hold of ``pt_in_data`` next at 11.4 ps. In setup the smallest margin is ``out_ready`` in the final and ECO
+revisions, 239.4 ps. The ECO's new wiring moved the APB ports most, the inputs by 93.5 ps in setup and the outputs
+by 20.1 ps in setup and 1.0 ps in hold, and left every other group within 0.2 ps of the final revision.
 
-The smallest margin is the ECO revision's hold of ``apb_pwdata`` at FF, 10.0 ps, with its hold of ``pt_in_data``
-next at 10.8 ps. The ECO's new wiring moved the APB inputs most, by 65.4 ps in setup and 1.1 ps in hold, and left
-every other group within 0.6 ps of the final revision. In setup the smallest margin is ``in_ready`` in the final and
-ECO revisions, 140.2 ps, on the path from the core reset synchronizer's second stage.
+The derivative meets the same budgets. Its smallest margin is the hold of ``apb_pwdata`` at FF, 14.0 ps, with
+``pt_in_data`` next at 24.5 ps, and in setup ``out_ready``, 129.3 ps, into the output data register.
 
 Each input is timed with a BUFx2 driving it and each output with a 5 fF load (10 fF on ``pt_out_*``). In ``shift``
 every port has half the 10 ns period. The hold margins are those inside the block at a zero input delay. Flat
@@ -371,48 +369,48 @@ With the clock at 0 at the pin, the arrivals are:
      - FF
    * - base
      - ``clk``
-     - 234.5 / 269.1
-     - 142.7 / 163.5
+     - 237.5 / 274.3
+     - 143.5 / 165.4
    * - base
      - ``apb_pclk``
-     - 50.2 / 57.9
-     - 30.8 / 35.4
+     - 50.5 / 58.5
+     - 31.1 / 35.7
    * - final
      - ``clk``
-     - 245.0 / 280.9
-     - 147.3 / 171.2
+     - 252.9 / 289.7
+     - 152.8 / 174.8
    * - final
      - ``apb_pclk``
-     - 50.3 / 58.3
-     - 31.0 / 35.6
+     - 49.9 / 58.0
+     - 30.8 / 35.3
    * - ECO
      - ``clk``
-     - 243.3 / 284.3
-     - 149.2 / 170.5
+     - 251.2 / 291.5
+     - 153.3 / 174.4
    * - ECO
      - ``apb_pclk``
-     - 50.4 / 58.5
-     - 31.0 / 35.7
+     - 50.5 / 58.7
+     - 31.1 / 35.7
 
 Worked example, the base's ``in_first`` at SS. The block closes with the input at its pin up to 500 ps after
-``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 269.1 ps after the pin, so
-the parent may bring ``in_first`` in up to 769.1 ps after the edge at the pin:
+``clk`` reaches its reference register. In a parent that register sees ``clk`` at most 274.25 ps after the pin, so
+the parent may bring ``in_first`` in up to 774.25 ps after the edge at the pin:
 
 .. code-block:: tcl
 
    create_clock -name clk -period 1250 [get_ports clk]   ;# the parent's clock source
    set_propagated_clock [all_clocks]
-   set_input_delay -clock clk -max 769.1 [get_ports in_first]   ;# 500 + 269.1, against the clock at the block's pin
-   set_input_delay -clock clk -min 142.7 [get_ports in_first]   ;# at FF: 0 + 142.7
+   set_input_delay -clock clk -max 774.25 [get_ports in_first]   ;# 500 + 274.25, against the clock at the block's pin
+   set_input_delay -clock clk -min 143.53 [get_ports in_first]   ;# at FF: 0 + 143.53
 
-Driven by a BUFx2, the input then reaches the pin at 774.6 ps. The slow model's setup arc is 116.0 ps and the
-setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 116.0 = 1,104.0 ps. That leaves 329.4 ps of
-slack, where the routed netlist in the same parent has 329.7 ps and the block alone 327.0 ps. For an output,
-``out_valid``: the budget of 625 ps less the early arrival, 234.5 ps, gives an output delay of 390.5 ps against the
-pin. The model's clock-to-output is 615.5 ps with the parent's 5% derate at a load of 5 fF, so the slack is
-1,250 - 30 - 390.5 - 615.5 = 214.0 ps. The netlist gives 214.5 ps. The block alone gives 226.2 ps, since its constraints
-credit the clock path that the launching register shares with the reference register, which a parent's output
-delay cannot.
+Driven by a BUFx2, the input then reaches the pin at 783.81 ps. The slow model's setup arc is 114.35 ps and the
+setup uncertainty 30 ps, so the pin's required time is 1,250 - 30 - 114.35 = 1,105.65 ps. That leaves 321.84 ps of
+slack, where the routed netlist in the same parent has 322.12 ps and the block alone 319.50 ps. For an output,
+``out_valid``: the budget of 625 ps less the early arrival, 237.52 ps, gives an output delay of 387.48 ps against the
+pin. The model's clock-to-output is 561.41 ps with the parent's 5% derate at a load of 5 fF, so the slack is
+1,250 - 30 - 387.48 - 561.41 = 271.1 ps. The netlist gives 270.9 ps. The block alone gives 282.2 ps, since its
+constraints credit the clock path that the launching register shares with the reference register, which a parent's
+output delay cannot.
 
 What the block leaves to the parent, in ps against the clock edge at the block's pin, from each model's worst port
 of the group. An input must reach the pin by the time at SS and may not change before the time at FF. An
@@ -433,63 +431,63 @@ parent's 5% derate:
    * - func
      - ``in_*``
      - input
-     - 1,104.0
-     - 1,149.8
-     - 1,150.3
+     - 1,105.7
+     - 1,057.4
+     - 1,057.6
    * - func
      - ``in_ready``
      - output
-     - 619.9
-     - 836.0
-     - 837.0
+     - 636.1
+     - 528.7
+     - 528.8
    * - func
      - ``out_ready``
      - input
-     - 1,065.7
-     - 1,159.2
-     - 1,160.0
+     - 1,170.4
+     - 1,166.4
+     - 1,166.5
    * - func
      - ``out_valid``, ``out_data``, ``out_last``
      - output
-     - 615.5
-     - 562.2
-     - 563.1
+     - 561.4
+     - 609.2
+     - 609.3
    * - func
      - ``pt_in_*``
      - input
-     - 1,242.2
-     - 1,287.6
-     - 1,288.4
+     - 1,276.4
+     - 1,290.8
+     - 1,290.9
    * - func
      - ``pt_out_*``
      - output
-     - 484.6
-     - 532.4
-     - 533.3
+     - 492.6
+     - 471.3
+     - 471.4
    * - func
      - ``apb_*`` in
      - input
-     - 9,418.7
-     - 9,584.1
-     - 9,518.8
+     - 9,558.7
+     - 9,577.1
+     - 9,485.1
    * - func
      - ``apb_*`` out
      - output
-     - 234.9
-     - 241.8
-     - 242.4
+     - 336.9
+     - 318.4
+     - 339.9
    * - shift
      - ``scan_in``
      - input
-     - 9,988.7
-     - 10,004.1
-     - 10,005.0
+     - 9,747.8
+     - 9,663.7
+     - 9,665.0
    * - shift
      - ``scan_out``
      - output
-     - 573.6
-     - 590.2
-     - 591.0
+     - 620.3
+     - 593.0
+     - 593.1
 
 .. list-table:: At FF
    :header-rows: 1
@@ -504,79 +502,81 @@ parent's 5% derate:
    * - func
      - ``in_*``
      - input
-     - 129.2
-     - 133.6
-     - 134.3
+     - 135.2
+     - 142.9
+     - 143.0
    * - func
      - ``in_ready``
      - output
-     - 254.6
-     - 269.2
-     - 269.8
+     - 273.0
+     - 247.5
+     - 247.5
    * - func
      - ``out_ready``
      - input
-     - 101.3
-     - 125.6
-     - 126.3
+     - 113.6
+     - 124.3
+     - 124.4
    * - func
      - ``out_valid``, ``out_data``, ``out_last``
      - output
-     - 202.7
-     - 204.6
-     - 205.2
+     - 198.9
+     - 200.2
+     - 200.3
    * - func
      - ``pt_in_*``
      - input
-     - 117.4
-     - 140.2
-     - 140.9
+     - 133.4
+     - 137.1
+     - 137.1
    * - func
      - ``pt_out_*``
      - output
-     - 207.6
-     - 208.1
-     - 208.7
+     - 208.2
+     - 212.7
+     - 212.8
    * - func
      - ``apb_*`` in
      - input
-     - 14.1
-     - 19.4
-     - 20.9
+     - 18.9
+     - 17.2
+     - 18.0
    * - func
      - ``apb_*`` out
      - output
-     - 87.6
-     - 87.1
-     - 87.2
+     - 86.3
+     - 86.6
+     - 86.6
    * - shift
      - ``scan_in``
      - input
-     - 115.9
-     - 133.4
-     - 134.0
+     - 129.3
+     - 134.1
+     - 134.2
    * - shift
      - ``scan_out``
      - output
-     - 222.3
-     - 227.8
-     - 228.4
+     - 219.0
+     - 218.8
+     - 218.9
 
 ``make check-models`` times each level three ways in both modes: the block alone with its constraints, the routed
 netlist with its SPEF as the one instance of a generated parent as above, and the model as the same instance. It
 passes when no port group of the model is more than 5 ps optimistic or 25 ps pessimistic against the netlist, setup
 at SS and hold at FF. In the runs of ``make check-models``, ``final-check-models`` and ``eco1-check-models`` on the
-routed blocks with the spare cells, every group of the three levels and both modes was within 3.6 ps. The most
-optimistic was the base's ``in_*`` in hold at FF, 3.51 ps, and the most pessimistic the ECO revision's ``scan_in``
-in setup at SS in ``shift``, 2.16 ps. No other group of ``func`` differed by more than 0.9 ps. The arrivals and
-times above come from those runs (``correlate/check.txt`` and the ``_insertion.txt`` files of each level).
+release 1.6 layouts, every group of the three levels and both modes was within 2.9 ps. The most optimistic was the
+final revision's ``in_*`` in hold at FF, 2.82 ps (2.81 ps in the ECO revision), and the most pessimistic
+``scan_in`` in setup at SS in ``shift``, 2.01 ps in the final and ECO revisions. No other group of ``func`` differed
+by more than 0.74 ps. The arrivals and times above come from those runs (``correlate/check.txt`` and the
+``_insertion.txt`` files of each level).
 The ``shift`` models hold the arcs of ``shift``, with ``scan_en`` and ``test_mode`` at 1 and the 10 ns period; the
 check compares only their scan groups.
 
-The derivative has models of its own, written and checked in the same way (``make l8-check-models``). On its routed
-layout of the second sign-off run every port group's model was within 1.36 ps of the netlist, and the cut model
-failed on ``pt_in`` alone (run record "Derivative at list size 8, first pass"). Its clock arrivals and times at the
-pins are in ``build/midge_pdec_l8/correlate/check.txt`` of that build.
+The derivative has models of its own, written and checked in the same way (``make l8-check-models``). On its
+release 1.6 layout every port group's model was within 2.70 ps of the netlist. The largest difference was
+pessimistic, on ``scan_in`` in setup at SS in ``shift``, and no group of ``func`` differed by more than 0.81 ps. The
+cut model of ``make l8-check-models-fails`` failed on ``pt_in`` alone. Its clock arrivals and times at the pins are in
+the same files of ``build/midge_pdec_l8/correlate``.
 
 Scan
 ----
@@ -693,8 +693,8 @@ The figures at list size 6 are those of the release 1.2 run (section Figures). T
 freeze, locked as a goal, and its placed cells, spares, power and the cycle counts of its bench come from its sign-off
 run of release 1.3 (``make l8-signoff`` from a clean clone of commit 7fbc1a9, run record "Release 1.3").
 
-Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the release 1.3
-layout: at least 128.9 ps in setup at SS and 14.8 ps in hold at FF. Its sign-off figures for release 1.3 are:
+Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the release 1.6
+layout: at least 129.3 ps in setup at SS and 14.0 ps in hold at FF. Its sign-off figures for release 1.3 are:
 
 .. list-table:: Figures of the derivative's release 1.3 sign-off run
    :header-rows: 1
@@ -787,8 +787,8 @@ the false detection of section Known limits stays with them.
 
 The level's figures are those of ``make l8-eco1-signoff`` from a clean clone of commit b0d35f3 (run record
 "Release 1.4"). Its port budgets are the block's, and its models are its own: its hand-off holds them under its
-cell name, and ``make l8-eco1-check-models`` passed, 20 groups within 5 ps optimistic and 25 ps pessimistic of the
-routed netlist.
+cell name. On its release 1.6 layout ``make l8-eco1-check-models`` passed, with every one of its 20 groups within
+2.71 ps of the routed netlist.
 
 Metric-gap check
 ~~~~~~~~~~~~~~~~
@@ -879,7 +879,7 @@ levels in these places.
 
 The port budgets are the block's (section Port budgets). At 1.0 ns they leave the block 500 ps on ``in_*``, 375 ps
 on ``out_*`` and 350 ps on ``pt_*``. The margins below come from ``make reports REPORT_LEVEL=midge_pdec_final_1ghz``
-on the layout of release 1.5, with the flow's extraction and the same drive, loads and OCV as the other levels'.
+on the layout of release 1.6, with the flow's extraction and the same drive, loads and OCV as the other levels'.
 
 .. list-table:: Worst slack of the faster grade in ps, inputs (port to register) / outputs (register to port)
    :header-rows: 1
@@ -889,24 +889,23 @@ on the layout of release 1.5, with the flow's extraction and the same drive, loa
      - setup at SS
      - hold at FF
    * - ``in_*``
-     - 111.0 / 162.9
-     - 21.4 / 108.4
+     - 163.8 / 167.7
+     - 22.9 / 90.7
    * - ``out_*``
-     - 63.0 / 138.1
-     - 26.2 / 36.9
+     - 41.0 / 118.5
+     - 17.3 / 30.3
    * - ``pt_*``
-     - 93.9 / 132.5
-     - 14.6 / 36.6
+     - 86.8 / 121.1
+     - 23.9 / 31.2
    * - ``apb_*``
-     - 4,482.7 / 4,792.4
-     - 13.0 / 44.8
+     - 4,499.6 / 4,587.1
+     - 14.2 / 47.8
    * - ``scan_in``
-     - 242.8
-     - 16.2
+     - 200.4
+     - 24.7
 
-The smallest setup margin is ``out_ready``, 63.0 ps, into the output register's select, and the smallest hold
-margin ``apb_paddr[5]`` at FF, 13.0 ps, with ``pt_in_data[252]`` next at 14.6 ps. ``in_ready`` and ``out_valid``
-leave the block from flops next to their pins, so their setup margins no longer depend on the core reset's path.
+The smallest setup margin is ``out_ready``, 41.0 ps, into the output data register, and the smallest hold margin
+``apb_pwdata[0]`` at FF, 14.2 ps, with ``out_ready`` next at 17.3 ps.
 
 .. list-table:: Figures of the grade's release 1.5 sign-off run
    :header-rows: 1
@@ -943,15 +942,15 @@ Known limits
 * A model's pin is a lumped capacitance, while the netlist has each port net's resistance. On single inputs with
   long port nets (``in_rnti``, ``in_payload``, ``in_log2n``) a model was up to 5.6 ps off the netlist in a port by
   port comparison of the base (run record Timing models against the routed block), pessimistic in setup at SS and
-  optimistic in hold at FF. In the model checks of the levels with the spare cells, a group's worst port differed
-  by at most 3.51 ps, in the base's hold of ``in_*`` (section Timing models).
+  optimistic in hold at FF. In the model checks of every level's release 1.6 layout, a group's worst port differed
+  by at most 2.82 ps, in the final revision's hold of ``in_*`` (section Timing models).
 * The models hold for propagated clocks only (section Timing models).
 * Every level at list size 6 carries 560 spare cells in 35 clusters, and the derivative 644 in 46 clusters, in its
   netlist, SPEF and GDS and under the LEF's obstructions. Their inputs are tied and their outputs open, so they add
   no arc to the models and toggle nothing, but a parent that reads the netlist flat, for LVS or power, finds them
   among the block's cells. The ECO revision uses 15 of them, which carry its new logic.
 * The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
-  setup margin of the APB inputs by 65 ps.
+  setup margin of the APB inputs by 93.5 ps (section Port budgets).
 * The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run (run record "Derivative at list
   size 8, first pass"), and its figures for release 1.3 are those of its release run (section The derivative at list
   size 8).
