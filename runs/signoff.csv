@@ -31,19 +31,19 @@ midge_pdec_final,timed_endpoints,33828
 midge_pdec_final,wire_length_um,439529
 midge_pdec_final_1ghz,bench_interval_cycles,2043
 midge_pdec_final_1ghz,bench_latency_cycles,2048
-midge_pdec_final_1ghz,cell_area_um2,8349.76
+midge_pdec_final_1ghz,cell_area_um2,8349.81
 midge_pdec_final_1ghz,core_area_um2,20990.2
 midge_pdec_final_1ghz,die_area_um2,22335.7
-midge_pdec_final_1ghz,excepted_endpoints,1594
+midge_pdec_final_1ghz,excepted_endpoints,1600
 midge_pdec_final_1ghz,exceptions,10
-midge_pdec_final_1ghz,hold_slack_ns,0.012107
+midge_pdec_final_1ghz,hold_slack_ns,0.012602
 midge_pdec_final_1ghz,max_delays_ns,11
 midge_pdec_final_1ghz,period_ns,1
-midge_pdec_final_1ghz,power_mw,72.6044
-midge_pdec_final_1ghz,setup_slack_ns,0.042963
-midge_pdec_final_1ghz,synth_cells,48014
+midge_pdec_final_1ghz,power_mw,72.5493
+midge_pdec_final_1ghz,setup_slack_ns,0.042397
+midge_pdec_final_1ghz,synth_cells,47683
 midge_pdec_final_1ghz,timed_endpoints,33831
-midge_pdec_final_1ghz,wire_length_um,431336
+midge_pdec_final_1ghz,wire_length_um,426563
 midge_pdec_final_eco1,bench_interval_cycles,2043
 midge_pdec_final_eco1,bench_latency_cycles,2048
 midge_pdec_final_eco1,cell_area_um2,8348.67
