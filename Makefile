@@ -870,7 +870,7 @@ fast-mutate-changes: $(FAST_SRC)/rtl/files.f
 # bench against each mutation of the grade's sorter in the list, on 4 cores
 FAST_SORTER := $(FAST_BUILD)/sorter
 SORTER_SEED ?= 1
-.PHONY: fast-sorter-test fast-sorter-test-mutants
+.PHONY: fast-sorter-test fast-sorter-test-mutants fast-sorter-test-draw
 
 $(FAST_SORTER)/pdec_sorter_eco1.v: $(ECO1_SRC)/rtl/files.f
 	@mkdir -p $(@D)
@@ -886,6 +886,12 @@ fast-sorter-test-mutants: $(FAST_SRC)/rtl/files.f $(FAST_SORTER)/pdec_sorter_eco
 	python3 scripts/sorter_bench.py --grade $(FAST_SRC) --released $(FAST_SORTER)/pdec_sorter_eco1.v \
 	    --out build/checks/fast/sorter_mutations --seed $(SORTER_SEED) \
 	    --mutations tests/cases/mutations/final_1ghz.txt --parallel 4
+
+# the same bench against the sorter's survivors of the grade's sign-off draw
+fast-sorter-test-draw: $(FAST_SRC)/rtl/files.f $(FAST_SORTER)/pdec_sorter_eco1.v
+	python3 scripts/sorter_bench.py --grade $(FAST_SRC) --released $(FAST_SORTER)/pdec_sorter_eco1.v \
+	    --out build/checks/fast/sorter_draw --seed $(SORTER_SEED) \
+	    --mutations tests/cases/mutations/final_1ghz_draw.txt --parallel 4
 
 # the sign-off command on the grade, then the block's own checks on its routed layout
 FAST_CHECKS = $(SIGNOFF_CHECKS) check-utilization check-macro-straps check-handoff check-supply-pins \

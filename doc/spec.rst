@@ -1047,9 +1047,9 @@ layout under ``[frozen]``.
      - the testbench at 1.0 ns with coverage and mutants
    * - ``make fast-mutate-changes``
      - the testbench against mutations of the lines that the grade's patch changed
-   * - ``make fast-sorter-test``, ``fast-sorter-test-mutants``
+   * - ``make fast-sorter-test``, ``fast-sorter-test-mutants``, ``fast-sorter-test-draw``
      - the grade's sorter beside the ECO revision's, every output compared in every cycle, and against the sorter's
-       mutations
+       mutations and the sorter's survivors of the sign-off draw
    * - ``make fast-signoff``, ``fast-release``
      - the sign-off command on the grade with the block's own checks, and the release bars
 

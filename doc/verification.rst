@@ -359,6 +359,21 @@ and the unchanged module at these parameters, which the project does not keep, f
 fails on ``compare_metric_sign_bit``. The term is therefore redundant in the RTL, and the mutation stays in the list as
 a listed miss of both mutation targets.
 
+The draw of the grade's sign-off run left two survivors in the sorter, which
+``tests/cases/mutations/final_1ghz_draw.txt`` writes as mutations of the grade's source. The first holds bit W of
+``ahead`` at 1 where the penalized candidate of path 4 is ordered against the good candidate of path 5. That bit
+equals the sign of the metric difference, so where the metric of path 5 is at least that of path 4 but below it plus
+the leaf magnitude of path 4, the penalized candidate is put first, which can drop the good one from the list. The
+second holds bit 121 of ``count_tree`` at 0 in a sum of the rank count. The bit is the order of candidates 9 and 11,
+and four sums in the counts of those two candidates read it. The report does not say which of them was changed, so the
+list holds each, and each leaves candidate 9 or 11 without a slot for one pattern of the order among candidates 9, 10
+and 11. An equivalence run, which the project does not keep, found each mutation equal to its stuck bit in the RTL as
+the draw reads it. ``make fast-sorter-test-draw`` runs the unit bench on the list as ``fast-sorter-test-mutants``
+does. On the sources of commit 9577ba7 it caught all five in directed codewords, within the first 1,450 cycles, with
+the unchanged copy passing, in 5 s on two cores, so the bench needed no new stimulus. Both survivors change only
+candidates of paths 4 and 5, which hold the two largest metrics after a prune, so the block's decoded results seldom
+depend on them.
+
 Mutants that survive
 --------------------
 
