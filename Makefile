@@ -992,8 +992,8 @@ CI_TARGETS := fast-bench bench final-bench model-check place final-place equiv f
     check-scan final-check-scan check-slvt final-check-slvt check-passthru final-check-passthru \
     check-pins final-check-pins check-spares final-check-spares eco1-bench eco1-check-known-rtl \
     l8-bench l8-check-known-rtl l8-eco1-bench l8-eco1-check-known-rtl fast-place fast-equiv fast-early fast-sorter-test \
-    fast-check-floorplan fast-check-known-rtl fast-check-scan fast-check-slvt fast-check-passthru fast-check-pins \
-    fast-check-spares
+    fast-sorter-test-draw fast-check-floorplan fast-check-known-rtl fast-check-scan fast-check-slvt fast-check-passthru \
+    fast-check-pins fast-check-spares
 CI_JOBS ?= 6
 CI_MARKS := build/ci
 
