@@ -674,8 +674,8 @@ parent's floorplan and its timing, which must be checked with the derivative's o
      - section Port budgets
      - the same
    * - placed cells
-     - 54,588 (base), 56,316 (final, ECO)
-     - 83,916
+     - 55,031 (base), 57,491 (final, ECO)
+     - 83,041
    * - spare cells
      - 560 in 35 clusters
      - 644 in 46 clusters, with 1,564 tie cells
@@ -686,36 +686,32 @@ parent's floorplan and its timing, which must be checked with the derivative's o
      - 2,048 and 2,043 cycles
      - the same
    * - power on the workload run, TT (estimate)
-     - 58.02 to 58.27 mW
-     - 73.26 mW
+     - 58.16 to 58.36 mW
+     - 73.17 mW
 
-The figures at list size 6 are those of the release 1.2 run (section Figures). The derivative's die is that of its RTL
-freeze, locked as a goal, and its placed cells, spares, power and the cycle counts of its bench come from its sign-off
-run of release 1.3 (``make l8-signoff`` from a clean clone of commit 7fbc1a9, run record "Release 1.3").
+The figures at list size 6 are those of the release 1.6 runs (section Figures). The derivative's die is that of its
+RTL freeze, locked as a goal, and its placed cells, spares, power and the cycle counts of its bench come from its
+release run of release 1.6 (run record "APB reset mend at every level").
 
 Its ports have the budgets of section Port budgets, whose derivative column gives its margins on the release 1.6
-layout: at least 129.3 ps in setup at SS and 14.0 ps in hold at FF. Its sign-off figures for release 1.3 are:
+layout: at least 129.3 ps in setup at SS and 14.0 ps in hold at FF. Its sign-off figures for release 1.6 are:
 
-.. list-table:: Figures of the derivative's release 1.3 sign-off run
+.. list-table:: Figures of the derivative's release 1.6 sign-off run
    :header-rows: 1
    :widths: 50 50
 
    * - figure
-     - release 1.3 run
+     - release 1.6 run
    * - setup WNS at SS, ``func``
-     - +66.1 ps
+     - +71.8 ps
    * - hold WNS at SS and FF
-     - +36.0 ps, +12.6 ps
+     - +33.5 ps, +9.8 ps
    * - static IR drop, VDD and VSS (estimate)
      - 1.29% at bank 2, 1.39% at bank 5
    * - power on the workload run, TT (estimate)
-     - 73.26 mW
+     - 73.17 mW
 
-The second whole sign-off run gave +55.6 ps of setup, +34.9 ps and +11.5 ps of hold, a drop of 1.55% on VDD and
-1.93% on VSS and 72.98 mW (run record "Derivative at list size 8, first pass"). These figures follow the layout, so
-the release run's take their place. The drop fell with the derivative's own grid (section Supply). Of the power,
-the macros take 62.89 mW: their own Liberty power at the workload's activity and the requirements' assumed 20.5 mW on
-top.
+The drop is set by the derivative's own grid (section Supply).
 
 At the DCI size (N = 512, A = 140) the derivative needs about 0.07 dB less Eb/N0 than the levels at list size 6 for a
 block error rate of 0.1, and 0.09 dB less for 0.01, and at the PBCH size 0.09 and 0.10 dB less. It has more false
@@ -732,7 +728,7 @@ The derivative after its functional ECO
 ---------------------------------------
 
 The level ``midge_pdec_l8_eco1`` is the derivative with a check on the metric gap of the selected slot, made as a
-functional ECO of its routed layout of release 1.3. Every cell of that layout keeps its place, so its outline, pins,
+functional ECO of its routed layout. Every cell of that layout keeps its place, so its outline, pins,
 macros, power grid and clock tree are the derivative's, and a parent places it exactly as the derivative. Its views
 carry the name ``midge_pdec_l8_eco1``. Its function differs in three places (Midge-PDEC interface, section Derivative
 after its functional ECO).
@@ -759,7 +755,7 @@ code 1 as a failed decoding needs no change. One that wants to tell a rejected r
 bit 2. The three levels at list size 6 keep their function and their registers, and 0x00C is unmapped there, so
 the false detection of section Known limits stays with them.
 
-.. list-table:: Figures of the level's release 1.4 sign-off run, beside the derivative's release 1.3 run
+.. list-table:: Figures of the release 1.6 sign-off runs of the derivative and the level
    :header-rows: 1
    :widths: 40 30 30
 
@@ -767,26 +763,26 @@ the false detection of section Known limits stays with them.
      - derivative
      - after the functional ECO
    * - setup WNS at SS, ``func``
-     - +66.1 ps
-     - +55.0 ps
+     - +71.8 ps
+     - +62.3 ps
    * - hold WNS at SS and FF
-     - +36.0 ps, +12.6 ps
-     - +30.5 ps, +11.2 ps
+     - +33.5 ps, +9.8 ps
+     - +33.5 ps, +9.8 ps
    * - placed cells
-     - 83,916
-     - 84,860 (989 added, 45 removed)
+     - 83,041
+     - 84,028 (1,027 added, 40 removed)
    * - ``clk`` skew and largest insertion delay at SS
-     - 30.4 ps, 329.0 ps
-     - 40.3 ps, 339.2 ps
+     - 35.3 ps, 347.8 ps
+     - 36.1 ps, 348.8 ps
    * - static IR drop, VDD and VSS (estimate)
      - 1.29%, 1.39%
      - 1.29%, 1.39%
    * - power on the workload run, TT (estimate)
-     - 73.26 mW
-     - 73.39 mW
+     - 73.17 mW
+     - 73.29 mW
 
-The level's figures are those of ``make l8-eco1-signoff`` from a clean clone of commit b0d35f3 (run record
-"Release 1.4"). Its port budgets are the block's, and its models are its own: its hand-off holds them under its
+The figures are those of the two levels' release runs and ``check-clock`` (run record "APB reset mend at every
+level"). Its port budgets are the block's, and its models are its own: its hand-off holds them under its
 cell name. On its release 1.6 layout ``make l8-eco1-check-models`` passed, with every one of its 20 groups within
 2.71 ps of the routed netlist.
 
@@ -907,29 +903,29 @@ on the layout of release 1.6, with the flow's extraction and the same drive, loa
 The smallest setup margin is ``out_ready``, 41.0 ps, into the output data register, and the smallest hold margin
 ``apb_pwdata[0]`` at FF, 14.2 ps, with ``out_ready`` next at 17.3 ps.
 
-.. list-table:: Figures of the grade's release 1.5 sign-off run
+.. list-table:: Figures of the grade's release 1.6 sign-off run
    :header-rows: 1
    :widths: 50 50
 
    * - figure
      - faster grade
    * - setup WNS at SS, ``func``
-     - +43.0 ps
+     - +42.4 ps
    * - hold WNS at SS and FF
-     - +32.2 ps, +12.1 ps
+     - +33.8 ps, +12.6 ps
    * - ``clk`` skew and largest insertion delay at SS
-     - 31.4 ps, 305.4 ps
+     - 32.3 ps, 300.6 ps
    * - static IR drop, VDD and VSS (estimate)
      - 1.47% on VDD and 0.90% on VSS, both at bank 4
    * - power on the workload run at 1.0 ns, TT (estimate)
-     - 72.60 mW
+     - 72.55 mW
    * - leakage at TT (estimate)
      - 1.10 mW
    * - SLVT share of the cells
-     - 4.4%
+     - 4.7%
 
 The power is that of the sign-off command's workload run at the 1.0 ns period, with the macros' power taken as
-proportional to the clock. The macros take 62.19 mW of it. The ECO revision used 58.27 mW at 0.8 GHz.
+proportional to the clock. The macros take 62.18 mW of it. The ECO revision uses 58.36 mW at 0.8 GHz.
 
 Known limits
 ------------
@@ -951,9 +947,9 @@ Known limits
   among the block's cells. The ECO revision uses 15 of them, which carry its new logic.
 * The ECO revision has models of its own. The final revision's models do not time it, since the ECO moved the
   setup margin of the APB inputs by 93.5 ps (section Port budgets).
-* The derivative at list size 8 gave SIGNOFF PASS in its second whole sign-off run (run record "Derivative at list
-  size 8, first pass"), and its figures for release 1.3 are those of its release run (section The derivative at list
-  size 8).
+* Every level gave SIGNOFF PASS in a whole sign-off run with the release bars on its release 1.6 layout (run record
+  "APB reset mend at every level"). In ``func`` the ``clk`` period must be at most four fifths of the ``apb_pclk``
+  period (section Clocks and resets).
 * At the four levels up to the derivative, a DCI codeword for an RNTI that differs from the receiver's in bits 2:0
   alone can be reported ``DECODED`` at high Eb/N0, more often at list size 8 (section False detection for a near
   RNTI). The derivative after its functional ECO rejects them at its reset value of ``GAP_LIMIT`` (section
@@ -1048,11 +1044,11 @@ to 7% of the right results at 1.0 and 1.5 dB. The derivative after its functiona
 Figures
 -------
 
-The spare cells changed the layouts of the base and final revisions, so the figures of their earlier sign-off runs
-no longer hold. The figures of all three levels are those of the release 1.2 run. The derivative's are in section The
-derivative at list size 8.
+The figures of the three levels are those of their whole sign-off runs with the release bars in release 1.6, and
+of ``check-clock`` on the same layouts (run record "APB reset mend at every level"). A new layout of a level
+changes them. The derivative's are in section The derivative at list size 8.
 
-.. list-table:: Whole sign-off runs of release 1.2, and ``check-clock``
+.. list-table:: Whole sign-off runs of release 1.6, and ``check-clock``
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -1061,33 +1057,33 @@ derivative at list size 8.
      - final
      - ECO
    * - setup WNS at SS, ``func``
-     - +62.9 ps
-     - +58.8 ps
-     - +58.8 ps
+     - +79.0 ps
+     - +59.0 ps
+     - +59.0 ps
    * - hold WNS at SS and FF, ``func`` and ``shift``
-     - +32.9 ps, +11.7 ps
-     - +33.3 ps, +11.0 ps
-     - +33.3 ps, +9.7 ps
+     - +30.5 ps, +10.7 ps
+     - +33.5 ps, +11.5 ps
+     - +33.5 ps, +11.5 ps
    * - ``clk`` insertion delay at SS, largest (limit 350 ps)
-     - 295.5 ps
-     - 305.1 ps
-     - 306.1 ps
+     - 297.1 ps
+     - 313.9 ps
+     - 314.0 ps
    * - ``clk`` mean arrival at the port registers, SS, TT, FF
-     - 263 ps, 197 ps, 159 ps
-     - 274 ps, 205 ps, 165 ps
-     - 275 ps, 206 ps, 166 ps
+     - 267 ps, 199 ps, 160 ps
+     - 282 ps, 210 ps, 169 ps
+     - 282 ps, 210 ps, 170 ps
    * - static IR drop, VDD and VSS (estimate)
      - 1.61%, 1.43%
      - 1.61%, 1.43%
      - 1.61%, 1.43%
    * - power on the workload run, TT (estimate)
-     - 58.02 mW
-     - 58.26 mW
-     - 58.27 mW
+     - 58.16 mW
+     - 58.36 mW
+     - 58.36 mW
    * - placed cells, cell area
-     - 54,588, 8,011.8 um²
-     - 56,316, 8,308.7 um²
-     - 56,316, 8,308.7 um²
+     - 55,031, 8,051.0 um²
+     - 57,491, 8,348.7 um²
+     - 57,491, 8,348.7 um²
 
 The hold WNS at FF is the margin inside the block. A parent that times the block flat should count on it less the 4
 to 6 ps that flat timing took from a block's hold elsewhere, so about 5 ps in any level. The block's static drop is

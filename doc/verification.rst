@@ -245,9 +245,10 @@ The faster grade's bench
 
 The level ``midge_pdec_final_1ghz`` runs the ECO revision's bench and case files unchanged, with the period of
 1.0 ns that its design description gives, so every run, its checks and its cycle counts are the ECO revision's.
-``make fast-bench`` runs the bench with coverage and mutants. In the grade's sign-off run of release 1.5 it
+``make fast-bench`` runs the bench with coverage and mutants. In the grade's sign-off run of release 1.6 it
 passed its 16 items, with the latency at 2,048 cycles and the interval at 2,043, coverage of 100% of the lines and
-99.8% of the branches, and mutants 26 of 30 and control 18 of 20, as in the ECO revision. The one branch that no run
+99.8% of the branches, and mutants 26 of 30 and control 18 of 20. Two of the survivors lie in the sorter (section
+Sorter of the faster grade), and the others are among those of section Mutants that survive. The one branch that no run
 takes is the saturation of a penalized metric at its ceiling in the sorter, since no case file drives a metric that
 high; the sorter's unit bench below takes it.
 
@@ -286,12 +287,13 @@ lines and 99.8% of branches in both. The mutant draw was caught 27 of 30 times o
 control logic in the base (bars 26 and 14), and 27 of 30 (one more set aside by the sign-off command) and 18 of 20
 in the final revision. One survivor of the final revision's draw, the test-mode bypass of the APB reset's
 synchronizer into the core held off, was then caught by a new step of the resets run. The release run's draws are
-in its record. The derivative's figures are in section The derivative's bench.
+in its record. In the release runs of release 1.6 the draws were caught 28 of 30 and 17 of 20 in the base and the
+final revision, and 28 of 30 and 18 of 20 in the ECO revision, whose survivors are those of section Mutants that
+survive (run record "APB reset mend at every level"). The derivative's figures are in section The derivative's
+bench.
 
-The ECO revision's own checks were run on the routed final and ECO revisions built from the sources of commit
-2c4797c, and ``check-scripts`` on its cases, each by its make target, and again in the release run (run record
-"Release 1.2"). The mutation check's figures are the release run's, with the bench's exact-edge step of the
-``distinct`` run.
+The ECO revision's own checks below were run by their make targets on the routed final and ECO revisions of release
+1.6, and ``check-scripts`` on its cases in CI (run record "APB reset mend at every level").
 
 .. list-table::
    :header-rows: 1
@@ -300,15 +302,15 @@ The ECO revision's own checks were run on the routed final and ECO revisions bui
    * - check
      - result
    * - ``check-scripts``
-     - 53 of 53 cases with their expected exit and verdict
+     - pass in ``make ci`` of commit 4fc2a5e: every case with its expected exit and verdict
    * - ``eco1-check-spares``
      - pass: 35 clusters, 560 spare cells, 15 used (5 in ``r3c1``, 8 in ``apb1``, 1 each in ``apb0`` and ``apb2``),
        every point of the core within 22.5 um of a cluster
    * - ``eco1-match``
-     - pass: 9 of 9 identities hold, each for every value of its 2 to 28 inputs
+     - pass: 10 of 10 identities hold, each for every value of its 1 to 28 inputs
    * - ``eco1-masks``
      - pass: 13 of 44 layers changed, M1 to M7 and V1 to V6, none of the 16 fixed layers, and no cell's contents.
-       M1 changed only by the M1 shapes of the 112 V1 vias added and the 92 removed
+       M1 changed only by the M1 shapes of the 116 V1 vias added and the 98 removed
    * - ``eco1-mutate-changes``
      - pass: the unchanged copy passed its twelve runs, and 11 of 11 mutations were caught, 6 by ``mix``, 3 by
        ``resets``, 1 by ``header_errors`` and 1 by ``distinct``
@@ -359,7 +361,7 @@ and the unchanged module at these parameters, which the project does not keep, f
 fails on ``compare_metric_sign_bit``. The term is therefore redundant in the RTL, and the mutation stays in the list as
 a listed miss of both mutation targets.
 
-The draw of the grade's sign-off run left two survivors in the sorter, which
+The draw of the grade's sign-off run of release 1.6 left two survivors in the sorter, which
 ``tests/cases/mutations/final_1ghz_draw.txt`` writes as mutations of the grade's source. The first holds bit W of
 ``ahead`` at 1 where the penalized candidate of path 4 is ordered against the good candidate of path 5. That bit
 equals the sign of the metric difference, so where the metric of path 5 is at least that of path 4 but below it plus

@@ -461,13 +461,190 @@ hold, in ps; placement runs use ideal clocks. Area is the cell area with the mac
      -
      -
      - release_1_5
+   * - release 1.6, ``resets`` run with the new reset steps on the RTL before the mend, base
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - apb_reset
+   * - release 1.6, base placed and routed from the mended RTL by the flow
+     - detailed route
+     - +50.7
+     - 0
+     - +31.3
+     - 0
+     - 0
+     - 10,185
+     - apb_reset
+   * - release 1.6, final revision placed and routed from the mended RTL by the flow
+     - detailed route
+     - +44.1
+     - 0
+     - +33.9
+     - 0
+     - 0
+     - 10,483
+     - apb_reset
+   * - release 1.6, ECO revision made in metal from the new final revision, 15 spares
+     - detailed route
+     - +44.1
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,483
+     - apb_reset
+   * - release 1.6, faster grade placed and routed from the mended RTL by the flow
+     - detailed route
+     - +41.0
+     - 0
+     - +34.6
+     - 0
+     - 0
+     - 10,484
+     - apb_reset
+   * - release 1.6, derivative placed and routed from the mended RTL by the flow
+     - detailed route
+     - +56.8
+     - 0
+     - +33.7
+     - 0
+     - 0
+     - 14,403
+     - apb_reset
+   * - release 1.6, derivative's functional ECO on its new layout, cones from 16,384 vectors; sign-off ``equiv`` FAIL
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - apb_reset
+   * - release 1.6, derivative's functional ECO with cones from 65,536 vectors, 40 gates swept
+     - detailed route
+     - +50.0
+     - 0
+     - +33.7
+     - 0
+     - 0
+     - 14,510
+     - apb_reset
+   * - release 1.6, base, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +79.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 10,087
+     - apb_reset
+   * - release 1.6, final revision, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +59.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 10,385
+     - apb_reset
+   * - release 1.6, ECO revision, recorded run of the figures' checks, SIGNOFF PARTIAL
+     - sign-off
+     - +59.0
+     - 0
+     - +11.5
+     - 0
+     -
+     - 10,385
+     - apb_reset
+   * - release 1.6, ECO revision, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +59.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 10,385
+     - apb_reset
+   * - release 1.6, faster grade, recorded run of the figures' checks, SIGNOFF PARTIAL
+     - sign-off
+     - +42.4
+     - 0
+     - +12.6
+     - 0
+     -
+     - 10,386
+     - apb_reset
+   * - release 1.6, faster grade, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +42.4
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 10,386
+     - apb_reset
+   * - release 1.6, derivative, recorded run of the figures' checks, SIGNOFF PARTIAL
+     - sign-off
+     - +71.8
+     - 0
+     - +9.8
+     - 0
+     -
+     - 14,289
+     - apb_reset
+   * - release 1.6, derivative, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +71.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 14,289
+     - apb_reset
+   * - release 1.6, derivative after its functional ECO, recorded run of the figures' checks, SIGNOFF PARTIAL
+     - sign-off
+     - +62.3
+     - 0
+     - +9.8
+     - 0
+     -
+     - 14,396
+     - apb_reset
+   * - release 1.6, derivative after its functional ECO, whole run with the release bars, SIGNOFF PASS
+     - sign-off
+     - +62.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 14,396
+     - apb_reset
+   * - release 1.6, derivative's first release run beside the final revision's, stopped by the kernel at 48.1 GB
+     - sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - apb_reset
+   * - release 1.6, ``make ci`` from a clean clone of 4fc2a5e (12.5 minutes, 44 of 44)
+     - CI, through detailed placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - apb_reset
 
 The prune path on the routed block has its own record (prune_path). ``signoff.csv`` holds the main figures of the
-sign-off runs of the three levels, written by ``signoff run signoff/LEVEL.toml --record``: the base's and the final
-revision's by the runs with spare cells, and the ECO revision's by the first attempt at release 1.2 (run record
-"Release 1.2", section Memory). The sign-off command's record check compares later runs of each level with its
-rows; in the release 1.2 run it passed at all three levels, with and without the release bars. The derivative's rows
-were written by its second sign-off run (run record "Derivative at list size 8, first pass") and renewed by its
-release 1.3 sign-off run on its own grid (run record "Release 1.3"). Those of the derivative after its functional ECO
-were written by its first whole sign-off run of release 1.4 (run record "Release 1.4"), and the faster grade's by its
-first whole sign-off run of release 1.5 (run record "Release 1.5").
+sign-off runs of the six levels, written by ``signoff run signoff/LEVEL.toml --record``, and the sign-off command's
+record check compares later runs of each level with its rows. Release 1.6 renewed every level's rows for its new
+layout: the base's and the final revision's by their whole recorded runs of commit 9322d81, and the other four
+levels' by recorded runs of the checks that give the figures. The release runs of all six levels passed the record
+check against them (run record "APB reset mend at every level").
