@@ -28,6 +28,9 @@ CAUSE_UNFROZEN = 0x40
 CAUSE_CUT_SHORT = 0x80
 
 LATENCY_BOUND = 2300
+# the budgets count up to the edge that offers the status word; the interface counts the latency up to the first edge
+# at which it can be taken, one more
+TAKE_EDGE = 1
 
 # reset value of GAP_LIMIT in the derivative's functional ECO (run record "Metric-gap limit at list size 8")
 GAP_RESET = 35
@@ -539,12 +542,13 @@ def check_final_cycles():
         if n == 512 and full > rows[-1][2]:
             print("FAIL: a checked codeword at N = 512, K = %d takes %d cycles, more than K = 164" % (k, full))
             failures += 1
-        if full > LATENCY_BOUND:
-            print("FAIL: a checked codeword at N = %d, K = %d takes %d cycles" % (n, k, full))
+        if full + TAKE_EDGE > LATENCY_BOUND:
+            print("FAIL: a checked codeword at N = %d, K = %d takes %d cycles" % (n, k, full + TAKE_EDGE))
             failures += 1
     if not failures:
-        print("checked latency: the base's at N = 512, K = 164, at most %d cycles for every N and K" %
-              max(row[3] for row in rows))
+        worst = max(row[3] for row in rows)
+        print("checked latency: the base's at N = 512, K = 164, at most %d cycles for every N and K (%d counted to "
+              "the first edge that can take the status word)" % (worst, worst + TAKE_EDGE))
     return failures
 
 
@@ -782,9 +786,9 @@ def run_final_cycles(args):
             print("%6d %4d %6d %8d %10d %6d" % (n, k, base, full, stop, wait))
         if worst is None or full > worst[3]:
             worst = (n, k, base, full, stop, wait)
-    print("worst checked latency %d cycles at N = %d, K = %d, bound %d" % (worst[3], worst[0], worst[1],
-                                                                           LATENCY_BOUND))
-    return 0 if worst[3] <= LATENCY_BOUND else 1
+    print("worst checked latency %d cycles at N = %d, K = %d (%d counted to the first edge that can take the status "
+          "word), bound %d" % (worst[3], worst[0], worst[1], worst[3] + TAKE_EDGE, LATENCY_BOUND))
+    return 0 if worst[3] + TAKE_EDGE <= LATENCY_BOUND else 1
 
 
 def run_cycles(args):
@@ -794,10 +798,11 @@ def run_cycles(args):
     for name, cycles in phases:
         print("%-50s %6d" % (name, cycles))
     total = sum(cycles for _, cycles in phases)
-    print("%-50s %6d" % ("total", total))
+    print("%-50s %6d" % ("total, up to the edge that offers the status word", total))
+    print("%-50s %6d" % ("latency, up to the first edge that can take it", total + TAKE_EDGE))
     print("%-50s %6d" % ("bound", LATENCY_BOUND))
-    print("%-50s %6d" % ("margin", LATENCY_BOUND - total))
-    return 0 if total <= LATENCY_BOUND else 1
+    print("%-50s %6d" % ("margin", LATENCY_BOUND - total - TAKE_EDGE))
+    return 0 if total + TAKE_EDGE <= LATENCY_BOUND else 1
 
 
 def main():
