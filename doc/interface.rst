@@ -242,9 +242,7 @@ turn out wrong, and also when the beat that then arrives has ``in_first`` high.
 
 ``in_ready`` is also low for one cycle after an edge that takes a first beat while two entries of the result queue
 are in use, counting the entry of a codeword that the beat cuts short, since the new header is checked only in the
-next cycle and may take an entry. Likewise after an edge that takes a codeword's last beat while two entries are in
-use, since a status word taken at that edge frees its entry only at the next. ``in_ready`` is high in every other
-cycle.
+next cycle and may take an entry. ``in_ready`` is high in every other cycle.
 
 Results
 -------
@@ -315,7 +313,7 @@ Results leave in the order in which their codewords ended. A decoded codeword en
 header error when the failing beat is taken. A header error that arises while a codeword is decoding therefore waits
 behind that codeword's result. The result queue has four entries. A codeword takes its entry at the edge where its
 last beat is taken, whether it is later decoded or stopped early, and a header error at the edge where the failing
-beat is taken. An entry is freed when its status word is taken.
+beat is taken. An entry is freed at the edge after the one at which its status word is taken.
 
 For N = 512 and K = 164, the status word is offered at most 2,300 ``clk`` cycles after the codeword's last beat is
 taken, if ``out_ready`` stays high. The cycles are counted from the edge that takes the last beat to the first edge

@@ -282,12 +282,16 @@ each payload word and the status word take a cycle.
    * - bound
      - 2,300
 
-The margin is 103 cycles (4.5%). ``python3 model/pdec_model.py cycles --log2n N --payload A`` prints this budget for
-any size. A second prune cycle for each information bit would take the total to 2,361 and break the bound, so the
-prune must fit one cycle. The latency does not depend on ``LIST_SIZE``.
+The budget counts up to the edge that offers the status word, one cycle fewer than the latency as the interface
+counts it, up to the first edge at which the status word can be taken (Midge-PDEC interface, section Results). In
+the interface's count the total is 2,198 cycles, and the margin is 102 cycles (4.4%).
+``python3 model/pdec_model.py cycles --log2n N --payload A`` prints this budget for any size, with the latency in the
+interface's count and its margin. A second prune cycle for each information bit would take the total to 2,361 and
+break the bound, so the prune must fit one cycle. The latency does not depend on ``LIST_SIZE``.
 
-The budget of other sizes counts every stall at its longest, as above, so each figure is a bound that every
-codeword of that size and payload meets with the early stop off.
+The budget of other sizes counts every stall at its longest, as above, so each figure, counted up to the edge that
+offers the status word, one cycle fewer than the latency as the interface counts it, is a bound that every codeword
+of that size and payload meets with the early stop off.
 
 .. list-table:: Budget of other sizes
    :header-rows: 1
